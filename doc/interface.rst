@@ -1,0 +1,228 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst    Ports, registers and ordering rules of Hasselt-DMAP
+.. ---------------------------------------------------------------------------
+
+==========================
+Hasselt-DMAP: interface
+==========================
+
+Hasselt-DMAP takes one equalized symbol at a time on a 48-bit AXI4-Stream, computes the max-log
+soft decision for every bit of its 16APSK or 32APSK label under a Tikhonov phase-noise model, and
+emits five 6-bit LLRs on a 32-bit AXI4-Stream. Its tables are written over APB. This document
+specifies what is seen at the ports and registers of both levels, dmap_asap7 and dmap_ihp, which
+have the same ports and registers. The arithmetic itself is fixed by the reference model
+(model/dmap_model.py) and summarized in the plan.
+
+1 Ports
+=======
+
+Table 1 lists the ports. Both streams are valid-only, with no TREADY.
+
+.. table:: Table 1. Ports.
+
+   ==================  ====  =====  =================  =========================================
+   Port                Dir   Width  Clock              Description
+   ==================  ====  =====  =================  =========================================
+   clk                 in    1                         core clock
+   rst_n               in    1      async              core reset, active low
+   s_axis_tvalid       in    1      clk                input symbol valid
+   s_axis_tdata        in    48     clk                input symbol (Table 2)
+   m_axis_tvalid       out   1      clk                LLR word valid
+   m_axis_tdata        out   32     clk                LLR word (Table 3)
+   pclk                in    1                         APB clock, asynchronous to clk
+   presetn             in    1      async              APB reset, active low
+   psel                in    1      pclk               APB select
+   penable             in    1      pclk               APB enable
+   pwrite              in    1      pclk               APB direction, 1 for a write
+   paddr               in    12     pclk               APB byte address
+   pwdata              in    32     pclk               APB write data
+   prdata              out   32     pclk               APB read data
+   pready              out   1      pclk               APB ready
+   pslverr             out   1      pclk               APB error
+   scan_en             in    1      clk, pclk          scan shift enable
+   test_mode           in    1      static             test mode, bypasses the reset synchronizers
+   scan_in             in    8      clk, pclk          scan chain inputs
+   scan_out            out   8      clk, pclk          scan chain outputs
+   ==================  ====  =====  =================  =========================================
+
+In functional operation scan_en and test_mode are held at 0. The RTL drives scan_out with 0. The
+chains are stitched in the layout.
+
+The input word is laid out as Table 2 shows.
+
+.. table:: Table 2. Input word.
+
+   =======  =============  ===============================================================
+   Bits     Field          Format
+   =======  =============  ===============================================================
+   11:0     I              two's complement
+   23:12    Q              two's complement
+   35:24    phase          unsigned fraction of a turn, LSB 1/4096 turn
+   45:36    variance       unsigned phase variance, LSB 2^-12 rad^2
+   46       frame start    first symbol of a frame
+   47       modulation     0 for 16APSK, 1 for 32APSK
+   =======  =============  ===============================================================
+
+The output word is laid out as Table 3 shows. LLR 0 belongs to the first transmitted bit of the
+label, which is its most significant bit. A positive LLR favours a 0. For 16APSK, LLR 4 is 0.
+
+.. table:: Table 3. Output word.
+
+   =======  =============  ===============================================================
+   Bits     Field          Format
+   =======  =============  ===============================================================
+   6k+5:6k  LLR k          two's complement, -31 to +31, for k = 0 to 4
+   30       frame start    copied from the symbol
+   31       modulation     copied from the symbol
+   =======  =============  ===============================================================
+
+2 Symbol stream
+===============
+
+2.1 Acceptance and spacing
+--------------------------
+
+The input port register loads s_axis_tvalid and s_axis_tdata at every rising edge of clk. A
+symbol in the port register is accepted unless it is too early. With N metric units, a symbol of
+P points is folded over F = ceil(P / N) cycles, so F is 2 for 16APSK and 4 for 32APSK at N = 8.
+After a symbol of modulation m is accepted, the next symbol is accepted no sooner than F(m)
+cycles later. A symbol that comes earlier is dropped: it produces no output, the sticky
+STATUS.OVERRUN flag is set and OVERRUN_COUNT advances. A dropped symbol never restarts the
+spacing count and never takes a pending commit.
+
+2.2 Output
+----------
+
+Every accepted symbol produces exactly one output word, in input order. m_axis_tvalid is high for
+exactly one cycle per word. While m_axis_tvalid is low, m_axis_tdata holds the last word sent, and
+it is 0 after a core reset until the first word.
+
+2.3 Latency
+-----------
+
+Latency counts the clock edges from the edge that loads a symbol into the input port register to
+the edge that loads its word into the LLR output register, after which m_axis_tvalid is high.
+Table 4 gives the latency of each level, which is exact.
+
+.. table:: Table 4. Latency in clk cycles.
+
+   ==========  ========  ========
+   Level       16APSK    32APSK
+   ==========  ========  ========
+   dmap_asap7  30        32
+   dmap_ihp    22        24
+   ==========  ========  ========
+
+The specification's bounds are 40 cycles on dmap_asap7 and 28 on dmap_ihp.
+
+3 APB registers
+===============
+
+3.1 Transfers
+-------------
+
+The slave follows APB3 with wait states. Each transfer passes to the clk domain by a four-phase
+request and acknowledge handshake, so PREADY rises between 3 and 8 pclk cycles after the setup
+phase. PRDATA is valid only in the cycle in which PREADY is high. A transfer ends with PSLVERR
+and changes nothing when its address is unmapped or not word aligned, when it writes a read-only
+register, when it writes a table or scale register or sets CTRL.COMMIT while a commit is pending,
+or when the core is in reset (section 5). Bits that a register does not hold read as 0, and
+writes to them are ignored.
+
+3.2 Register map
+----------------
+
+Table 5 lists the registers. The table and scale registers are shadow copies: the datapath reads
+an active copy of each, which is loaded from the shadow copy by a commit (section 4). A read of a
+table or scale register returns its shadow copy.
+
+.. table:: Table 5. Registers.
+
+   ==============  ================  =====  ======  ==========================================
+   Address         Name              Bits   Access  Reset value and meaning
+   ==============  ================  =====  ======  ==========================================
+   0x000           ID                31:0   RO      0x444D4150
+   0x004           CTRL              0      W       COMMIT: writing 1 arms a commit; reads 0
+   0x008           STATUS            0      RO      COMMIT_PENDING, 0
+   0x008           STATUS            1      RW1C    OVERRUN, sticky, 0; writing 1 clears it and
+                                                    OVERRUN_COUNT
+   0x00C           OVERRUN_COUNT     15:0   RO      dropped symbols, saturating at 65535, 0
+   0x010           NOISE_SCALE       11:0   RW      256
+   0x014           LLR_SCALE         7:0    RW      16
+   0x040, 0x044    RADIUS16[0..1]    11:0   RW      578, 1647
+   0x048, 0x04C    OFFSET16[0..1]    11:0   RW      512, 171
+   0x050 to 0x058  RADIUS32[0..2]    11:0   RW      313, 888, 1647
+   0x060 to 0x068  OFFSET32[0..2]    11:0   RW      512, 171, 0
+   0x100 to 0x13C  LABEL16[0..15]    3:0    RW      12, 14, 15, 13, 0, 1, 3, 2, 6, 7, 5, 4, 10,
+                                                    11, 9, 8
+   0x180 to 0x1FC  LABEL32[0..31]    4:0    RW      the default labels of the reference model
+   ==============  ================  =====  ======  ==========================================
+
+Register k of a table lies at the table's base address plus 4k. Radii are in units of the CORDIC
+magnitude (the input LSB times the CORDIC gain of about 1.6468), offsets in 1/4096 turn. Point p
+of a ring with p_r points and offset o lies at o plus round(p * 4096 / p_r). Points are numbered
+ring by ring from the inner ring: 4 and 12 for 16APSK, 4, 12 and 16 for 32APSK.
+
+4 Commit
+========
+
+Writing CTRL with bit 0 set arms a commit and sets STATUS.COMMIT_PENDING. The first symbol with
+frame start that is accepted on a later clk edge takes a swap flag down the pipeline. Each stage
+that reads a table loads its active copy from the shadow copy as the flagged symbol passes it, so
+the flagged symbol and every symbol after it use the new tables, and every symbol before it uses
+the old ones. COMMIT_PENDING clears in the cycle in which the flagged symbol's word leaves the LLR
+register, that is, with its m_axis_tvalid. Until then, writes to table and scale registers and a
+second COMMIT end with PSLVERR and change nothing. A dropped symbol never takes the flag.
+
+5 Resets
+========
+
+Each domain has its own active-low reset, asserted asynchronously and released after two rising
+edges of that domain's clock. Table 6 gives what each reset alone does.
+
+.. table:: Table 6. Resets.
+
+   ========  ==================================================================================
+   Reset     Effect
+   ========  ==================================================================================
+   rst_n     Clears the pipeline (symbols in flight are lost and give no output), the spacing
+             count, STATUS, OVERRUN_COUNT and a pending commit, and returns every shadow and
+             active table and scale to its reset value. m_axis_tvalid and m_axis_tdata are 0.
+             The APB slave sees the core in reset at once: a waiting or new transfer ends with
+             PSLVERR and changes nothing.
+   presetn   Clears the APB slave's control state. A transfer in progress is abandoned with no
+             response. A write that has already passed to the core lands whole, or not at all,
+             never in part, and nothing else in the core changes.
+   ========  ==================================================================================
+
+The minimum length of rst_n is 2 clk cycles, and of presetn 2 pclk cycles. Asserted together,
+each must still meet its own minimum. A symbol is accepted from the third rising edge of clk after
+rst_n rises, when rst_n rises at least a setup time before the first. The first APB transfer that
+completes normally is one whose setup phase is sampled at or after the third rising edge of pclk
+after presetn rises, and at or after the third rising edge of pclk that follows the release of the
+core reset (2 clk edges after rst_n rises). An earlier one ends with PSLVERR, or after presetn is
+not answered.
+
+6 Order where requests meet
+===========================
+
+Table 7 gives the outcome wherever two requests can meet on one register or resource.
+
+.. table:: Table 7. Outcomes of simultaneous requests.
+
+   ===========================================  ===============================================
+   Requests                                     Outcome
+   ===========================================  ===============================================
+   APB write of a shadow copy and a datapath    No conflict. The datapath reads only the active
+   read of that table                           copy.
+   COMMIT and a frame-start symbol accepted     The symbol does not take the flag. The next
+   on the edge that executes the write          accepted frame-start symbol does.
+   Flagged symbol leaving the LLR register      The write or COMMIT is refused with PSLVERR,
+   and a shadow write or COMMIT on that edge    since the commit is still pending on that edge.
+   Dropped symbol and a STATUS write that       The drop is kept: OVERRUN is 1 and
+   clears OVERRUN on the same edge              OVERRUN_COUNT is 1 after the edge.
+   Two APB transfers                            Never meet. APB is one transfer at a time.
+   rst_n during a transfer                      Section 5.
+   presetn during a transfer                    Section 5.
+   Overrun                                      Section 2.1.
+   ===========================================  ===============================================
