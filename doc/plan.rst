@@ -1,0 +1,268 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst    Specification, floorplan and clocking of Hasselt-DMAP
+.. ---------------------------------------------------------------------------
+
+=====================================
+Hasselt-DMAP: specification and plan
+=====================================
+
+1 Design
+========
+
+Hasselt-DMAP is a soft-phase demapper for 16APSK and 32APSK. For every equalized symbol it
+computes a max-log metric for each constellation point under a Tikhonov model of the residual
+phase noise that the pilot tracker reports, and emits five 6-bit LLRs. It is hardened as an
+arrayable macro from one logic-only SystemVerilog RTL, with no memory macros, at the two levels of
+Table 1. Each level is one flat block and its own sign-off level.
+
+.. table:: Table 1. Levels.
+
+   ==========  ==========  ========================  ===========  =========  ===========  ========
+   Level       Kit         Sign-off corner           clk          pclk       Shift clock  Latency
+                                                                                          bound
+   ==========  ==========  ========================  ===========  =========  ===========  ========
+   dmap_asap7  ASAP7       SS, 0.63 V, 100 C         1.125 GHz    100 MHz    100 MHz      40
+   dmap_ihp    IHP SG13G2  slow, 1.08 V, 125 C       183 MHz      50 MHz     25 MHz       28
+   ==========  ==========  ========================  ===========  =========  ===========  ========
+
+Hold is also met at the fast corners (ASAP7 FF, IHP fast 1.32 V -40 C). The ports, registers and
+the rules for commits and resets are specified in the interface document (doc/interface.rst). The
+reference model (model/dmap_model.py) fixes every width, truncation and table, generates the
+constant tables of the RTL and the expected words of the testbench, and the netlists match it bit
+for bit.
+
+Both top modules are thin wrappers around dmap_core. They set the pipeline profile (section 4),
+the number of metric units N and the clock-gate cell. Every other module is shared.
+
+2 Datapath
+==========
+
+2.1 Metric
+----------
+
+A received symbol z = r exp(j alpha), with the pilot tracker's phase estimate theta and phase
+variance sigma_p^2, is scored against point k of ring j (radius R_j, angle psi_k) by
+
+   metric_k = E_j + |w_k| + L(|w_k|),   |w_k|^2 = B_j + C_j cos(alpha - theta - psi_k)
+
+with the concentration kappa = 1 / sigma_p^2, the scaled radius A_j = 2 r R_j / sigma^2,
+B_j = kappa^2 + A_j^2, C_j = 2 kappa A_j, E_j = -R_j^2 / sigma^2, and the log-Bessel correction
+L(x) = ln I0(x) - x. The terms that do not depend on the point are dropped. All metrics are in
+units of 1/4 nat.
+
+2.2 Units
+---------
+
+Table 2 lists the units in data-flow order with their formats. s and u denote signed and
+unsigned widths in bits.
+
+.. table:: Table 2. Units and formats.
+
+   ================  =========================================================================
+   Unit              Function and format
+   ================  =========================================================================
+   dmap_input        Port register loaded every cycle. Spacing check and overrun pulse.
+                     Takes an armed commit on the first accepted frame-start symbol.
+   dmap_cordic       Pre-rotation into the right half plane (x0 = -I, y0 = -Q, angle 1/2 turn
+                     when I < 0), x and y scaled by 4 into s17, twelve vectoring steps with
+                     arithmetic shifts and a u16 angle accumulator (atan table rounded to
+                     1/65536 turn). Magnitude = x >> 2 (u13, includes the CORDIC gain of about
+                     1.6468). Phase = angle minus theta * 16, rounded to u12 turns.
+   dmap_kappa        kappa = min(4095, round(16384 / variance)), 4095 at variance 0 (u12, LSB
+                     1/4). A 1024-entry constant table beside the CORDIC.
+   dmap_ring_terms   For each of three rings: g = radius * noise scale (u24),
+                     A = min(4095, (magnitude * g) >> 20) (u12), e = min(8191, (g * radius) >> 21)
+                     (u13, E = -e), B = kappa^2 + A^2 (u25), C = 2 kappa A (u25). Holds the
+                     active radii and noise scale.
+   dmap_metric_unit  d = phase - point angle (u12); cosine from a 1025-entry quarter-wave table
+                     (s12, 1024 = 1.0); C * cos (s38) arithmetic shift right by 10, plus B,
+                     clamped at 0 (u26); floor square root by 13 restoring steps (u13); correction
+                     from a 128-entry table indexed by root >> 1 below 256, else a 64-entry table
+                     indexed by root >> 7 (u5, in 1/4 nat); metric = -e + root - correction,
+                     saturated to s14. Holds the active point angles and labels of its slots.
+   dmap_maxlog       Ten masked maxima, one per LLR position k and bit value v, over the slots of
+                     one symbol. Non-members count as -8192. Fold accumulator.
+   dmap_llr          (best0 - best1) * LLR scale (u8), rounded half away from zero after a right
+                     shift by 6, saturated to -31 to +31. Holds the active LLR scale. Output
+                     register.
+   dmap_config       Shadow tables, registers, commit and status.
+   dmap_apb          APB slave, four-phase handshake to the clk domain.
+   ================  =========================================================================
+
+2.3 Fold and max-log tree
+-------------------------
+
+With N metric units a symbol of P points is folded over F = ceil(P / N) cycles. In fold cycle f,
+unit u takes point u + N f, and a slot with u + N f >= P is masked. At N = 8, 16APSK takes 2
+cycles and 32APSK 4. At N = 11 they take 2 and 3. A point p of modulation m belongs to maximum
+(k, v) when k is less than the label width b(m) (4 for 16APSK, 5 for 32APSK) and bit b(m) - 1 - k
+of its label is v. The first level of the tree compares the two metrics of each pair of units
+once, and all ten maxima share that compare, because a pair either both belongs to a maximum, or
+splits between the two values of one position. An empty bit set, which only a bad label table
+can cause, keeps -8192, so its LLR saturates. For 16APSK, position 4 is empty for both values,
+which gives LLR 4 = 0.
+
+2.4 Choice of N
+---------------
+
+N is 8 or 11. Nine or ten units leave F unchanged, twelve gain nothing over eleven, and fewer than
+eight miss the throughput of one 16APSK symbol every two cycles and one 32APSK symbol every four.
+Each level takes whichever of 8 and 11 brings its first synthesis nearest its planned size of
+46,000 (dmap_asap7) or 33,000 (dmap_ihp) placed cells. The synthesis record in runs/ gives the
+counts and the choice.
+
+3 Tables
+========
+
+Every table and scale has a shadow copy, written over APB, and an active copy, held by the stage
+that reads it: the radii and noise scale by dmap_ring_terms, each unit's point angles and labels by
+that unit, and the LLR scale by dmap_llr. A unit's active point angle is computed as the ring
+offset plus the point's step, round(p * 4096 / p_r), when the slice is loaded, so no adder for it
+lies in the datapath. The commit that copies the shadow copies is specified in the interface
+document, section 4. The reset defaults are a usable constellation of each kind (Table 3), with
+outer rings at a CORDIC magnitude of 1647, that is an input amplitude of about 1000.
+
+.. table:: Table 3. Reset defaults.
+
+   =================  =============================  ========================================
+   Table              16APSK                         32APSK
+   =================  =============================  ========================================
+   Ring populations   4, 12                          4, 12, 16
+   Ring ratios        2.85                           2.84, 5.27
+   Radii              578, 1647                      313, 888, 1647
+   Offsets (1/4096)   512, 171                       512, 171, 0
+   Labels             inner ring 12, 14, 15, 13;     inner ring 24, 26, 30, 28; then the
+                      then the remaining Gray codes  remaining Gray codes in order
+                      in order
+   Noise scale        256 (both)
+   LLR scale          16 (both), one LLR step a nat
+   =================  =============================  ========================================
+
+4 Pipeline
+==========
+
+4.1 Stage budget
+----------------
+
+One estimate of logic depth sets both profiles. Table 4 derives the logic that one stage can hold
+at the slow corner. The cell delays in it are estimates made before synthesis.
+
+.. table:: Table 4. Logic per stage at the slow corner.
+
+   ===========================================  ============  ============
+   Item                                         dmap_asap7    dmap_ihp
+   ===========================================  ============  ============
+   Period                                       888.8 ps      5,464 ps
+   Setup uncertainty (3%)                       26.7 ps       164 ps
+   Clock to output of a scan flop               65 ps         400 ps
+   Scan multiplexer and setup                   50 ps         300 ps
+   Skew allowance                               40 ps         200 ps
+   Left for logic, after the 5% derate          673 ps        4,190 ps
+   15-bit add-and-select step                   about 280 ps  about 1.7 ns
+   Steps a stage                                2.4           2.5
+   ===========================================  ============  ============
+
+The CORDIC has twelve steps and the square root thirteen, and the multipliers of the ring terms
+and the metric unit take about one stage each on ASAP7.
+
+4.2 Profiles and latency
+------------------------
+
+Table 5 gives both profiles in cycles after the input port register. Each optional register is a
+dmap_pipe instance that the profile enables.
+
+.. table:: Table 5. Pipeline profiles.
+
+   =============================================  ==========  ========
+   Stage group                                    dmap_asap7  dmap_ihp
+   =============================================  ==========  ========
+   CORDIC, with the concentration table alongside 6           5
+   Per-ring terms                                 4           3
+   Broadcast register and fold issue              1           1
+   Metric unit                                    12          8
+   Max-log tree and fold                          3           2
+   LLR stage and output register                  3           2
+   Latency at N = 8, 16APSK / 32APSK              30 / 32     22 / 24
+   Bound                                          40          28
+   =============================================  ==========  ========
+
+Latency counts the clock edges from the edge that loads the input port register to the edge that
+loads the LLR register, and adds F - 1 for the fold.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The die is exactly 1.25 times as wide as it is tall, and the core margins keep the same ratio, so
+that eight copies tile the backhaul die. The core is sized for 62% utilization by the standard
+cells at floorplan, taps included. The measured sizes stand in the placement records in runs/.
+
+5.2 Regions
+-----------
+
+The layout follows the data flow from west to east. Table 6 gives the first regions as shares of
+the core. They are created by script from the module instance names, do not overlap and leave at
+least 10% of the core outside every region for clock and repair buffers. Each region is sized
+from its synthesized area at no more than the core utilization, and is kept only where the first
+placement shows that it shortens the critical paths.
+
+.. table:: Table 6. First regions.
+
+   =========================================================  ===========  ======================
+   Region                                                     x            y
+   =========================================================  ===========  ======================
+   APB bridge, handshake, registers                           0 to 20%     0 to 20%
+   Front end: port register, CORDIC, concentration, terms     0 to 20%     20 to 100%
+   Metric array, one row per unit, broadcast copies at the    22 to 80%    full height, N rows
+   west end of each pair of rows
+   Max-log tree and fold                                      82 to 92%    full height
+   LLR stage and output register                              92 to 100%   beside the east pins
+   =========================================================  ===========  ======================
+
+5.3 Pins and layers
+-------------------
+
+The 49 input pins are centred on the west edge at a fixed pitch, from s_axis_tvalid at the bottom
+through s_axis_tdata[47]. The 33 output pins start at the same height on the east edge and run in
+the same order and pitch, so east pin k mirrors west pin k. APB, reset and scan pins lie on the
+south edge with clk at its centre.
+
+On ASAP7, signals route on M1 to M6 and M7 carries no wire of the block. The grid has followpin
+rails on M1 and M2, straps on M5 and M6, and top straps on M8 and M9, which carry the supply
+pins. The M8 straps lie above M6 straps, and the via stacks between them use only small M7
+landing pads. On IHP, signals route on Metal1 to Metal5. The grid has Metal1 rails and straps on
+TopMetal1 and TopMetal2, with the supply pins on TopMetal2. Parallel TopMetal2 lines wider than
+5 um keep 5 um apart, rings included.
+
+6 Clocking
+==========
+
+clk and pclk are asynchronous. The tree builder builds the clk tree from the clk pin at the south
+centre, so that gated and free branches are balanced together. One clock gate serves each stage
+of each pair of metric units, and one each stage of the front and back ends, enabled by the valid
+bit of the symbol entering that stage. Each gate is sized to its bank (ICGx1 to ICGx5 on ASAP7;
+sg13g2_slgcp_1 with buffers below it on IHP, whose fanout limit is 8). scan_en holds every gate
+open in shift. The limits are 350 ps of insertion delay and 80 ps of skew on ASAP7, and 2.7 ns and
+0.5 ns on IHP. The ASAP7 tree uses LVT buffers and is estimated with M5 wire resistance.
+
+7 Resets
+========
+
+Each domain has an active-low reset, asserted asynchronously into a reset synchronizer
+(dmap_reset_sync) and released after two edges of that domain's clock. Every other flop takes a
+synchronous clear from the synchronizer's output, because no ASAP7 scan flop has an asynchronous
+reset. A third synchronizer in the pclk domain, reset asynchronously by either reset and released
+two pclk edges after the core's release, tells the APB slave at once that the core is in reset.
+The three synchronizers are the only flops outside the scan chains, and test_mode bypasses them
+so that the reset ports drive the clears. The holding registers of the APB bridge and the core's
+read-data register have no reset, because the handshake qualifies them. What each reset alone does
+and its minimum length are given in the interface document, section 5.
+
+8 Scan
+======
+
+Full scan uses eight chains, balanced to within 10% of one length and stitched by location after
+the first global placement. A chain that changes clock has a lockup latch. scan_en drives a buffer
+tree and the test enables of the clock gates.
