@@ -83,7 +83,8 @@ label, which is its most significant bit. A positive LLR favours a 0. For 16APSK
 --------------------------
 
 The input port register loads s_axis_tvalid and s_axis_tdata at every rising edge of clk. A
-symbol in the port register is accepted unless it is too early. With N metric units, a symbol of
+symbol in the port register is accepted unless it is too early. It is accepted on the next edge,
+which moves it from the port register into the pipeline. With N metric units, a symbol of
 P points is folded over F = ceil(P / N) cycles, so F is 2 for 16APSK and 4 for 32APSK at N = 8.
 After a symbol of modulation m is accepted, the next symbol is accepted no sooner than F(m)
 cycles later. A symbol that comes earlier is dropped: it produces no output, the sticky
@@ -196,8 +197,8 @@ edges of that domain's clock. Table 6 gives what each reset alone does.
    ========  ==================================================================================
 
 The minimum length of rst_n is 2 clk cycles, and of presetn 2 pclk cycles. Asserted together,
-each must still meet its own minimum. A symbol is accepted from the third rising edge of clk after
-rst_n rises, when rst_n rises at least a setup time before the first. The first APB transfer that
+each must still meet its own minimum. The input port register loads its first symbol on the third rising edge of clk
+after rst_n rises, when rst_n rises at least a setup time before the first. The first APB transfer that
 completes normally is one whose setup phase is sampled at or after the third rising edge of pclk
 after presetn rises, and at or after the third rising edge of pclk that follows the release of the
 core reset (2 clk edges after rst_n rises). An earlier one ends with PSLVERR, or after presetn is
