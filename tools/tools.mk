@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# tools.mk    Tools of the flow and their command lines
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL  = gatesyn
+LAYOUT_TOOL = laypnr
+SIM_TOOL    = poppy
+EQUIV_TOOL  = eqcheck
+
+# Version lines, which go into the stamps of the stages that use them
+SYNTH_VERSION  = $(shell $(SYNTH_TOOL) --version)
+LAYOUT_VERSION = $(shell $(LAYOUT_TOOL) --version)
+SIM_VERSION    = $(shell $(SIM_TOOL) --version)
+EQUIV_VERSION  = $(shell $(EQUIV_TOOL) --version)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SCRIPT = tools/synth.tcl
+
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT) \
+    top      $(LEVEL) \
+    units    $(UNITS) \
+    sources  "$(RTL_FILES)" \
+    liberty  "$(KIT_LIBERTY)" \
+    lef      "$(KIT_LEF)" \
+    dont_use "$(KIT_DONT_USE)" \
+    sdc      $(FLOW_SDC) \
+    threads  $(THREADS) \
+    out      $(SYNTH_DIR)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The layout steps take OpenROAD's command line and Tcl
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_RUN = $(SIM_TOOL) sim
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_HOOK  = tools/eqcheck/run.sh
+EQUIV_JOB   = tools/eqcheck/job.yaml
+EQUIV_FILES = $(EQUIV_HOOK) $(EQUIV_JOB) tools/eqcheck/strip_ports.py
+
+EQUIV_RUN = $(EQUIV_HOOK) \
+    --dir     $(EQUIV_DIR) \
+    --top     $(LEVEL) \
+    --units   $(UNITS) \
+    --synth   $(SYNTH_DIR)/netlist.v \
+    --netlist $(EQUIV_NETLIST) \
+    --hints   $(EQUIV_HINTS) \
+    --job     $(EQUIV_JOB) \
+    --threads $(THREADS) \
+    --sources "$(RTL_FILES)" \
+    --liberty "$(KIT_LIBERTY)"
