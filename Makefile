@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# Makefile    Synthesis, layout and equivalence of both levels
+# ----------------------------------------------------------------------------
+
+LEVEL   ?= dmap_asap7
+UNITS   ?= 8
+BUILD   ?= build
+THREADS  = 8
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: synth equiv FORCE
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+FORCE:
+
+ifeq ($(filter $(LEVEL),dmap_asap7 dmap_ihp),)
+$(error LEVEL must be dmap_asap7 or dmap_ihp)
+endif
+
+# ----------------------------------------------------------------------------
+# Kits
+# ----------------------------------------------------------------------------
+
+# ASAP7 at the SS corner, LVT first, with RVT and SLVT where timing needs them
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+ASAP7_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                    $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+ASAP7_LEF     = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The platform's bars, scan flops, clock gates for inference, and the flops
+# that have no scan twin. DFFASRHQNx1 stays for the reset synchronizers.
+ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# IHP SG13G2 at the slow corner, 1.08 V and 125 C
+IHP_DIR      = $(FLOW_HOME)/platforms/ihp-sg13g2
+IHP_LIBERTY  = $(IHP_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IHP_LEF      = $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef
+IHP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+KIT_dmap_asap7 = ASAP7
+KIT_dmap_ihp   = IHP
+KIT            = $(KIT_$(LEVEL))
+KIT_LIBERTY    = $($(KIT)_LIBERTY)
+KIT_LEF        = $($(KIT)_LEF)
+KIT_DONT_USE   = $($(KIT)_DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# Every rtl/*.sv, the package first, with the clock gate of this level's kit
+GATE_asap7  = rtl/dmap_clock_gate_ihp.sv
+GATE_ihp    = rtl/dmap_clock_gate_asap7.sv
+PACKAGE     = rtl/dmap_tables_pkg.sv
+RTL_FILES   = $(PACKAGE) $(filter-out $(PACKAGE) $(GATE_$(LEVEL:dmap_%=%)),$(sort $(wildcard rtl/*.sv)))
+
+# The flow's constraints leave scan_en and test_mode free
+FLOW_SDC    = constraints/$(LEVEL).sdc
+SDC_FILES   = $(wildcard constraints/$(LEVEL)*.sdc)
+
+SYNTH_DIR   = $(BUILD)/$(LEVEL)/$(if $(filter 8,$(UNITS)),synth,synth_n$(UNITS))
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# $(call stamp,FILE,INPUTS,WORDS) writes the sha256 of the inputs and the
+# words into FILE, and touches it only when that text changes. A stage that
+# depends on its stamp then redoes when the content of its inputs changes,
+# never for a new date alone.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); printf '%s\n' '$(subst ','\'',$(3))'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(KIT_LIBERTY) $(KIT_LEF) $(SYNTH_SCRIPT)
+
+synth: $(SYNTH_DIR)/netlist.v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_RUN))
+
+$(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/counts.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The last netlist of the flow, proved against the RTL with scan_en at 0 and
+# without the scan outputs. The layout include may name a later one.
+EQUIV_NETLIST ?= $(BUILD)/$(LEVEL)/3_place.v
+EQUIV_DIR      = $(BUILD)/$(LEVEL)/equiv
+EQUIV_HINTS    = $(SYNTH_DIR)/stages
+EQUIV_INPUTS   = $(RTL_FILES) $(KIT_LIBERTY) $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v \
+                 $(EQUIV_FILES)
+
+equiv: $(EQUIV_DIR)/verdict.txt
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v FORCE
+	$(call stamp,$@,$(EQUIV_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV_RUN))
+
+$(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
+	$(EQUIV_RUN)
