@@ -118,3 +118,24 @@ $(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v FORCE
 
 $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
 	$(EQUIV_RUN)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Bench, flow through placement, equivalence, early sign-off and floorplan
+# check of one level; 'make ci' runs both levels side by side.
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-level ci-dmap_asap7 ci-dmap_ihp
+
+ci:
+	$(MAKE) -j2 ci-dmap_asap7 ci-dmap_ihp
+
+ci-dmap_asap7 ci-dmap_ihp:
+	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=7 ci-level 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
+
+ci-level:
+	signoff run signoff/$(LEVEL).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
+	$(MAKE) place equiv check_floorplan
+	signoff run signoff/$(LEVEL).toml -j 4 --early $(BUILD)/$(LEVEL)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early

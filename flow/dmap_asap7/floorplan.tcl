@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl    Outline, grid, pins and regions of dmap_asap7
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Margins step by 4 rows and 25 sites (1.08 by 1.35 um), which keeps their
+# ratio at 1.25 with both on the placement grid.
+set cell_area [netlist_cell_area]
+lassign [outline_by_area $cell_area $utilization $aspect $site_name 2.0 1.35 1.08] die core
+initialize_floorplan -die_area $die -core_area $core -site $site_name
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set west  [ports_in_order {s_axis_tvalid s_axis_tdata*}]
+set east  [ports_in_order {m_axis_tvalid m_axis_tdata*}]
+set apb   [ports_in_order {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}]
+set test  [ports_in_order {rst_n test_mode scan_en}]
+foreach in [ports_in_order scan_in*] out [ports_in_order scan_out*] {
+    lappend test $in $out
+}
+
+set die_width  [expr {[lindex $die 2] - [lindex $die 0]}]
+set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
+
+# West and east groups share their heights, the west group centred
+set side_pitch 0.96
+set start [expr {[lindex $die 1] + ($die_height - ([llength $west] - 1) * $side_pitch) / 2}]
+set heights [place_pin_row $west west M4 $start $side_pitch]
+place_pin_row $east east M4 [lindex $heights 0] $side_pitch
+
+# clk at the centre of the south edge, APB to its west, resets and scan east,
+# at up to 12 tracks a pin as the APB group allows
+set centre [lindex [place_pin_row clk south M5 [expr {[lindex $die 0] + $die_width / 2 - 0.024}] 0.048] 0]
+set tracks [expr {min(12, int(($centre - [lindex $core 0]) / ([llength $apb] + 1) / 0.048))}]
+if {$tracks < 2} { error "the APB pins do not fit west of clk" }
+set south_pitch [expr {$tracks * 0.048}]
+place_pin_row $apb south M5 [expr {$centre - [llength $apb] * $south_pitch}] $south_pitch
+place_pin_row $test south M5 [expr {$centre + 2 * $south_pitch}] $south_pitch
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M8 straps lie on every other M6 strap pair, joined through M7 landing
+# pads only, so M7 holds no wire of the block.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M9 -width 0.44  -spacing 0.2   -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M8} -split_cuts {M7 2.7}
+add_pdn_connect -grid core -layers {M8 M9}
+pdngen
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# Judged at the first placement, no region shortened the critical paths,
+# which lie in the front end's logic, so none is kept unless asked for. All
+# of them took the worst slack from -249 to -266 ps, as the units' own paths
+# shortened and the front end's and the tree's lengthened. The array alone
+# changed nothing. The LLR stage sits beside the east pins, a twentieth of
+# the core beyond them at each end, and the regions leave 11% of the core
+# free, a point above the floor, since their boxes snap to rows and sites.
+if {![info exists region_kinds]} {
+    set region_kinds {}
+}
+if {[llength $region_kinds]} {
+    set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
+    lassign [pin_span $east east] low high
+    set low  [expr {max(0.0, ($low - [lindex $core 1]) / $core_height - 0.05)}]
+    set high [expr {min(1.0, ($high - [lindex $core 1]) / $core_height + 0.05)}]
+    dmap_regions 0.11 $low $high $region_kinds
+}

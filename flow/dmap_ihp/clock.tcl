@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# clock.tcl    Clock tree settings of dmap_ihp
+# ----------------------------------------------------------------------------
+
+# The library's fanout limit of 8 binds the tree too, leaves included.
+clock_tree_synthesis -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -balance_levels
+set_propagated_clock [all_clocks]

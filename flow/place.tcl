@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# place.tcl    Placement stage with scan stitching
+# ----------------------------------------------------------------------------
+
+set flow  [file dirname [file normalize [info script]]]
+set level $flow/$::env(DESIGN_NAME)
+foreach file [glob $flow/lib/*.tcl] { source $file }
+
+set_thread_count $::env(NUM_CORES)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+set design_db $::env(RESULTS_DIR)/2_floorplan.odb
+source $level/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_sdc_strict $::env(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# A first placement by wire length alone gives the flops places to stitch by.
+global_placement -density $place_density -skip_io
+set chains [scan_stitch $scan_chains]
+report_scan_chains $chains $reports/3_scan_chains.txt
+global_connect
+check_supplies
+check_constrained $reports/3_check_setup.txt
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -skip_initial_place
+estimate_parasitics -placement
+repair_design
+
+# Sizing and buffering for setup here took the worst slack between registers
+# from -255 to +26 ps on ASAP7 and from -0.35 to +0.16 ns on IHP. Pins are
+# not swapped, so the logic stays as synthesized.
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+global_connect
+check_supplies
+check_constrained $reports/3_check_setup.txt
+
+save_stage 3_place

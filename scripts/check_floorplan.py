@@ -1,0 +1,446 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_floorplan.py    Placed layout against floorplan and scan targets
+# ----------------------------------------------------------------------------
+"""Check a placed layout against its floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+
+ASAP7 = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
+IHP = os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2", "lef")
+
+LEVELS = {
+    "dmap_asap7": {
+        "lefs": [os.path.join(ASAP7, "asap7_tech_1x_201209.lef")]
+        + [os.path.join(ASAP7, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")],
+        "layers": ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"],
+        "signal_top": "M6",
+        "supply_pins": {"M8", "M9"},
+        "free_layer": "M7",
+        "scan_flop": r"^SDFH",
+        "scan_in": "SI",
+        "scan_out": "QN",
+        "lockup": r"^DLLx",
+        "lockup_pins": ("D", "Q"),
+        "passing": r"^(BUF|HB|INV)",
+    },
+    "dmap_ihp": {
+        "lefs": [os.path.join(IHP, "sg13g2_tech.lef"), os.path.join(IHP, "sg13g2_stdcell.lef")],
+        "layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"],
+        "signal_top": "Metal5",
+        "supply_pins": {"TopMetal2"},
+        "free_layer": None,
+        "scan_flop": r"^sg13g2_sdfrbp",
+        "scan_in": "SCD",
+        "scan_out": "Q",
+        "lockup": r"^sg13g2_dllrq",
+        "lockup_pins": ("D", "Q"),
+        "passing": r"^sg13g2_(buf|inv|dlygate)",
+    },
+}
+
+UTILIZATION = 0.62
+RATIO = 1.25
+PLACED_LIMIT = 0.80
+CHAINS = 8
+BALANCE = 0.10
+SYNC_FIRST = r"_sync[./]stage1"
+WIDE_TOPMETAL2 = 5.0
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    """Cell sizes in um and the site sizes from LEF files."""
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and len(words) > 1:
+                    name = words[1]
+                elif words[0] == "SIZE" and name is not None:
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return sizes
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def statements(text):
+    """Statements of a DEF section, one per '- ... ;'."""
+    for part in re.split(r"\n\s*-\s", "\n" + text)[1:]:
+        yield part.rsplit(";", 1)[0]
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\b.*?$(.*?)^END {name}\b", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["units"] = units
+    die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    design["die"] = die
+
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((site, int(x), int(y), int(count_x), int(step_x)))
+    design["rows"] = rows
+
+    components = {}
+    for body in statements(section(text, "COMPONENTS")):
+        words = body.split()
+        name, master = unescape(words[0]), words[1]
+        placed = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)
+        components[name] = (master, (int(placed.group(2)), int(placed.group(3))) if placed else None)
+    design["components"] = components
+
+    pins = {}
+    for body in statements(section(text, "PINS")):
+        name = unescape(body.split()[0])
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)\s+(?:MASK\s+\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)
+        placed = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", body)
+        shapes = []
+        if placed:
+            px, py, orient = int(placed.group(1)), int(placed.group(2)), placed.group(3)
+            for layer, x0, y0, x1, y1 in layers:
+                cx, cy = (int(x0) + int(x1)) / 2, (int(y0) + int(y1)) / 2
+                dx, dy = {"N": (cx, cy), "S": (-cx, -cy), "W": (-cy, cx), "E": (cy, -cx),
+                          "FN": (-cx, cy), "FS": (cx, -cy), "FW": (cy, cx), "FE": (-cy, -cx)}[orient]
+                shapes.append((layer, px + dx, py + dy))
+        pins[name] = shapes
+    design["pins"] = pins
+
+    nets = {}
+    for body in statements(section(text, "NETS")):
+        words = body.split()
+        name = unescape(words[0])
+        members = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+")[0])]
+        nets[name] = members
+    design["nets"] = nets
+
+    # A wire has two points, and a point followed by a name is a via
+    wires = []
+    segment = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(?:\s+\+\s+SHAPE\s+\S+)?\s+\([^)]*\)\s*(\(|\S+)")
+    for body in statements(section(text, "SPECIALNETS")):
+        for layer, width, following in segment.findall(body):
+            if following == "(":
+                wires.append((layer, int(width)))
+        for layer in re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", body):
+            wires.append((layer, 0))
+    design["special_wires"] = wires
+    design["special_text"] = section(text, "SPECIALNETS")
+    design["signal_text"] = section(text, "NETS")
+    return design
+
+
+def read_netlist_area(path, sizes):
+    area = 0.0
+    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\\?\S+\s*\(")
+    with open(path) as netlist:
+        for line in netlist:
+            match = pattern.match(line)
+            if match and match.group(1) in sizes:
+                width, height = sizes[match.group(1)]
+                area += width * height
+    return area
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+class Verdict:
+    def __init__(self):
+        self.failed = 0
+
+    def __call__(self, ok, name, text):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<16} {text}")
+        if not ok:
+            self.failed += 1
+
+
+def core_box(design):
+    rows = design["rows"]
+    ys = sorted({row[2] for row in rows})
+    height = min(b - a for a, b in zip(ys, ys[1:])) if len(ys) > 1 else 0
+    x0 = min(row[1] for row in rows)
+    x1 = max(row[1] + row[3] * row[4] for row in rows)
+    return x0, ys[0], x1, ys[-1] + height, rows[0][4]
+
+
+def check_outline(design, verdict, sizes, netlist):
+    units = design["units"]
+    dx0, dy0, dx1, dy1 = design["die"]
+    width, height = dx1 - dx0, dy1 - dy0
+    verdict(4 * width == 5 * height, "die ratio",
+            f"{width / units:.3f} x {height / units:.3f} um, {width / height:.5f}")
+
+    cx0, cy0, cx1, cy1, site = core_box(design)
+    miss = abs((cx1 - cx0) - RATIO * (cy1 - cy0))
+    verdict(miss <= site / 8 + 1, "core ratio",
+            f"{(cx1 - cx0) / units:.3f} x {(cy1 - cy0) / units:.3f} um, off by {miss / units:.3f} um")
+
+    left, right, bottom, top = cx0 - dx0, dx1 - cx1, cy0 - dy0, dy1 - cy1
+    margins_ok = abs(left - right) <= 1 and abs(bottom - top) <= 1 and abs(left / bottom - RATIO) <= 0.005 * RATIO
+    verdict(margins_ok, "margins",
+            f"x {left / units:.3f}/{right / units:.3f} um, y {bottom / units:.3f}/{top / units:.3f} um, ratio {left / bottom:.4f}")
+
+    core_area = (cx1 - cx0) * (cy1 - cy0) / units ** 2
+    placed = 0.0
+    for master, _ in design["components"].values():
+        if master in sizes:
+            placed += sizes[master][0] * sizes[master][1]
+    if netlist:
+        synthesized = read_netlist_area(netlist, sizes)
+        share = synthesized / core_area
+        verdict(abs(share - UTILIZATION) <= 0.015, "utilization",
+                f"synthesized cells fill {100 * share:.1f}% of the core, target {100 * UTILIZATION:.0f}%")
+    share = placed / core_area
+    verdict(UTILIZATION - 0.02 <= share <= PLACED_LIMIT, "placed fill",
+            f"placed cells and taps fill {100 * share:.1f}% of the core, at most {100 * PLACED_LIMIT:.0f}%")
+
+
+def ordered(pins, prefix, valid):
+    bits = sorted((int(m.group(1)), name) for name in pins
+                  for m in [re.fullmatch(re.escape(prefix) + r"\[(\d+)\]", name)] if m)
+    return [valid] + [name for _, name in bits]
+
+
+def pin_centre(design, name):
+    shapes = design["pins"].get(name) or []
+    if not shapes:
+        return None
+    layer, x, y = shapes[0]
+    return x, y, layer
+
+
+def check_pins(design, verdict):
+    units = design["units"]
+    dx0, dy0, dx1, dy1 = design["die"]
+    pins = design["pins"]
+    west = ordered(pins, "s_axis_tdata", "s_axis_tvalid")
+    east = ordered(pins, "m_axis_tdata", "m_axis_tvalid")
+    supply = {name for name in pins if name in ("VDD", "VSS")}
+    south = [name for name in pins if name not in set(west) | set(east) | supply]
+
+    tolerance = 0.5 * units
+    sides = {"west": (west, lambda x, y: abs(x - dx0) <= tolerance),
+             "east": (east, lambda x, y: abs(x - dx1) <= tolerance),
+             "south": (south, lambda x, y: abs(y - dy0) <= tolerance)}
+    for side, (names, on_edge) in sides.items():
+        wrong = [name for name in names if not pin_centre(design, name) or not on_edge(*pin_centre(design, name)[:2])]
+        verdict(not wrong, f"{side} side", f"{len(names)} pins" + (f", off the edge: {wrong[:5]}" if wrong else ""))
+
+    heights = [pin_centre(design, name)[1] for name in west if pin_centre(design, name)]
+    steps = [b - a for a, b in zip(heights, heights[1:])]
+    even = len(set(steps)) == 1 and steps[0] > 0 if steps else False
+    verdict(even, "west order", f"{len(heights)} pins north in bit order" +
+            (f" at {steps[0] / units:.3f} um" if even else f", steps {sorted(set(steps))[:4]}"))
+    middle = (heights[0] + heights[-1]) / 2 if heights else 0
+    verdict(abs(middle - (dy0 + dy1) / 2) <= max(steps or [0]) / 2 + 1, "west centred",
+            f"middle at {middle / units:.3f} um, die middle {(dy0 + dy1) / 2 / units:.3f} um")
+
+    mirrored = [pin_centre(design, e)[1] for e in east if pin_centre(design, e)]
+    bad = [east[k] for k, y in enumerate(mirrored) if k >= len(heights) or y != heights[k]]
+    verdict(not bad, "east mirror", f"{len(mirrored)} pins at the heights of west pins 0 to {len(mirrored) - 1}" +
+            (f", mismatched: {bad[:5]}" if bad else ""))
+
+    clk = pin_centre(design, "clk")
+    xs = sorted(pin_centre(design, name)[0] for name in south if pin_centre(design, name))
+    pitch = min((b - a for a, b in zip(xs, xs[1:]) if b > a), default=units)
+    centre = (dx0 + dx1) / 2
+    verdict(clk is not None and abs(clk[0] - centre) <= pitch, "clk centre",
+            f"clk at {clk[0] / units:.3f} um, south middle {centre / units:.3f} um" if clk else "clk has no pin")
+
+
+def check_layers(design, verdict, config, setup):
+    layers = config["layers"]
+    top = config["signal_top"]
+    with open(setup) as handle:
+        text = handle.read()
+    for kind in ("signal", "clock"):
+        match = re.search(rf"^set\s+{kind}_layers\s+(\S+)-(\S+)", text, re.M)
+        ok = bool(match) and match.group(1) in layers and match.group(2) in layers and \
+            layers.index(match.group(2)) <= layers.index(top)
+        verdict(ok, f"{kind} layers", f"{match.group(1)}-{match.group(2)}, top {top}" if match else "not set")
+
+    high = [name for name, shapes in design["pins"].items() if name not in ("VDD", "VSS")
+            for layer, _, _ in shapes if layers.index(layer) > layers.index(top)]
+    verdict(not high, "signal pins", f"all on {layers[0]} to {top}" + (f", above: {high[:5]}" if high else ""))
+
+    supply = {layer for name in ("VDD", "VSS") for layer, _, _ in design["pins"].get(name, [])}
+    verdict(bool(supply) and supply <= config["supply_pins"], "supply pins",
+            f"on {', '.join(sorted(supply))}, plan {', '.join(sorted(config['supply_pins']))}")
+
+    signal_wires = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", design["signal_text"]))
+    above = sorted(layer for layer in signal_wires if layer in layers and layers.index(layer) > layers.index(top))
+    verdict(not above, "signal wires", "none above " + top if not above else f"on {above}")
+
+    free = config["free_layer"]
+    if free:
+        wires = [width for layer, width in design["special_wires"] if layer == free]
+        verdict(not wires, f"{free} free", f"{len(wires)} supply wires on {free}, vias' landing pads only")
+    else:
+        check_wide_spacing(design, verdict)
+
+
+def check_wide_spacing(design, verdict):
+    """Parallel TopMetal2 lines wider than 5 um keep 5 um apart."""
+    units = design["units"]
+    lines = []
+    for match in re.finditer(r"(?:ROUTED|NEW)\s+TopMetal2\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)",
+                             design["special_text"]):
+        width, x0, y0, x1, y1 = match.groups()
+        width = int(width)
+        x0, y0 = int(x0), int(y0)
+        x1 = x0 if x1 == "*" else int(x1)
+        y1 = y0 if y1 == "*" else int(y1)
+        lines.append((width, min(y0, y1), max(y0, y1), min(x0, x1), max(x0, x1)))
+    close = 0
+    wide = [line for line in lines if line[0] > WIDE_TOPMETAL2 * units]
+    for width, y0, y1, x0, x1 in wide:
+        for other in lines:
+            if other[1:] == (y0, y1, x0, x1):
+                continue
+            gap = abs(other[1] - y0) - (width + other[0]) / 2
+            if gap < WIDE_TOPMETAL2 * units and other[4] > x0 and other[3] < x1:
+                close += 1
+    verdict(close == 0, "TopMetal2 gaps",
+            f"{len(lines)} lines, {len(wide)} wider than {WIDE_TOPMETAL2:g} um, {close} closer than {WIDE_TOPMETAL2:g} um")
+
+
+def trace_chains(design, config):
+    components = design["components"]
+    by_pin = defaultdict(list)
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            by_pin[(inst, pin)].append(net)
+    net_of = {key: nets[0] for key, nets in by_pin.items()}
+    scan_flop = re.compile(config["scan_flop"])
+    lockup = re.compile(config["lockup"])
+    passing = re.compile(config["passing"])
+
+    def next_stop(net, chain):
+        """The scan input, lockup or port that a chain's net leads to,
+        through buffers and inverters."""
+        seen = set()
+        frontier = [net]
+        for _ in range(12):
+            following = []
+            for current in frontier:
+                if current in seen:
+                    continue
+                seen.add(current)
+                for inst, pin in design["nets"].get(current, []):
+                    if inst == "PIN" and pin == f"scan_out[{chain}]":
+                        return ("port", pin)
+                    master = components.get(inst, ("", None))[0]
+                    if pin == config["scan_in"] and scan_flop.search(master):
+                        return ("flop", inst)
+                    if pin == config["lockup_pins"][0] and lockup.search(master):
+                        return ("lockup", inst)
+                    if passing.search(master) and pin != "Y" and pin != "X":
+                        for out in ("Y", "X"):
+                            if (inst, out) in net_of:
+                                following.append(net_of[(inst, out)])
+            frontier = following
+        return None
+
+    chains = []
+    for chain in range(CHAINS):
+        start = [net for net, members in design["nets"].items() if ("PIN", f"scan_in[{chain}]") in members]
+        flops, lockups, last, broken = 0, 0, None, None
+        net = start[0] if start else None
+        visited = set()
+        while net is not None:
+            stop = next_stop(net, chain)
+            if stop is None:
+                broken = f"stops after {last or 'scan_in'}"
+                break
+            kind, name = stop
+            if kind == "port":
+                break
+            if name in visited:
+                broken = f"loops at {name}"
+                break
+            visited.add(name)
+            if kind == "flop":
+                flops += 1
+                last = name
+                net = net_of.get((name, config["scan_out"]))
+            else:
+                lockups += 1
+                net = net_of.get((name, config["lockup_pins"][1]))
+            if net is None:
+                broken = f"open after {name}"
+        if not start:
+            broken = "scan_in has no net"
+        chains.append((flops, lockups, last, broken))
+    return chains
+
+
+def check_scan(design, verdict, config):
+    chains = trace_chains(design, config)
+    scan_flop = re.compile(config["scan_flop"])
+    total = sum(1 for master, _ in design["components"].values() if scan_flop.search(master))
+    for index, (flops, lockups, last, broken) in enumerate(chains):
+        verdict(broken is None, f"chain {index}",
+                f"{flops} flops, {lockups} lockups, last {last}" + (f", {broken}" if broken else ""))
+    lengths = [chain[0] for chain in chains]
+    longest = max(lengths) if lengths else 0
+    spread = (longest - min(lengths)) / longest if longest else 1.0
+    verdict(spread <= BALANCE, "chain balance",
+            f"lengths {min(lengths)} to {longest}, {100 * spread:.1f}% apart, at most {100 * BALANCE:.0f}%")
+    verdict(sum(lengths) == total, "chain cover", f"{sum(lengths)} of {total} scan flops in the chains")
+    ends = [chain[2] for chain in chains if chain[2] and re.search(SYNC_FIRST, chain[2])]
+    verdict(not ends, "chain ends", "no chain ends on a synchronizer's first stage" if not ends else f"{ends}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("--def", dest="def_file", help="placed DEF, default build/LEVEL/3_place.def")
+    parser.add_argument("--netlist", help="synthesized netlist, default build/LEVEL/synth/netlist.v")
+    parser.add_argument("--setup", help="layout settings, default flow/LEVEL/setup.tcl")
+    args = parser.parse_args()
+
+    config = LEVELS[args.level]
+    def_file = args.def_file or os.path.join("build", args.level, "3_place.def")
+    netlist = args.netlist or os.path.join("build", args.level, "synth", "netlist.v")
+    setup = args.setup or os.path.join("flow", args.level, "setup.tcl")
+
+    sizes = read_lef_sizes(config["lefs"])
+    design = read_def(def_file)
+    verdict = Verdict()
+    check_outline(design, verdict, sizes, netlist if os.path.exists(netlist) else None)
+    check_pins(design, verdict)
+    check_layers(design, verdict, config, setup)
+    check_scan(design, verdict, config)
+
+    print(f"{args.level}: {verdict.failed} checks failed")
+    return 1 if verdict.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
