@@ -199,8 +199,10 @@ if {$dmap_mode eq "func"} {
     if {[llength $scan_data]} {
         # The chains carry no data outside shift, also where one passes
         # between clk and pclk through a lockup latch, so they are only bounded.
+        # make equiv proves the placed netlist with scan_en at 0 equal to the
+        # RTL, where no register reads a scan input: these paths are false.
         set_max_delay -ignore_clock_latency $shift_budget -to $scan_data
-        # The shift mode times their hold.
+        # The shift mode times their hold, and the same proof covers func.
         set_false_path -hold -to $scan_data
     }
 } elseif {$dmap_mode eq "flow"} {
