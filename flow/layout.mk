@@ -82,3 +82,15 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb
 
 # the placed netlist is written with the placed database
 $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb ;
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+pictures: doc/images/$(LEVEL)_place.png
+
+doc/images/$(LEVEL)_place.png: $(LAYOUT_DIR)/3_place.png
+	@mkdir -p $(dir $@)
+	convert $< -resize 640x -colors 32 PNG8:$@
