@@ -125,7 +125,7 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
 
 # Bench, flow through placement, equivalence, early sign-off and floorplan
 # check of one level; 'make ci' runs both levels side by side.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-level ci-dmap_asap7 ci-dmap_ihp
 
@@ -139,3 +139,12 @@ ci-level:
 	signoff run signoff/$(LEVEL).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
 	$(MAKE) place equiv check_floorplan
 	signoff run signoff/$(LEVEL).toml -j 4 --early $(BUILD)/$(LEVEL)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
+
+# ----------------------------------------------------------------------------
+# Generated tables and cases
+# ----------------------------------------------------------------------------
+
+.PHONY: tables
+
+tables:
+	python3 model/dmap_model.py --package rtl/dmap_tables_pkg.sv --cases tests/cases
