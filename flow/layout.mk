@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# layout.mk    Floorplan and placement stages of both levels
+# layout.mk    Layout stages of both levels, floorplan to GDS
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan place check_floorplan
+.PHONY: floorplan place check_floorplan cts global_route route final gds
 
 LAYOUT_DIR     = $(BUILD)/$(LEVEL)
 LAYOUT_REPORTS = $(LAYOUT_DIR)/reports
@@ -14,6 +14,9 @@ PLATFORM_dmap_ihp   = $(FLOW_HOME)/platforms/ihp-sg13g2
 # The stages run on the flow's constraints, and are judged on the functional
 # mode's
 FUNC_SDC ?= constraints/$(LEVEL)_func.sdc
+
+# The stages behind the clock tree time scan shift beside the flow's mode
+SHIFT_SDC ?= constraints/$(LEVEL)_shift.sdc
 
 # Kinds of regions to make in place of the level's own choice, to judge them
 # at placement: apb front broadcast units maxlog llr, or none
@@ -32,6 +35,8 @@ LAYOUT_ENV = DESIGN_NAME=$(LEVEL) \
              FUNC_SDC_FILE=$(FUNC_SDC) \
              $(if $(REGIONS),REGIONS="$(REGIONS)")
 
+TREE_ENV = $(LAYOUT_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC)
+
 LAYOUT_COMMON = $(wildcard flow/lib/*.tcl) flow/$(LEVEL)/setup.tcl flow/layout.mk \
                 $(sort $(SDC_FILES) $(FLOW_SDC) $(FUNC_SDC)) /opt/signoff/sdc.tcl tools/tools.mk
 
@@ -40,6 +45,18 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/netlist.v $(LAYOUT_COMMON) \
 
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_COMMON) \
                flow/place.tcl flow/report.tcl
+
+CTS_INPUTS   = $(LAYOUT_DIR)/3_place.odb $(LAYOUT_COMMON) \
+               flow/cts.tcl flow/$(LEVEL)/clock.tcl
+
+GRT_INPUTS   = $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_COMMON) \
+               flow/global_route.tcl flow/$(LEVEL)/route.tcl
+
+ROUTE_INPUTS = $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_COMMON) \
+               flow/detail_route.tcl flow/$(LEVEL)/route.tcl
+
+FINAL_INPUTS = $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_COMMON) \
+               flow/final.tcl flow/$(LEVEL)/route.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -71,6 +88,73 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/place.sha256
 $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE=$@ \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_LOGS)/3_picture.log
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+
+$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/3_place.odb FORCE
+	$(call stamp,$@,$(CTS_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_RUN) $(TREE_ENV))
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/cts.sha256
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	$(TREE_ENV) $(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(LAYOUT_LOGS)/4_cts.log
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing starts only from a global route without overflow whose
+# timing is nearly met, which the global route stage checks.
+global_route: $(LAYOUT_DIR)/5_1_grt.odb
+route: $(LAYOUT_DIR)/5_2_route.odb
+
+$(LAYOUT_DIR)/grt.sha256: $(LAYOUT_DIR)/4_cts.odb FORCE
+	$(call stamp,$@,$(GRT_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_RUN) $(TREE_ENV))
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/grt.sha256
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	$(TREE_ENV) $(LAYOUT_RUN) flow/global_route.tcl 2>&1 | tee $(LAYOUT_LOGS)/5_1_grt.log
+
+$(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/5_1_grt.odb FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_RUN) $(TREE_ENV))
+
+$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/route.sha256
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	$(TREE_ENV) $(LAYOUT_RUN) flow/detail_route.tcl 2>&1 | tee $(LAYOUT_LOGS)/5_2_route.log
+
+# ----------------------------------------------------------------------------
+# Fill, final database and GDS
+# ----------------------------------------------------------------------------
+
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/5_2_route.odb FORCE
+	$(call stamp,$@,$(FINAL_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_RUN) $(TREE_ENV))
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/final.sha256
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	$(TREE_ENV) $(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(LAYOUT_LOGS)/6_final.log
+
+$(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.odb ;
+
+# The cells' layouts are merged into the routed DEF by KLayout, with the
+# kit's layer map and the LEF files given at run time.
+GDS_TECH_dmap_asap7  = $(PLATFORM_dmap_asap7)/KLayout/asap7.lyt
+GDS_LEF_dmap_asap7   = $(ASAP7_LEF)
+GDS_CELLS_dmap_asap7 = $(foreach vt,L R SL,$(PLATFORM_dmap_asap7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TECH_dmap_ihp    = $(PLATFORM_dmap_ihp)/sg13g2.lyt
+GDS_LEF_dmap_ihp     = $(IHP_LEF)
+GDS_CELLS_dmap_ihp   = $(PLATFORM_dmap_ihp)/gds/sg13g2_stdcell.gds
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/def2gds.py
+	klayout -zz -r scripts/def2gds.py \
+	    -rd tech=$(GDS_TECH_$(LEVEL)) -rd lefs="$(GDS_LEF_$(LEVEL))" \
+	    -rd cells="$(GDS_CELLS_$(LEVEL))" -rd top=$(LEVEL) \
+	    -rd design=$< -rd out=$@ 2>&1 | tee $(LAYOUT_LOGS)/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -19,6 +19,9 @@ foreach {corner tag} {slow SS fast FF} {
     }
 }
 
+# Library names of each corner, for the scenes of the shift mode
+set corner_libraries {slow *_SS_* fast *_FF_*}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------

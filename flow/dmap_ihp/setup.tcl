@@ -12,6 +12,9 @@ define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
+# Library names of each corner, for the scenes of the shift mode
+set corner_libraries {slow *_slow_* fast *_fast_*}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl    Global route stage with repair and antennas
+# ----------------------------------------------------------------------------
+
+set flow  [file dirname [file normalize [info script]]]
+set level $flow/$::env(DESIGN_NAME)
+foreach file [glob $flow/lib/*.tcl] { source $file }
+
+set_thread_count $::env(NUM_CORES)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+set design_db $::env(RESULTS_DIR)/4_cts.odb
+source $level/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_constraints_after_tree $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $corner_libraries
+source $level/route.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# No -allow_congestion: any overflow stops the stage.
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_closure $reports 5_1_grt_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs $port_buffer
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+if {$diode_cell ne ""} {
+    repair_antennas $diode_cell -ratio_margin 30
+    check_placement
+    check_antennas -report_file $reports/5_1_antennas.txt
+}
+
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+check_constrained_after_tree $reports/5_1_check_setup.txt
+report_closure $reports 5_1_grt
+save_stage 5_1_grt
+
+# Detailed routing is worth its time only where timing is nearly met: the
+# worst setup slack must lie within 2% of the clk period.
+set floor [expr {-0.02 * [get_property [get_clocks clk] period]}]
+set worst [worst_slack -max]
+if {$worst < $floor} {
+    error "setup slack $worst at global route is below $floor, so detailed routing is not started"
+}
