@@ -12,20 +12,22 @@ the stage does not give yet.
 
 .. table:: Table 1. Runs.
 
-   ==========  =======  ==============  ===========  ========  =========  ====  ========  ===  ===============  ====================
-   Date        Commit   Level           Stage        WNS       TNS        Hold  Overflow  DRC  Cell area        Record
-   ==========  =======  ==============  ===========  ========  =========  ====  ========  ===  ===============  ====================
-   2026-12-25  732a954  dmap_asap7 N8   synthesis    +8.7 ps   0          \-    \-        \-   6,435 um2        synthesis.rst
-   2026-12-25  732a954  dmap_asap7 N11  synthesis    +3.9 ps   0          \-    \-        \-   8,087 um2        synthesis.rst
-   2026-12-25  732a954  dmap_ihp N8     synthesis    +0.130 ns 0          \-    \-        \-   860,483 um2      synthesis.rst
-   2026-12-25  732a954  dmap_ihp N11    synthesis    +0.054 ns 0          \-    \-        \-   1,073,854 um2    synthesis.rst
-   2026-12-25  9329657  dmap_asap7      placement    -255 ps   \-         \-    \-        \-   \-               placement.rst
+   ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
+   Date        Commit   Level           Stage        WNS        TNS        Hold       Overflow  DRC  Cell area        Record
+   ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
+   2026-12-25  732a954  dmap_asap7 N8   synthesis    +8.7 ps    0          \-         \-        \-   6,435 um2        synthesis.rst
+   2026-12-25  732a954  dmap_asap7 N11  synthesis    +3.9 ps    0          \-         \-        \-   8,087 um2        synthesis.rst
+   2026-12-25  732a954  dmap_ihp N8     synthesis    +0.130 ns  0          \-         \-        \-   860,483 um2      synthesis.rst
+   2026-12-25  732a954  dmap_ihp N11    synthesis    +0.054 ns  0          \-         \-        \-   1,073,854 um2    synthesis.rst
+   2026-12-25  9329657  dmap_asap7      placement    -255 ps    \-         \-         \-        \-   \-               placement.rst
                                         no repair
-   2026-12-25  9329657  dmap_ihp        placement    -0.35 ns  \-         \-    \-        \-   \-               placement.rst
+   2026-12-25  9329657  dmap_ihp        placement    -0.35 ns   \-         \-         \-        \-   \-               placement.rst
                                         no repair
-   2026-12-25  9329657  dmap_asap7      placement    +10.9 ps  0          \-    \-        \-   7,248 um2        placement.rst
-   2026-12-25  9329657  dmap_ihp        placement    +0.194 ns 0          \-    \-        \-   996,606 um2      placement.rst
-   ==========  =======  ==============  ===========  ========  =========  ====  ========  ===  ===============  ====================
+   2026-12-25  9329657  dmap_asap7      placement    +10.9 ps   0          \-         \-        \-   7,248 um2        placement.rst
+   2026-12-25  9329657  dmap_ihp        placement    +0.194 ns  0          \-         \-        \-   996,606 um2      placement.rst
+   2026-12-25  991ab56  dmap_asap7      routed       +27.3 ps   0          +5.5 ps    0         0    7,442 um2        routing.rst
+   2026-12-25  991ab56  dmap_ihp        routed       +0.109 ns  0          +0.068 ns  0         0    1,027,047 um2    routing.rst
+   ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
 runs/synthesis.rst gives the slack of the netlists as written too.
