@@ -43,6 +43,10 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -exit -threads $(THREADS)
 
 SIM_RUN = $(SIM_TOOL) sim
 
+# Gate-level runs of a netlist with the kit's cell models, paths and timing
+# checks off. The scripts add the file list, whose testbench top is tb.
+SIM_GATE_RUN = $(SIM_RUN) -nospecify --top tb -f
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
