@@ -178,3 +178,28 @@ pictures: doc/images/$(LEVEL)_place.png
 doc/images/$(LEVEL)_place.png: $(LAYOUT_DIR)/3_place.png
 	@mkdir -p $(dir $@)
 	convert $< -resize 640x -colors 32 PNG8:$@
+
+# ----------------------------------------------------------------------------
+# Gate-level simulation of the final netlist
+# ----------------------------------------------------------------------------
+
+.PHONY: scan_shift xcheck
+
+GATE_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+
+$(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb ;
+
+# Shift through all eight chains in test mode, against the chains traced in
+# the netlist
+scan_shift: $(GATE_NETLIST)
+	@mkdir -p $(LAYOUT_LOGS)
+	python3 scripts/scan_shift.py $(LEVEL) --netlist $(GATE_NETLIST) \
+	    --liberty "$(KIT_LIBERTY)" --sim "$(SIM_GATE_RUN)" \
+	    --report $(LAYOUT_REPORTS)/3_scan_chains.txt \
+	    --out $(LAYOUT_DIR)/scan_shift 2>&1 | tee $(LAYOUT_LOGS)/scan_shift.log
+
+# Both resets from an unknown start, in the functional mode
+xcheck: $(GATE_NETLIST)
+	@mkdir -p $(LAYOUT_LOGS)
+	python3 -B scripts/xcheck.py $(LEVEL) --netlist $(GATE_NETLIST) --sim "$(SIM_GATE_RUN)" \
+	    --out $(LAYOUT_DIR)/xcheck 2>&1 | tee $(LAYOUT_LOGS)/xcheck.log
