@@ -67,7 +67,9 @@ add_pdn_stripe -grid core -layer M9 -width 0.44  -spacing 0.2   -pitch 10.8 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -split_cuts {M7 2.7}
+# The wide-power V6 rule would draw M7 pads 32 nm tall, under the deck's
+# 44 nm vertical width, so the stack uses the default cut rule.
+add_pdn_connect -grid core -layers {M6 M8} -split_cuts {M7 2.7} -dont_use_vias {M7_M6widePWR1p152}
 add_pdn_connect -grid core -layers {M8 M9}
 pdngen
 
