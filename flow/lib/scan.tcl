@@ -209,7 +209,7 @@ proc scan_stitch {count} {
                 if {[info exists ::scan(lockup_tie)]} {
                     lassign $::scan(lockup_tie) tie_pin tie_master tie_output
                     set tie [odb::dbInst_create $block [$db findMaster $tie_master] "scan_lockup_${chain}_${group_index}_tie"]
-                    set tie_net [odb::dbNet_create $block "scan_lockup_${chain}_${group_index}_tie"]
+                    set tie_net [odb::dbNet_create $block "scan_lockup_${chain}_${group_index}_high"]
                     [$tie findITerm $tie_output] connect $tie_net
                     [$latch findITerm $tie_pin] connect $tie_net
                     place_beside $tie $previous
