@@ -42,3 +42,48 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and pclk"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register holds more than 12 writable bits, so the upper write data is ignored"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_apb.request", "u_core.u_apb.acknowledge"]
+reason = "four-phase request and acknowledge of the APB handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "presetn"]
+reason = "asynchronous resets into their reset synchronizers and the core-ready synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core.u_core_reset.stage2"]
+reason = "the core's released reset is the input of the pclk core-ready synchronizer, reset by either port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_apb.hold_address", "u_core.u_apb.hold_wdata", "u_core.u_apb.hold_write"]
+reason = "held from the request's rise until the acknowledge falls; the core reads them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_apb.read_data", "u_core.u_apb.read_error"]
+reason = "held by the core from the acknowledge's rise until the request falls; the bridge reads them only after the synchronized acknowledge rises"
