@@ -203,3 +203,33 @@ xcheck: $(GATE_NETLIST)
 	@mkdir -p $(LAYOUT_LOGS)
 	python3 -B scripts/xcheck.py $(LEVEL) --netlist $(GATE_NETLIST) --sim "$(SIM_GATE_RUN)" \
 	    --out $(LAYOUT_DIR)/xcheck 2>&1 | tee $(LAYOUT_LOGS)/xcheck.log
+
+# ----------------------------------------------------------------------------
+# Own checks of the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: own_checks
+
+CHECK_DIR     = $(LAYOUT_DIR)/checks
+CHECK_THREADS = 4
+CHECK_MODES   = func shift
+CHECK_ENV     = DESIGN_NAME=$(LEVEL) \
+                PLATFORM_DIR=$(PLATFORM_$(LEVEL)) \
+                RESULTS_DIR=$(LAYOUT_DIR) \
+                NUM_CORES=$(CHECK_THREADS) \
+                CHECK_DIR=$(CHECK_DIR)
+PYTHON_EXE   ?= python3
+
+# The checks read the final layout as it stands, so they never start a stage.
+own_checks:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	    log=$(CHECK_DIR)/clock_$$mode.log; \
+	    $(CHECK_ENV) CHECK_MODE=$$mode $(OPENROAD) -no_init -exit scripts/check_clock.tcl >$$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) |checks failed' $$log || { tail -5 $$log; status=1; }; \
+	done; \
+	$(PYTHON_EXE) scripts/check_layout.py $(LEVEL) --def $(LAYOUT_DIR)/6_final.def \
+	    --netlist $(SYNTH_DIR)/netlist.v --gds $(LAYOUT_DIR)/6_final.gds 2>&1 \
+	    | tee $(CHECK_DIR)/layout.log || status=1; \
+	exit $$status

@@ -29,6 +29,7 @@ LEVELS = {
         "lockup": r"^DLLx",
         "lockup_pins": ("D", "Q"),
         "passing": r"^(BUF|HB|INV)",
+        "fill": r"^(FILLER|DECAP)",
     },
     "dmap_ihp": {
         "lefs": [os.path.join(IHP, "sg13g2_tech.lef"), os.path.join(IHP, "sg13g2_stdcell.lef")],
@@ -42,6 +43,7 @@ LEVELS = {
         "lockup": r"^sg13g2_dllrq",
         "lockup_pins": ("D", "Q"),
         "passing": r"^sg13g2_(buf|inv|dlygate)",
+        "fill": r"^sg13g2_(fill|decap)",
     },
 }
 
@@ -52,6 +54,7 @@ CHAINS = 8
 BALANCE = 0.10
 SYNC_FIRST = r"_sync[./]stage1"
 WIDE_TOPMETAL2 = 5.0
+LANDING_PAD = 0.5
 
 
 # ----------------------------------------------------------------------------
@@ -150,6 +153,7 @@ def read_def(path):
             wires.append((layer, 0))
     design["special_wires"] = wires
     design["special_text"] = section(text, "SPECIALNETS")
+    design["via_text"] = section(text, "VIAS")
     design["signal_text"] = section(text, "NETS")
     return design
 
@@ -189,7 +193,7 @@ def core_box(design):
     return x0, ys[0], x1, ys[-1] + height, rows[0][4]
 
 
-def check_outline(design, verdict, sizes, netlist):
+def check_outline(design, verdict, sizes, netlist, fill=None):
     units = design["units"]
     dx0, dy0, dx1, dy1 = design["die"]
     width, height = dx1 - dx0, dy1 - dy0
@@ -209,7 +213,7 @@ def check_outline(design, verdict, sizes, netlist):
     core_area = (cx1 - cx0) * (cy1 - cy0) / units ** 2
     placed = 0.0
     for master, _ in design["components"].values():
-        if master in sizes:
+        if master in sizes and not (fill and re.search(fill, master)):
             placed += sizes[master][0] * sizes[master][1]
     if netlist:
         synthesized = read_netlist_area(netlist, sizes)
@@ -297,12 +301,90 @@ def check_layers(design, verdict, config, setup):
     above = sorted(layer for layer in signal_wires if layer in layers and layers.index(layer) > layers.index(top))
     verdict(not above, "signal wires", "none above " + top if not above else f"on {above}")
 
-    free = config["free_layer"]
-    if free:
-        wires = [width for layer, width in design["special_wires"] if layer == free]
-        verdict(not wires, f"{free} free", f"{len(wires)} supply wires on {free}, vias' landing pads only")
+    if config["free_layer"]:
+        check_free_layer(design, verdict, config)
     else:
         check_wide_spacing(design, verdict)
+
+
+def via_pads(design, layer):
+    """Each via's shape on a layer, as a box about the via's origin."""
+    pads = {}
+    for body in statements(design["via_text"]):
+        name = body.split()[0]
+        rects = re.findall(rf"\+\s+RECT\s+{layer}\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)
+        if rects:
+            xs = [int(rect[k]) for rect in rects for k in (0, 2)]
+            ys = [int(rect[k]) for rect in rects for k in (1, 3)]
+            pads[name] = (min(xs), min(ys), max(xs), max(ys))
+        rule = re.search(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", body)
+        if rule and layer in rule.groups():
+            cut = [int(v) for v in re.search(r"CUTSIZE\s+(\d+)\s+(\d+)", body).groups()]
+            spacing = re.search(r"CUTSPACING\s+(\d+)\s+(\d+)", body)
+            spacing = [int(v) for v in spacing.groups()] if spacing else [0, 0]
+            rowcol = re.search(r"ROWCOL\s+(\d+)\s+(\d+)", body)
+            rows, cols = [int(v) for v in rowcol.groups()] if rowcol else (1, 1)
+            enclosure = [int(v) for v in re.search(r"ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", body).groups()]
+            ex, ey = enclosure[:2] if rule.group(1) == layer else enclosure[2:]
+            half_x = (cols * cut[0] + (cols - 1) * spacing[0]) / 2 + ex
+            half_y = (rows * cut[1] + (rows - 1) * spacing[1]) / 2 + ey
+            pads[name] = (-half_x, -half_y, half_x, half_y)
+    return pads
+
+
+def check_free_layer(design, verdict, config):
+    """The free layer holds only the landing pads of the grid's via stacks:
+    each via's own shape there, and the short patches that the grid adds
+    beside a via for minimum area."""
+    free = config["free_layer"]
+    units = design["units"]
+    limit = LANDING_PAD * units
+    pads = via_pads(design, free)
+
+    boxes = []
+    for x, y, via in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", design["special_text"]):
+        if via in pads:
+            x0, y0, x1, y1 = pads[via]
+            boxes.append((int(x) + x0, int(y) + y0, int(x) + x1, int(y) + y1))
+    wide_pads = [box for box in boxes if box[2] - box[0] > limit or box[3] - box[1] > limit]
+
+    pieces = []
+    segment = re.compile(rf"(?:ROUTED|NEW)\s+{free}\s+(\d+)(?:\s+\+\s+SHAPE\s+(\S+))?\s+"
+                         r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)")
+    for width, shape, x0, y0, x1, y1 in segment.findall(design["special_text"]):
+        half = int(width) / 2
+        x0, y0 = int(x0), int(y0)
+        x1 = x0 if x1 == "*" else int(x1)
+        y1 = y0 if y1 == "*" else int(y1)
+        pieces.append((shape, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+    for rect in re.findall(rf"\+\s+RECT\s+{free}\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", design["special_text"]):
+        x0, y0, x1, y1 = map(int, rect)
+        pieces.append(("RECT", min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    polygons = len(re.findall(rf"\+\s+POLYGON\s+{free}\b", design["special_text"]))
+
+    by_row = defaultdict(list)
+    for box in boxes:
+        by_row[box[1] // limit].append(box)
+    wires = []
+    for piece in pieces:
+        _, x0, y0, x1, y1 = piece
+        if piece[0] != "DRCFILL" or x1 - x0 > limit or y1 - y0 > limit:
+            wires.append(piece)
+            continue
+        near = [b for row in range(int(y0 // limit) - 1, int(y1 // limit) + 2) for b in by_row.get(row, [])]
+        if not any(x0 <= b[2] and b[0] <= x1 and y0 <= b[3] and b[1] <= y1 for b in near):
+            wires.append(piece)
+    ok = not wires and not wide_pads and not polygons
+    text = f"{len(boxes)} via pads and {len(pieces) - len(wires)} patches on {free}, each {LANDING_PAD:g} um at most"
+    if wires:
+        shape, x0, y0, x1, y1 = wires[0]
+        text += (f", {len(wires)} other shapes, first {shape} from ({x0 / units:.3f}, {y0 / units:.3f}) "
+                 f"to ({x1 / units:.3f}, {y1 / units:.3f}) um")
+    if wide_pads:
+        text += f", {len(wide_pads)} pads over {LANDING_PAD:g} um"
+    if polygons:
+        text += f", {polygons} polygons"
+    verdict(ok, f"{free} free", text)
 
 
 def check_wide_spacing(design, verdict):
@@ -433,7 +515,7 @@ def main():
     sizes = read_lef_sizes(config["lefs"])
     design = read_def(def_file)
     verdict = Verdict()
-    check_outline(design, verdict, sizes, netlist if os.path.exists(netlist) else None)
+    check_outline(design, verdict, sizes, netlist if os.path.exists(netlist) else None, config["fill"])
     check_pins(design, verdict)
     check_layers(design, verdict, config, setup)
     check_scan(design, verdict, config)
