@@ -66,6 +66,17 @@ scheme = "synchroniser"
 from   = ["u_core.u_apb.request", "u_core.u_apb.acknowledge"]
 reason = "four-phase request and acknowledge of the APB handshake, each through a two-stage synchronizer"
 
+# Synthesis built the test-mode bypass of the core reset as an OA222 with its
+# consensus term, so rst_n keeps a structural path past test_mode = 0 into
+# these three flops, whose clear it merged with their enables. With test_mode
+# at 0 the term is redundant and rst_n cannot change them.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core.g_pair[0].g_slot.issue_flag", "u_core.g_pair[0].g_slot.issue_frame_start", "u_core.g_pair[0].g_slot.last_valid"]
+reason = "redundant consensus term of the test-mode reset bypass; no path with test_mode at 0"
+
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
