@@ -148,3 +148,26 @@ ci-level:
 
 tables:
 	python3 model/dmap_model.py --package rtl/dmap_tables_pkg.sv --cases tests/cases
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from its sources to GDS, then the sign-off command and the
+# project's own checks. Every check runs; any failure fails the target.
+LEVELS ?= dmap_asap7 dmap_ihp
+
+.PHONY: signoff signoff-level
+
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) LEVEL=$$level signoff-level || status=1; \
+	done; \
+	exit $$status
+
+signoff-level: gds
+	@status=0; \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) || status=1; \
+	$(MAKE) -k scan_shift xcheck own_checks check_floorplan || status=1; \
+	exit $$status
