@@ -41,9 +41,10 @@ the number of metric units N and the clock-gate cell. Every other module is shar
 ----------
 
 A received symbol z = r exp(j alpha), with the pilot tracker's phase estimate theta and phase
-variance sigma_p^2, is scored against point k of ring j (radius R_j, angle psi_k) by
+variance sigma_p^2, is scored against point k of ring j (radius R_j, angle psi_k) by::
 
-   metric_k = E_j + |w_k| + L(|w_k|),   |w_k|^2 = B_j + C_j cos(alpha - theta - psi_k)
+   metric_k = E_j + |w_k| + L(|w_k|)
+   |w_k|^2  = B_j + C_j cos(alpha - theta - psi_k)
 
 with the concentration kappa = 1 / sigma_p^2, the scaled radius A_j = 2 r R_j / sigma^2,
 B_j = kappa^2 + A_j^2, C_j = 2 kappa A_j, E_j = -R_j^2 / sigma^2, and the log-Bessel correction
@@ -108,8 +109,11 @@ which gives LLR 4 = 0.
 N is 8 or 11. Nine or ten units leave F unchanged, twelve gain nothing over eleven, and fewer than
 eight miss the throughput of one 16APSK symbol every two cycles and one 32APSK symbol every four.
 Each level takes whichever of 8 and 11 brings its first synthesis nearest its planned size of
-46,000 (dmap_asap7) or 33,000 (dmap_ihp) placed cells. The synthesis record in runs/ gives the
-counts and the choice.
+46,000 (dmap_asap7) or 33,000 (dmap_ihp) placed cells. Both levels take N = 8. On dmap_asap7 it
+gives 45,404 synthesized cells. On dmap_ihp it gives 63,166, because the IHP library has no complex
+cells like ASAP7's AO and OA families and its flops are large, so the planned size of dmap_ihp is
+corrected to about 63,000 synthesized and 68,000 placed cells. The synthesis record in runs/ gives
+the counts at both sizes.
 
 3 Tables
 ========
@@ -176,7 +180,7 @@ dmap_pipe instance that the profile enables.
    =============================================  ==========  ========
    Stage group                                    dmap_asap7  dmap_ihp
    =============================================  ==========  ========
-   CORDIC, with the concentration table alongside 6           5
+   CORDIC, concentration table alongside          6           5
    Per-ring terms                                 4           3
    Broadcast register and fold issue              1           1
    Metric unit                                    12          8
