@@ -54,10 +54,6 @@ module dmap_tb;
     localparam logic [11:0] REG_OVERRUNS    = 12'h00C;
     localparam logic [11:0] REG_NOISE_SCALE = 12'h010;
     localparam logic [11:0] REG_LLR_SCALE   = 12'h014;
-    localparam logic [11:0] REG_RADIUS16    = 12'h040;
-    localparam logic [11:0] REG_OFFSET32    = 12'h060;
-    localparam logic [11:0] REG_LABEL16     = 12'h100;
-    localparam logic [11:0] REG_LABEL32     = 12'h180;
     localparam logic [31:0] ID_VALUE        = 32'h444D_4150;
 
     string set_name [SETS] = '{"default", "alternate", "half", "saturate", "empty"};
@@ -251,7 +247,6 @@ module dmap_tb;
     longint core_release_edge = NEVER;    // clk edge on which the core leaves reset
     longint core_ready_cycle  = NEVER;    // first edge whose symbol can be accepted
     int     core_resets       = 0;
-    int     apb_resets        = 0;
     bit     flush_due         = 1'b0;
     bit     monitor_on        = 1'b0;
 
@@ -375,6 +370,7 @@ module dmap_tb;
     int          words           = 0;
     int          worst_latency [2] = '{0, 0};
     real         worst_spacing [2] = '{0.0, 0.0};
+    bit          figures         = 1'b0;
     int          burst_current   = 0;
     int          burst_count     = 0;
     bit          burst_modulation;
@@ -599,7 +595,6 @@ module dmap_tb;
     frames_t traffic_frames     = FRAMES_NONE;
     int      traffic_slack      = 0;      // idle cycles added, up to
     int      traffic_early      = 0;      // percent of symbols sent too early
-    int      traffic_modulation = -1;
 
     task automatic traffic();
         traffic_running = 1'b1;
@@ -613,7 +608,7 @@ module dmap_tb;
                 FRAMES_NEXT:   frame = 1'b1;
                 default:       frame = 1'b0;
             endcase
-            index = pick_index(traffic_modulation, frame);
+            index = pick_index(-1, frame);
             if (traffic_frames == FRAMES_FILE) frame = symbols[index][46];
             extra = $urandom_range(traffic_slack, 0);
             if (traffic_early > 0 && $urandom_range(99, 0) < traffic_early) extra = -1;
@@ -711,7 +706,7 @@ module dmap_tb;
             penable = 1'b0;
             pwrite  = write;
             paddr   = address;
-            pwdata  = data;
+            pwdata  = write ? data : $urandom;
             @(negedge pclk);
             setup_edge         = pclk_rises;
             result.setup_time  = pclk_rise_time;
@@ -753,7 +748,7 @@ module dmap_tb;
     // Only transfers that met no reset tell the handshake time
     function automatic void note_wait(apb_t result, bit write, logic [11:0] address);
         if (!result.answered || result.core_resets != 0 || !result.apb_slot || !result.core_slot) return;
-        if (result.wait_cycles < 2 || result.wait_cycles > 8)
+        if (result.wait_cycles < 3 || result.wait_cycles > 8)
             fail($sformatf("PREADY of the %s at %03h rose %0d pclk edges after the setup phase, outside 3 to 8",
                            write ? "write" : "read", address, result.wait_cycles));
         if (result.wait_cycles < wait_min) wait_min = result.wait_cycles;
@@ -934,12 +929,15 @@ module dmap_tb;
         core_reset_release();
     endtask
 
+    // The master is reset too, so its address and data move at once
     task automatic apb_reset_assert();
         presetn      = 1'b0;
-        apb_resets++;
         preset_edges = 0;
         psel         = 1'b0;
         penable      = 1'b0;
+        pwrite       = 1'($urandom);
+        paddr        = 12'($urandom);
+        pwdata       = $urandom;
         if (apb_active) apb_abort = 1'b1;
     endtask
 
@@ -967,6 +965,13 @@ module dmap_tb;
             fail($sformatf("bench sampled the setup phase on pclk edge %0d after reset, meant %0d",
                            result.slot, edge_number));
     endtask
+
+    // A transfer still waiting a pclk cycle after rst_n fell ends with PSLVERR
+    function automatic void check_cut_answer(apb_t result, real asserted);
+        if (result.answered && !result.error && asserted < result.ready_time - PCLK_NS)
+            fail($sformatf("transfer answered without PSLVERR %0.3f ns after rst_n fell",
+                           result.ready_time - asserted));
+    endfunction
 
     task automatic start_up();
         #(0.2);
@@ -1014,10 +1019,7 @@ module dmap_tb;
         read_expect(REG_STATUS);
         read_expect(REG_OVERRUNS);
 
-        $display("FIGURE cycles_per_symbol_16apsk %0.2f", worst_spacing[0]);
-        $display("FIGURE cycles_per_symbol_32apsk %0.2f", worst_spacing[1]);
-        $display("FIGURE latency_cycles_16apsk %0d", worst_latency[0]);
-        $display("FIGURE latency_cycles_32apsk %0d", worst_latency[1]);
+        figures = 1'b1;
         if (worst_spacing[0] != real'(FOLD16) || worst_spacing[1] != real'(FOLD32))
             fail($sformatf("cycles per symbol %0.2f and %0.2f, expected %0d and %0d",
                            worst_spacing[0], worst_spacing[1], FOLD16, FOLD32));
@@ -1130,27 +1132,25 @@ module dmap_tb;
         reg_write(REG_STATUS, 32'h2);
 
         // the count saturates
-        if ($test$plusargs("saturation")) begin
-            while (drops < 65535) begin
-                @(negedge clk);
-                put(pick_index(1, 0), 1'b0, 0);
-            end
-            repeat (12) begin
-                @(negedge clk);
-                put(pick_index(1, 0), 1'b0, 0);
-            end
-            drain();
-            idle(20);
-            read_expect(REG_OVERRUNS);
-            read_expect(REG_STATUS);
+        while (drops < 65535) begin
+            @(negedge clk);
+            put(pick_index(1, 0), 1'b0, 0);
         end
+        repeat (12) begin
+            @(negedge clk);
+            put(pick_index(1, 0), 1'b0, 0);
+        end
+        drain();
+        idle(20);
+        read_expect(REG_OVERRUNS);
+        read_expect(REG_STATUS);
     endtask
 
     // ========================================================================
     // Test: table writes and COMMIT during traffic
     // ========================================================================
 
-    // Retries a shadow write from the COMMIT answer on deadline it is taken
+    // Retries a shadow write after the COMMIT answer until it is taken
     task automatic retry_write(logic [11:0] address, logic [31:0] value, output int refusals);
         apb_t result;
         refusals = 0;
@@ -1253,6 +1253,7 @@ module dmap_tb;
             bit          read_id = trial % 4 == 3;
             int          hold;
             logic [31:0] data;
+            real         asserted;
 
             // state to be cleared: drops, shadow writes, an armed commit
             start_traffic(FRAMES_NONE, 1, 15);
@@ -1269,6 +1270,7 @@ module dmap_tb;
                     @(negedge pclk);
                     idle($urandom_range(int'(6.0 * PCLK_NS / clock_period()), 0));
                     clear_of_edges();
+                    asserted = $realtime;
                     core_reset_assert();
                     idle(hold);
                     traffic_on = 1'b0;
@@ -1278,6 +1280,7 @@ module dmap_tb;
                 end
             join
             if (!result.answered) fail("transfer met by rst_n was not answered");
+            check_cut_answer(result, asserted);
             if (read_id && result.answered && !result.error)
                 check_word("ID read met by rst_n", result.data, ID_VALUE);
 
@@ -1351,9 +1354,7 @@ module dmap_tb;
                     apb_reset($urandom_range(4, 2));
                 end
             join
-            if (result.answered && kind != 1) begin
-                if (kind == 0 && !result.error) set_shadow(address, new_value);
-            end
+            if (kind == 0 && result.answered && !result.error) set_shadow(address, new_value);
 
             // the first transfer sampled on the third edge is answered
             wait_apb_slot(3);
@@ -1404,8 +1405,6 @@ module dmap_tb;
     // ========================================================================
 
     typedef enum int {RESET_CORE, RESET_APB, RESET_BOTH} reset_kind_t;
-
-    int trial_register = 0;
 
     // Random traffic with drops, shadow writes and commits
     task automatic random_state(logic [11:0] address);
@@ -1480,6 +1479,7 @@ module dmap_tb;
         if (kind == RESET_CORE && !result.answered)
             fail($sformatf("transfer met by rst_n %0.3f ns after its setup was not answered",
                            asserted - result.setup_time));
+        if (kind == RESET_CORE) check_cut_answer(result, asserted);
         if (!write && result.answered && !result.error)
             check_word("ID read met by a reset", result.data, ID_VALUE);
         if (write && kind == RESET_APB && result.answered && !result.error && old_value != new_value)
@@ -1623,6 +1623,8 @@ module dmap_tb;
         read_expect(REG_CTRL);
         read_expect(REG_STATUS);
         reg_write(REG_CTRL, 32'h1);
+        reg_write(REG_STATUS, 32'h3);
+        read_expect(REG_STATUS);
         foreach (table_address[k])
             if (k % 7 == 0) reg_write(table_address[k], ~shadow_model[table_address[k] >> 2]);
         reg_write(REG_NOISE_SCALE, 32'h123);
@@ -1656,13 +1658,14 @@ module dmap_tb;
     // ========================================================================
 
     string test_name = "workload";
-    real   watchdog_us;
 
+    // The longest run takes about 100,000 clk cycles
     initial begin : watchdog
-        watchdog_us = 2000.0;
-        void'($value$plusargs("watchdog_us=%f", watchdog_us));
-        #(watchdog_us * 1000.0);
-        fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
+        int cycles;
+        cycles = 250000;
+        void'($value$plusargs("watchdog_cycles=%d", cycles));
+        #(real'(cycles) * clock_period());
+        fail($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, cycles));
         $display("BENCH FAIL");
         $finish;
     end
@@ -1689,6 +1692,12 @@ module dmap_tb;
         drain();
         $display("%s: %0d symbols sent, %0d words checked, %0d APB transfers, PREADY after %0d to %0d pclk edges",
                  test_name, sent, words, transfers, wait_min, wait_max);
+        if (figures) begin
+            $display("FIGURE cycles_per_symbol_16apsk %0.2f", worst_spacing[0]);
+            $display("FIGURE cycles_per_symbol_32apsk %0.2f", worst_spacing[1]);
+            $display("FIGURE latency_cycles_16apsk %0d", worst_latency[0]);
+            $display("FIGURE latency_cycles_32apsk %0d", worst_latency[1]);
+        end
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
