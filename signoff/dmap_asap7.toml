@@ -66,22 +66,23 @@ scheme = "synchroniser"
 from   = ["u_core.u_apb.request", "u_core.u_apb.acknowledge"]
 reason = "four-phase request and acknowledge of the APB handshake, each through a two-stage synchronizer"
 
-# Synthesis built the test-mode bypass of the core reset as an OA222 with its
-# consensus term, so rst_n keeps a structural path past test_mode = 0 into
-# these three flops, whose clear it merged with their enables. With test_mode
-# at 0 the term is redundant and rst_n cannot change them.
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["rst_n"]
-to     = ["u_core.g_pair[0].g_slot.issue_flag", "u_core.g_pair[0].g_slot.issue_frame_start", "u_core.g_pair[0].g_slot.last_valid"]
-reason = "redundant consensus term of the test-mode reset bypass; no path with test_mode at 0"
-
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "presetn"]
+to     = ["u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2", "u_core.u_apb_reset.stage1", "u_core.u_apb_reset.stage2", "u_core.u_core_ready.stage1", "u_core.u_core_ready.stage2"]
 reason = "asynchronous resets into their reset synchronizers and the core-ready synchronizer"
+
+# Synthesis built the test-mode bypass of the core reset as an OA222 with its
+# consensus term (rst_n or the synchronizer's output), and merged the clear
+# into the data logic of some flops. rst_n so keeps a structural path into
+# them past test_mode = 0, where the term is redundant and cannot change them.
+# The equivalence proofs with test_mode at 0 cover these flops.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "redundant consensus term of the test-mode reset bypass; no path with test_mode at 0"
 
 [[crossing]]
 scheme = "reset"
