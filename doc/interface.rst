@@ -196,7 +196,11 @@ edges of that domain's clock. Table 6 gives what each reset alone does.
              never in part, and nothing else in the core changes.
    ========  ==================================================================================
 
-The minimum length of rst_n is 2 clk cycles, and of presetn 2 pclk cycles. Asserted together,
+The minimum length of rst_n is 2 clk cycles, and of presetn 2 pclk cycles. These lengths, and
+the 3 to 8 pclk cycles of a transfer in section 3.1, hold where pclk is slower than clk, as it is
+at both levels (by 11 times on dmap_asap7 and 3.7 times on dmap_ihp). With a faster pclk, a
+request cut by presetn can reach the core after the next transfer has reloaded the holding
+registers, and a transfer takes longer. Those clock ratios are not specified. Asserted together,
 each must still meet its own minimum. The input port register loads its first symbol on the third rising edge of clk
 after rst_n rises, when rst_n rises at least a setup time before the first. The first APB transfer that
 completes normally is one whose setup phase is sampled at or after the third rising edge of pclk
