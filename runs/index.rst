@@ -27,6 +27,8 @@ the stage does not give yet.
    2026-12-25  9329657  dmap_ihp        placement    +0.194 ns  0          \-         \-        \-   996,606 um2      placement.rst
    2026-12-25  991ab56  dmap_asap7      routed       +27.3 ps   0          +5.5 ps    0         0    7,442 um2        routing.rst
    2026-12-25  991ab56  dmap_ihp        routed       +0.109 ns  0          +0.068 ns  0         0    1,027,047 um2    routing.rst
+   2026-12-25  e1e7361  dmap_asap7      sign-off     +29.3 ps   0          +4.3 ps    0         0    7,443 um2        signoff.rst
+   2026-12-25  360c106  dmap_ihp        sign-off     +0.047 ns  0          +0.068 ns  0         0    1,027,056 um2    signoff.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
