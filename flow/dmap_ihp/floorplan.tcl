@@ -29,31 +29,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Pins
 # ----------------------------------------------------------------------------
 
-set west  [ports_in_order {s_axis_tvalid s_axis_tdata*}]
-set east  [ports_in_order {m_axis_tvalid m_axis_tdata*}]
-set apb   [ports_in_order {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}]
-set test  [ports_in_order {rst_n test_mode scan_en}]
-foreach in [ports_in_order scan_in*] out [ports_in_order scan_out*] {
-    lappend test $in $out
-}
-
-set die_width  [expr {[lindex $die 2] - [lindex $die 0]}]
-set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
-
-# West and east groups share their heights, the west group centred
-set side_pitch 8.4
-set start [expr {[lindex $die 1] + ($die_height - ([llength $west] - 1) * $side_pitch) / 2}]
-set heights [place_pin_row $west west Metal3 $start $side_pitch]
-place_pin_row $east east Metal3 [lindex $heights 0] $side_pitch
-
-# clk at the centre of the south edge, APB to its west, resets and scan east,
-# at up to 10 tracks a pin as the APB group allows
-set centre [lindex [place_pin_row clk south Metal2 [expr {[lindex $die 0] + $die_width / 2 - 0.24}] 0.48] 0]
-set tracks [expr {min(10, int(($centre - [lindex $core 0]) / ([llength $apb] + 1) / 0.48))}]
-if {$tracks < 2} { error "the APB pins do not fit west of clk" }
-set south_pitch [expr {$tracks * 0.48}]
-place_pin_row $apb south Metal2 [expr {$centre - [llength $apb] * $south_pitch}] $south_pitch
-place_pin_row $test south Metal2 [expr {$centre + 2 * $south_pitch}] $south_pitch
+# West pins centred at a fixed pitch, east pins mirroring them, clk at the
+# south centre
+place_pin_plan $die $core Metal3 8.4 Metal2 0.48 10
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -88,7 +66,7 @@ if {![info exists region_kinds]} {
 }
 if {[llength $region_kinds]} {
     set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
-    lassign [pin_span $east east] low high
+    lassign [pin_span [ports_in_order {m_axis_tvalid m_axis_tdata*}] east] low high
     set low  [expr {max(0.0, ($low - [lindex $core 1]) / $core_height - 0.05)}]
     set high [expr {min(1.0, ($high - [lindex $core 1]) / $core_height + 0.05)}]
     dmap_regions 0.11 $low $high $region_kinds

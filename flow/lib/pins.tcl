@@ -87,3 +87,32 @@ proc pin_span {ports edge} {
     }
     list $low $high
 }
+
+# The pin plan: west inputs centred and mirrored by the east outputs, clk at
+# the centre of the south edge, APB west of it and resets and scan east of it.
+# The south pitch is the most tracks, up to max_tracks, that the APB group
+# leaves room for.
+proc place_pin_plan {die core side_layer side_pitch south_layer south_track max_tracks} {
+    set west [ports_in_order {s_axis_tvalid s_axis_tdata*}]
+    set east [ports_in_order {m_axis_tvalid m_axis_tdata*}]
+    set apb  [ports_in_order {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}]
+    set test [ports_in_order {rst_n test_mode scan_en}]
+    foreach in [ports_in_order scan_in*] out [ports_in_order scan_out*] {
+        lappend test $in $out
+    }
+
+    set die_width  [expr {[lindex $die 2] - [lindex $die 0]}]
+    set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
+
+    set start [expr {[lindex $die 1] + ($die_height - ([llength $west] - 1) * $side_pitch) / 2}]
+    set heights [place_pin_row $west west $side_layer $start $side_pitch]
+    place_pin_row $east east $side_layer [lindex $heights 0] $side_pitch
+
+    set middle [expr {[lindex $die 0] + $die_width / 2 - $south_track / 2}]
+    set centre [lindex [place_pin_row clk south $south_layer $middle $south_track] 0]
+    set tracks [expr {min($max_tracks, int(($centre - [lindex $core 0]) / ([llength $apb] + 1) / $south_track))}]
+    if {$tracks < 2} { error "the APB pins do not fit west of clk" }
+    set south_pitch [expr {$tracks * $south_track}]
+    place_pin_row $apb south $south_layer [expr {$centre - [llength $apb] * $south_pitch}] $south_pitch
+    place_pin_row $test south $south_layer [expr {$centre + 2 * $south_pitch}] $south_pitch
+}
