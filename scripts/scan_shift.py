@@ -479,6 +479,21 @@ def compare(chains, streams, observed, reported):
 # Main
 # ----------------------------------------------------------------------------
 
+def simulate(folder, level, netlist, simulator):
+    """Runs the testbench tb.sv of the folder on the netlist with the kit's cell models."""
+    files = cell_models(level, folder) + [os.path.abspath(netlist), os.path.join(folder, "tb.sv")]
+    file_list = os.path.join(folder, "files.f")
+    with open(file_list, "w") as out:
+        out.write("\n".join(files) + "\n")
+
+    command = shlex.split(simulator) + [file_list]
+    with open(os.path.join(folder, "sim.log"), "w") as log:
+        run = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE,
+                             stderr=subprocess.STDOUT, text=True)
+        log.write(run.stdout)
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
@@ -526,16 +541,7 @@ def main():
     streams = make_streams(2 * longest + EXTRA_BITS, args.seed)
     period = args.period or LEVELS[level]["shift_period"]
     write_bench(folder, level, ports, streams, period)
-    files = cell_models(level, folder) + [os.path.abspath(args.netlist), os.path.join(folder, "tb.sv")]
-    file_list = os.path.join(folder, "files.f")
-    with open(file_list, "w") as out:
-        out.write("\n".join(files) + "\n")
-
-    command = shlex.split(args.sim) + [file_list]
-    with open(os.path.join(folder, "sim.log"), "w") as log:
-        run = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE,
-                             stderr=subprocess.STDOUT, text=True)
-        log.write(run.stdout)
+    run = simulate(folder, level, args.netlist, args.sim)
     simulated = time.time()
     observed = read_observed(run.stdout)
 

@@ -8,13 +8,11 @@ them and check that no control output is unknown afterwards."""
 import argparse
 import os
 import re
-import shlex
-import subprocess
 import sys
 import time
 from collections import defaultdict
 
-from scan_shift import cell_models, read_netlist
+from scan_shift import read_netlist, simulate
 
 # Functional clock periods in ns
 LEVELS = {
@@ -136,16 +134,7 @@ def main():
 
     ports, _ = read_netlist(args.netlist, level)
     write_bench(folder, level, ports, LEVELS[level])
-    files = cell_models(level, folder) + [os.path.abspath(args.netlist), os.path.join(folder, "tb.sv")]
-    file_list = os.path.join(folder, "files.f")
-    with open(file_list, "w") as out:
-        out.write("\n".join(files) + "\n")
-
-    command = shlex.split(args.sim) + [file_list]
-    with open(os.path.join(folder, "sim.log"), "w") as log:
-        run = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE,
-                             stderr=subprocess.STDOUT, text=True)
-        log.write(run.stdout)
+    run = simulate(folder, level, args.netlist, args.sim)
 
     # Verdict
     failed = 0
