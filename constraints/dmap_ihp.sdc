@@ -131,7 +131,7 @@ set_false_path -hold -from $pclk_launch -to [get_clocks clk]
 # the acknowledge has passed its synchronizer.
 set clk_launch [get_cells {
     u_core/u_apb/acknowledge* u_core/u_apb/read_data* u_core/u_apb/read_error*
-    u_core/u_core_reset/stage2*
+    u_core/u_core_reset/u_output_sync/q*
 }]
 set_max_delay -ignore_clock_latency $clk_period -from $clk_launch -to [get_clocks pclk]
 # The handshake sets no hold relation between the two clocks.
@@ -142,7 +142,7 @@ set_false_path -hold -from $clk_launch -to [get_clocks pclk]
 # ----------------------------------------------------------------------------
 
 # rst_n is asserted asynchronously into the reset synchronizers, and in test
-# mode it drives the clears directly. A clk period bounds its spread.
+# mode it drives the clear flops. A clk period bounds its spread.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]

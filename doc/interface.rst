@@ -40,7 +40,7 @@ Table 1 lists the ports. Both streams are valid-only, with no TREADY.
    pready              out   1      pclk               APB ready
    pslverr             out   1      pclk               APB error
    scan_en             in    1      clk, pclk          scan shift enable
-   test_mode           in    1      static             test mode, bypasses the reset synchronizers
+   test_mode           in    1      static             test mode, bypasses the reset capture
    scan_in             in    8      clk, pclk          scan chain inputs
    scan_out            out   8      clk, pclk          scan chain outputs
    ==================  ====  =====  =================  =========================================
@@ -178,8 +178,12 @@ second COMMIT end with PSLVERR and change nothing. A dropped symbol never takes 
 5 Resets
 ========
 
-Each domain has its own active-low reset, asserted asynchronously and released after two rising
-edges of that domain's clock. Table 6 gives what each reset alone does.
+Each domain has its own active-low reset. A reset synchronizer captures it asynchronously, however
+short it is, and releases it after two rising edges of the domain's clock. Two more flops of the
+same clock follow, so every clear and status that a reset drives changes only on a rising edge.
+A clear takes hold at the third rising edge of its clock after the reset falls, or at the fourth
+when the reset falls within a setup time of the first. It ends four rising edges after the reset
+rises. Table 6 gives what each reset alone does.
 
 .. table:: Table 6. Resets.
 
@@ -188,25 +192,35 @@ edges of that domain's clock. Table 6 gives what each reset alone does.
    ========  ==================================================================================
    rst_n     Clears the pipeline (symbols in flight are lost and give no output), the spacing
              count, STATUS, OVERRUN_COUNT and a pending commit, and returns every shadow and
-             active table and scale to its reset value. m_axis_tvalid and m_axis_tdata are 0.
-             The APB slave sees the core in reset at once: a waiting or new transfer ends with
-             PSLVERR and changes nothing.
+             active table and scale to its reset value. m_axis_tvalid and m_axis_tdata are 0
+             from the edge at which the clear takes hold. The APB slave sees the core in reset
+             from the third rising edge of pclk after rst_n falls (the fourth within a setup
+             time). A transfer still waiting at that edge, and every new one until the core
+             leaves reset, ends with PSLVERR. A transfer that ended earlier may have ended
+             normally, and whatever it wrote is then returned to its reset value by the clear.
    presetn   Clears the APB slave's control state. A transfer in progress is abandoned with no
              response. A write that has already passed to the core lands whole, or not at all,
              never in part, and nothing else in the core changes.
    ========  ==================================================================================
 
-The minimum length of rst_n is 2 clk cycles, and of presetn 2 pclk cycles. These lengths, and
-the 3 to 8 pclk cycles of a transfer in section 3.1, hold where pclk is slower than clk, as it is
-at both levels (by 11 times on dmap_asap7 and 3.7 times on dmap_ihp). With a faster pclk, a
-request cut by presetn can reach the core after the next transfer has reloaded the holding
-registers, and a transfer takes longer. Those clock ratios are not specified. Asserted together,
-each must still meet its own minimum. The input port register loads its first symbol on the third rising edge of clk
-after rst_n rises, when rst_n rises at least a setup time before the first. The first APB transfer that
-completes normally is one whose setup phase is sampled at or after the third rising edge of pclk
-after presetn rises, and at or after the third rising edge of pclk that follows the release of the
-core reset (2 clk edges after rst_n rises). An earlier one ends with PSLVERR, or after presetn is
-not answered.
+The minimum length of rst_n is 5 pclk cycles, which is more than 2 clk cycles at both levels. The
+APB slave may raise a request to the core up to its third pclk edge after rst_n falls, before it
+sees the reset. The minimum length makes that request reach the core's request synchronizer
+before the core's clear ends, so the core never takes it. The request synchronizer itself has no
+reset, and the core takes a request only after it has seen it low once since its clear ended.
+The minimum length of presetn is 2 pclk cycles. These lengths, and the 3 to 8 pclk cycles of a
+transfer in section 3.1, hold where pclk is slower than clk, as it is at both levels (by 11 times
+on dmap_asap7 and 3.7 times on dmap_ihp). With a faster pclk, a request cut by presetn can reach
+the core after the next transfer has reloaded the holding registers, and a transfer takes longer.
+Those clock ratios are not specified. Asserted together, each reset must still meet its own
+minimum.
+
+The input port register loads its first symbol on the fifth rising edge of clk after rst_n
+rises, when rst_n rises at least a setup time before the first. The first APB transfer that
+completes normally is one whose setup phase is sampled at or after the fifth rising edge of pclk
+after presetn rises, and at or after the fifth rising edge of pclk after the core's clear ends
+(4 clk edges after rst_n rises). An earlier one ends with PSLVERR, or after presetn is not
+answered.
 
 6 Order where requests meet
 ===========================

@@ -254,15 +254,21 @@ open in shift. The limits are 350 ps of insertion delay and 80 ps of skew on ASA
 7 Resets
 ========
 
-Each domain has an active-low reset, asserted asynchronously into a reset synchronizer
-(dmap_reset_sync) and released after two edges of that domain's clock. Every other flop takes a
-synchronous clear from the synchronizer's output, because no ASAP7 scan flop has an asynchronous
-reset. A third synchronizer in the pclk domain, reset asynchronously by either reset and released
-two pclk edges after the core's release, tells the APB slave at once that the core is in reset.
-The three synchronizers are the only flops outside the scan chains, and test_mode bypasses them
-so that the reset ports drive the clears. The holding registers of the APB bridge and the core's
-read-data register have no reset, because the handshake qualifies them. What each reset alone does
-and its minimum length are given in the interface document, section 5.
+Each domain has an active-low reset, captured asynchronously by a reset synchronizer
+(dmap_reset_sync) and released after two edges of that domain's clock. Two flops without
+asynchronous reset follow the synchronizer, and every other flop takes a synchronous clear from
+the second of them, because no ASAP7 scan flop has an asynchronous reset. A clear driven straight
+from the asynchronously set flop would reach some flops before a clock edge and others after it,
+and could for one cycle send an LLR word with some bits cleared and m_axis_tvalid still high. A
+third synchronizer in the pclk domain, set by either reset and released two pclk edges after the
+core's clear ends, gives the APB slave the core-in-reset status through two more pclk flops, so
+every flop of the slave sees the status change on the same edge. The asynchronous stages of the
+three synchronizers are the only flops outside the scan chains. test_mode bypasses those stages,
+so that the reset ports drive the clears through the two output flops. The holding registers of
+the APB bridge and the core's read-data register have no reset, because the handshake qualifies
+them, and neither has the request synchronizer, so that the core never mistakes a request raised
+before its reset for a new one. What each reset alone does and its minimum length are given in
+the interface document, section 5.
 
 8 Scan
 ======

@@ -82,8 +82,8 @@ module dmap_core #(
         .rst_n     (apb_rst_n)
     );
 
-    // The APB side sees a core reset at once, and its release only after the
-    // core's own synchronizer has let go.
+    // The APB side captures a core reset however short, and sees its release
+    // only after the core's own clear has ended.
     dmap_reset_sync u_core_ready (
         .clk       (pclk),
         .arst_n    (rst_n & presetn),

@@ -12,6 +12,7 @@ module dmap_reset_sync (
 
     logic stage1;
     logic stage2;
+    logic captured_n;
 
     // asserted at once, released after two edges
     always_ff @(posedge clk or negedge arst_n) begin
@@ -24,7 +25,16 @@ module dmap_reset_sync (
         end
     end
 
-    // the reset port drives the clears directly in test mode
-    assign rst_n = test_mode ? arst_n : stage2;
+    // the reset port drives the output stage directly in test mode
+    assign captured_n = test_mode ? arst_n : stage2;
+
+    // The captured reset is resynchronized before it drives any clear or
+    // status. Its asynchronous assertion would otherwise reach the flops
+    // behind it on either side of one clock edge, and leave them split.
+    dmap_sync u_output_sync (
+        .clk (clk),
+        .d   (captured_n),
+        .q   (rst_n)
+    );
 
 endmodule

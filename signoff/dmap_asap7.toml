@@ -87,8 +87,8 @@ reason = "redundant consensus term of the test-mode reset bypass; no path with t
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_core.u_core_reset.stage2"]
-reason = "the core's released reset is the input of the pclk core-ready synchronizer, reset by either port"
+from   = ["u_core.u_core_reset.u_output_sync.q"]
+reason = "the end of the core clear is the input of the pclk core-ready synchronizer, reset by either port"
 
 [[crossing]]
 scheme = "qualified"

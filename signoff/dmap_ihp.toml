@@ -75,8 +75,8 @@ reason = "asynchronous resets into their reset synchronizers and the core-ready 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_core.u_core_reset.stage2"]
-reason = "the core's released reset is the input of the pclk core-ready synchronizer, reset by either port"
+from   = ["u_core.u_core_reset.u_output_sync.q"]
+reason = "the end of the core clear is the input of the pclk core-ready synchronizer, reset by either port"
 
 [[crossing]]
 scheme = "qualified"
