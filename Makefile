@@ -123,8 +123,8 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Bench, flow through placement, equivalence, early sign-off and floorplan
-# check of one level; 'make ci' runs both levels side by side.
+# Bench, flow through placement, equivalence, early sign-off, floorplan check
+# and reset paths of one level; 'make ci' runs both levels side by side.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-level ci-dmap_asap7 ci-dmap_ihp
@@ -137,7 +137,7 @@ ci-dmap_asap7 ci-dmap_ihp:
 
 ci-level:
 	signoff run signoff/$(LEVEL).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
-	$(MAKE) place equiv check_floorplan
+	$(MAKE) place equiv check_floorplan check_reset_paths
 	signoff run signoff/$(LEVEL).toml -j 4 --early $(BUILD)/$(LEVEL)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
 
 # ----------------------------------------------------------------------------
@@ -170,4 +170,5 @@ signoff-level: gds
 	@status=0; \
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) || status=1; \
 	$(MAKE) -k scan_shift xcheck own_checks check_floorplan || status=1; \
+	$(MAKE) check_reset_paths RESET_NETLIST=$(BUILD)/$(LEVEL)/6_final.v || status=1; \
 	exit $$status

@@ -2,7 +2,7 @@
 # layout.mk    Layout stages of both levels, floorplan to GDS
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan place check_floorplan cts global_route route final gds
+.PHONY: floorplan place check_floorplan check_reset_paths cts global_route route final gds
 
 LAYOUT_DIR     = $(BUILD)/$(LEVEL)
 LAYOUT_REPORTS = $(LAYOUT_DIR)/reports
@@ -24,6 +24,7 @@ REGIONS ?=
 
 # Pictures come from the open tool, which reads the stage's DEF
 OPENROAD ?= openroad
+STA      ?= sta
 
 LAYOUT_ENV = DESIGN_NAME=$(LEVEL) \
              PLATFORM_DIR=$(PLATFORM_$(LEVEL)) \
@@ -163,6 +164,15 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/def2gds.py
 check_floorplan: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py $(LEVEL) --def $(LAYOUT_DIR)/3_place.def \
 	    --netlist $(SYNTH_DIR)/netlist.v --setup flow/$(LEVEL)/setup.tcl
+
+# Asynchronous reset assertion reaches only the synchronizers
+RESET_NETLIST ?= $(SYNTH_DIR)/netlist.v
+
+check_reset_paths: $(RESET_NETLIST)
+	@mkdir -p $(LAYOUT_LOGS)
+	DESIGN_NAME=$(LEVEL) NETLIST=$(RESET_NETLIST) LIBERTY="$(KIT_LIBERTY)" \
+	    $(STA) -no_init -no_splash -exit scripts/check_reset_paths.tcl 2>&1 | tee $(LAYOUT_LOGS)/reset_paths.log; \
+	    exit $${PIPESTATUS[0]}
 
 # the placed netlist is written with the placed database
 $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb ;
