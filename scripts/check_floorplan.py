@@ -453,6 +453,7 @@ def trace_chains(design, config):
     for chain in range(CHAINS):
         start = [net for net, members in design["nets"].items() if ("PIN", f"scan_in[{chain}]") in members]
         flops, lockups, last, broken = 0, 0, None, None
+        handovers = []
         net = start[0] if start else None
         visited = set()
         while net is not None:
@@ -473,12 +474,13 @@ def trace_chains(design, config):
                 net = net_of.get((name, config["scan_out"]))
             else:
                 lockups += 1
+                handovers.append(last)
                 net = net_of.get((name, config["lockup_pins"][1]))
             if net is None:
                 broken = f"open after {name}"
         if not start:
             broken = "scan_in has no net"
-        chains.append((flops, lockups, last, broken))
+        chains.append((flops, lockups, last, broken, handovers))
     return chains
 
 
@@ -486,7 +488,7 @@ def check_scan(design, verdict, config):
     chains = trace_chains(design, config)
     scan_flop = re.compile(config["scan_flop"])
     total = sum(1 for master, _ in design["components"].values() if scan_flop.search(master))
-    for index, (flops, lockups, last, broken) in enumerate(chains):
+    for index, (flops, lockups, last, broken, _) in enumerate(chains):
         verdict(broken is None, f"chain {index}",
                 f"{flops} flops, {lockups} lockups, last {last}" + (f", {broken}" if broken else ""))
     lengths = [chain[0] for chain in chains]
@@ -495,8 +497,9 @@ def check_scan(design, verdict, config):
     verdict(spread <= BALANCE, "chain balance",
             f"lengths {min(lengths)} to {longest}, {100 * spread:.1f}% apart, at most {100 * BALANCE:.0f}%")
     verdict(sum(lengths) == total, "chain cover", f"{sum(lengths)} of {total} scan flops in the chains")
-    ends = [chain[2] for chain in chains if chain[2] and re.search(SYNC_FIRST, chain[2])]
-    verdict(not ends, "chain ends", "no chain ends on a synchronizer's first stage" if not ends else f"{ends}")
+    ends = [name for chain in chains for name in [chain[2], *chain[4]] if name and re.search(SYNC_FIRST, name)]
+    verdict(not ends, "chain ends",
+            "no chain or clock group ends on a synchronizer's first stage" if not ends else f"{ends}")
 
 
 def main():

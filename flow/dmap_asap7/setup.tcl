@@ -87,7 +87,7 @@ set scan(input)      SI
 set scan(output)     QN
 set scan(lockup)     {DLLx1_ASAP7_75t_L D CLK Q}
 set scan(exclude)    {u_core/u_core_reset/stage* u_core/u_apb_reset/stage* u_core/u_core_ready/stage*}
-set scan(sync_first) {_sync[./]stage1}
+set scan(sync_first) {_sync\\?[./]stage1}
 set scan_chains      8
 
 # ----------------------------------------------------------------------------

@@ -71,7 +71,7 @@ set scan(output)     Q
 set scan(lockup)     {sg13g2_dllrq_1 D GATE_N Q}
 set scan(lockup_tie) {RESET_B sg13g2_tiehi L_HI}
 set scan(exclude)    {u_core/u_core_reset/stage* u_core/u_apb_reset/stage* u_core/u_core_ready/stage*}
-set scan(sync_first) {_sync[./]stage1}
+set scan(sync_first) {_sync\\?[./]stage1}
 set scan_chains      8
 
 # ----------------------------------------------------------------------------

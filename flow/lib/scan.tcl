@@ -182,14 +182,17 @@ proc scan_stitch {count} {
             lappend order [lmap entry [chain_order $members] { lindex $entry 0 }]
         }
 
-        # The last flop must not be the first stage of a synchronizer
-        set tail [lindex $order end]
-        for {set k [expr {[llength $tail] - 1}]} {$k >= 0} {incr k -1} {
-            if {![regexp $::scan(sync_first) [[lindex $tail $k] getName]]} break
+        # No group may end on the first stage of a synchronizer, which would
+        # then drive a lockup latch or scan_out besides its second stage
+        for {set group_index 0} {$group_index < [llength $order]} {incr group_index} {
+            set tail [lindex $order $group_index]
+            for {set k [expr {[llength $tail] - 1}]} {$k >= 0} {incr k -1} {
+                if {![regexp $::scan(sync_first) [[lindex $tail $k] getName]]} break
+            }
+            if {$k < 0} { error "scan chain $chain holds only synchronizer stages in a clock group" }
+            set tail [concat [lreplace $tail $k $k] [list [lindex $tail $k]]]
+            lset order $group_index $tail
         }
-        if {$k < 0} { error "scan chain $chain holds only synchronizer stages at its end" }
-        set tail [concat [lreplace $tail $k $k] [list [lindex $tail $k]]]
-        lset order end $tail
 
         # Stitch
         set port [$block findBTerm "scan_in\[$chain\]"]
