@@ -73,16 +73,16 @@ from   = ["rst_n", "presetn"]
 to     = ["u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2", "u_core.u_apb_reset.stage1", "u_core.u_apb_reset.stage2", "u_core.u_core_ready.stage1", "u_core.u_core_ready.stage2"]
 reason = "asynchronous resets into their reset synchronizers and the core-ready synchronizer"
 
-# Synthesis built the test-mode bypass of the core reset as an OA222 with its
-# consensus term (rst_n or the synchronizer's output), and merged the clear
-# into the data logic of some flops. rst_n so keeps a structural path into
-# them past test_mode = 0, where the term is redundant and cannot change them.
-# The equivalence proofs with test_mode at 0 cover these flops.
+# Synthesis builds each test-mode bypass as an OA222 with its consensus term
+# (the reset port or the asynchronous stage), so the port keeps a structural
+# path into the first output flop past test_mode = 0. That flop is the first
+# stage of a two-flop synchronizer, which the check verifies.
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 modes  = ["func"]
-from   = ["rst_n"]
-reason = "redundant consensus term of the test-mode reset bypass; no path with test_mode at 0"
+from   = ["rst_n", "presetn"]
+to     = ["u_core.u_core_reset.u_output_sync.stage1", "u_core.u_apb_reset.u_output_sync.stage1", "u_core.u_core_ready.u_output_sync.stage1"]
+reason = "redundant consensus term of the test-mode reset bypass, into the first flop of the output synchronizer"
 
 [[crossing]]
 scheme = "reset"
