@@ -69,6 +69,7 @@ SYNTH_DIR   = $(BUILD)/$(LEVEL)/$(if $(filter 8,$(UNITS)),synth,synth_n$(UNITS))
 
 include tools/tools.mk
 -include flow/layout.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -153,8 +154,9 @@ tables:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from its sources to GDS, then the sign-off command and the
-# project's own checks. Every check runs; any failure fails the target.
+# Every level from its sources to GDS, then the sign-off command, the
+# project's own checks, the hand-off views and their model check. Every
+# check runs; any failure fails the target.
 LEVELS ?= dmap_asap7 dmap_ihp
 
 .PHONY: signoff signoff-level
@@ -169,6 +171,6 @@ signoff:
 signoff-level: gds
 	@status=0; \
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) || status=1; \
-	$(MAKE) -k scan_shift xcheck own_checks check_floorplan || status=1; \
+	$(MAKE) -k scan_shift xcheck own_checks check_floorplan views model_check || status=1; \
 	$(MAKE) check_reset_paths RESET_NETLIST=$(BUILD)/$(LEVEL)/6_final.v || status=1; \
 	exit $$status
