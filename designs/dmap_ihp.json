@@ -60,6 +60,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min",
+      "+test=reset_request",
+      "+test=reset_wait",
       "+test=extreme",
       "+test=registers"
     ],

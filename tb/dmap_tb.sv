@@ -35,6 +35,16 @@ module dmap_tb;
     localparam real    FOREVER = 1.0e15;
 
     // ========================================================================
+    // Reset timing
+    // ========================================================================
+
+    localparam int CORE_RESET_MIN = 5;    // rst_n, pclk cycles
+    localparam int APB_RESET_MIN  = 2;    // presetn, pclk cycles
+    localparam int CLEAR_EDGE     = 3;    // edge after a reset falls on which its clear takes hold
+    localparam int RELEASE_EDGES  = 4;    // edges after a reset rises until its clear ends
+    localparam int FIRST_SLOT     = 5;    // pclk edge after both clears that samples the first normal setup
+
+    // ========================================================================
     // Cases and registers
     // ========================================================================
 
@@ -119,6 +129,7 @@ module dmap_tb;
 
     localparam longint PCLK_START_PS = longint'(PCLK_NS * 370.0);
     localparam longint PCLK_HALF_PS  = longint'(PCLK_NS * 500.0);
+    localparam longint PCLK_RISE_PS  = PCLK_START_PS + PCLK_HALF_PS;    // first rising edge
 
     longint clk_period_ps = 1000;
     longint clk_low_ps    = 500;
@@ -140,10 +151,13 @@ module dmap_tb;
     end
 
     // An asynchronous reset is never asserted on an edge of either clock,
-    // where the outcome would depend on the order of events in one time step
+    // where the outcome would depend on the order of events in one time step.
+    // The time is copied to a real before the cast, because in a cast one of
+    // the simulators reads $realtime as whole nanoseconds.
     task automatic clear_of_edges();
         for (int attempt = 0; attempt < 8; attempt++) begin
-            longint now_ps = longint'($realtime * 1000.0);
+            real    now    = $realtime;
+            longint now_ps = longint'(now * 1000.0);
             longint core   = now_ps % clk_period_ps;
             longint apb    = (now_ps - PCLK_START_PS) % PCLK_HALF_PS;
             if (core > 20 && core < clk_period_ps - 20 && (core - clk_low_ps > 20 || clk_low_ps - core > 20)
@@ -242,19 +256,20 @@ module dmap_tb;
     real    pclk_rise_time    = 0.0;
     longint pclk_rise_cycle   = 0;
     int     preset_edges      = 0;        // pclk rising edges since presetn rose
+    int     preset_fall_edges = -1;       // pclk rising edges since presetn last fell
     int     core_edges        = 0;        // pclk rising edges since the core left reset
     real    core_release_time = FOREVER;
     longint core_release_edge = NEVER;    // clk edge on which the core leaves reset
     longint core_ready_cycle  = NEVER;    // first edge whose symbol can be accepted
+    longint core_clear_edge   = NEVER;    // clk edge on which the core's clear takes hold
     int     core_resets       = 0;
-    bit     flush_due         = 1'b0;
     bit     monitor_on        = 1'b0;
 
     always @(posedge clk) begin
         cycle         = cycle + 1;
         clk_rise_time = $realtime;
         if (cycle == core_release_edge) core_release_time = $realtime;
-        if (flush_due) flush_outstanding();
+        if (cycle == core_clear_edge) flush_outstanding();
     end
 
     always @(posedge pclk) begin
@@ -262,6 +277,7 @@ module dmap_tb;
         pclk_rise_time  = $realtime;
         pclk_rise_cycle = cycle;
         if (presetn && preset_edges < 1000) preset_edges++;
+        if (preset_fall_edges >= 0 && preset_fall_edges < 1000) preset_fall_edges++;
         if (rst_n && $realtime > core_release_time && core_edges < 1000) core_edges++;
     end
 
@@ -423,8 +439,12 @@ module dmap_tb;
         outstanding.push_back(entry);
     endfunction
 
+    // Words due before the clear took hold must have left by then
     function automatic void flush_outstanding();
-        flush_due = 1'b0;
+        foreach (outstanding[k])
+            if (outstanding[k].load + latency(outstanding[k].modulation) < cycle)
+                fail($sformatf("word of symbol %0d loaded on edge %0d missing when the clear took hold on edge %0d",
+                               outstanding[k].index, outstanding[k].load, cycle));
         outstanding.delete();
         held_word = '0;
         close_burst();
@@ -658,8 +678,8 @@ module dmap_tb;
         real         ready_time;     // pclk edge after which PREADY was seen
         longint      setup_cycle;
         int          wait_cycles;
-        bit          apb_slot;       // setup at or after the third pclk edge after presetn
-        bit          core_slot;      // and after the core left reset
+        bit          apb_slot;       // setup at or after the first answered slot after presetn
+        bit          core_slot;      // and after the core's clear
         int          slot;           // pclk edges since the later reset release, at the setup
         int          core_resets;
     } apb_t;
@@ -680,6 +700,12 @@ module dmap_tb;
             paddr   = 12'($urandom);
             pwdata  = $urandom;
         end
+    end
+
+    // PREADY stays low from the edge on which a presetn clear takes hold until the clear ends
+    always @(negedge pclk) begin
+        if (preset_fall_edges >= CLEAR_EDGE && preset_edges <= RELEASE_EDGES && pready !== 1'b0)
+            fail($sformatf("PREADY is %b %0d pclk edges after presetn fell", pready, preset_fall_edges));
     end
 
     // Drives the setup phase at the next pclk falling edge, or at once when
@@ -711,8 +737,8 @@ module dmap_tb;
             setup_edge         = pclk_rises;
             result.setup_time  = pclk_rise_time;
             result.setup_cycle = pclk_rise_cycle;
-            result.apb_slot    = preset_edges >= 3;
-            result.core_slot   = core_edges >= 3;
+            result.apb_slot    = preset_edges >= FIRST_SLOT;
+            result.core_slot   = core_edges >= FIRST_SLOT;
             result.slot        = preset_edges < core_edges ? preset_edges : core_edges;
             if (apb_commit) window_setup_cycle = pclk_rise_cycle;
             if (!apb_abort) penable = 1'b1;
@@ -894,7 +920,7 @@ module dmap_tb;
     task automatic core_reset_assert();
         rst_n             = 1'b0;
         core_resets++;
-        flush_due         = 1'b1;
+        core_clear_edge   = cycle + CLEAR_EDGE;
         next_ok           = 0;
         core_ready_cycle  = NEVER;
         core_release_edge = NEVER;
@@ -910,50 +936,59 @@ module dmap_tb;
         shadow_set        = SET_DEFAULT;
     endtask
 
-    // At a clk falling edge: two edges release the core, the third takes a symbol
+    // Between clk edges: the clear ends on the fourth, the fifth takes a symbol
     function automatic void core_reset_release();
         rst_n             = 1'b1;
-        core_release_edge = cycle + 2;
-        core_ready_cycle  = cycle + 3;
+        core_release_edge = cycle + RELEASE_EDGES;
+        core_ready_cycle  = cycle + RELEASE_EDGES + 1;
     endfunction
 
-    // Holds rst_n for at least the given number of clk periods and rising edges
-    task automatic core_reset(int length);
-        real    deadline;
-        longint first;
-        clear_of_edges();
-        first = cycle;
+    // Holds rst_n from now for at least the given number of pclk periods and
+    // rising edges, and releases it clear of the edges
+    task automatic core_reset_pulse(int length);
+        real    deadline = $realtime + real'(length) * PCLK_NS;
+        longint first    = pclk_rises;
         core_reset_assert();
-        deadline = $realtime + length * clock_period();
-        do @(negedge clk); while ($realtime < deadline || cycle - first < length);
+        #(deadline - $realtime);
+        while (pclk_rises - first < length) @(posedge pclk);
+        clear_of_edges();
         core_reset_release();
+    endtask
+
+    task automatic core_reset(int length = CORE_RESET_MIN);
+        clear_of_edges();
+        core_reset_pulse(length);
     endtask
 
     // The master is reset too, so its address and data move at once
     task automatic apb_reset_assert();
-        presetn      = 1'b0;
-        preset_edges = 0;
-        psel         = 1'b0;
-        penable      = 1'b0;
-        pwrite       = 1'($urandom);
-        paddr        = 12'($urandom);
-        pwdata       = $urandom;
+        presetn           = 1'b0;
+        preset_edges      = 0;
+        preset_fall_edges = 0;
+        psel              = 1'b0;
+        penable           = 1'b0;
+        pwrite            = 1'($urandom);
+        paddr             = 12'($urandom);
+        pwdata            = $urandom;
         if (apb_active) apb_abort = 1'b1;
     endtask
 
-    task automatic apb_reset(int length);
-        real    deadline;
-        longint first;
-        clear_of_edges();
-        first = pclk_rises;
+    // Holds presetn from now and releases it at a pclk falling edge
+    task automatic apb_reset_pulse(int length);
+        real    deadline = $realtime + real'(length) * PCLK_NS;
+        longint first    = pclk_rises;
         apb_reset_assert();
-        deadline = $realtime + length * PCLK_NS;
         do @(negedge pclk); while ($realtime < deadline || pclk_rises - first < length);
         presetn = 1'b1;
     endtask
 
+    task automatic apb_reset(int length = APB_RESET_MIN);
+        clear_of_edges();
+        apb_reset_pulse(length);
+    endtask
+
     // Returns at the pclk falling edge that drives a setup phase sampled on
-    // the given rising edge after the later of the two reset releases
+    // the given rising edge after the later of the two clears
     task automatic wait_apb_slot(int edge_number);
         do @(negedge pclk);
         while (!(preset_edges >= edge_number - 1 && core_release_time < $realtime
@@ -966,20 +1001,33 @@ module dmap_tb;
                            result.slot, edge_number));
     endtask
 
-    // A transfer still waiting a pclk cycle after rst_n fell ends with PSLVERR
+    // Time of the given pclk rising edge after a moment, counting from 1
+    function automatic real pclk_rise_after(real moment, int edge_number);
+        longint moment_ps = longint'(moment * 1000.0);
+        longint period_ps = 2 * PCLK_HALF_PS;
+        longint passed    = moment_ps < PCLK_RISE_PS ? -1 : (moment_ps - PCLK_RISE_PS) / period_ps;
+        return real'(PCLK_RISE_PS + (passed + edge_number) * period_ps) / 1000.0;
+    endfunction
+
+    // The slave sees the core in reset from the third pclk edge after rst_n
+    // falls. The RTL has no setup time, so a fall just before an edge is
+    // taken on that edge and the later edge that a setup time allows is
+    // never granted. A transfer whose PREADY rose on that edge or later
+    // ends with PSLVERR.
     function automatic void check_cut_answer(apb_t result, real asserted);
-        if (result.answered && !result.error && asserted < result.ready_time - PCLK_NS)
-            fail($sformatf("transfer answered without PSLVERR %0.3f ns after rst_n fell",
-                           result.ready_time - asserted));
+        real seen = pclk_rise_after(asserted, CLEAR_EDGE);
+        if (result.answered && !result.error && result.ready_time > seen - 0.0005)
+            fail($sformatf("transfer answered without PSLVERR on the pclk edge %0.3f ns after rst_n fell, at or after the edge %0.3f ns after it",
+                           result.ready_time - asserted, seen - asserted));
     endfunction
 
     task automatic start_up();
         #(0.2);
         fork
-            core_reset(4);
-            apb_reset(3);
+            core_reset(CORE_RESET_MIN + 1);
+            apb_reset(APB_RESET_MIN + 1);
         join
-        wait_apb_slot(3);
+        wait_apb_slot(FIRST_SLOT);
     endtask
 
     // ========================================================================
@@ -1237,7 +1285,7 @@ module dmap_tb;
     // Test: rst_n alone
     // ========================================================================
 
-    // Sends symbols so that the first accepted one is loaded on the third edge
+    // Sends symbols so that the first accepted one is loaded on the fifth edge
     task automatic first_symbols_after_core_reset();
         send_at(core_ready_cycle - 1, pick_index(1, 0), 1'b0);
         send_at(core_ready_cycle, pick_index($urandom_range(1, 0), 0), 1'b0);
@@ -1252,6 +1300,7 @@ module dmap_tb;
             logic [31:0] value;
             bit          read_id = trial % 4 == 3;
             int          hold;
+            int          shortest;
             logic [31:0] data;
             real         asserted;
 
@@ -1263,7 +1312,8 @@ module dmap_tb;
             idle($urandom_range(30, 0));
 
             // rst_n in mid-transfer and mid-traffic, held past the transfer
-            hold = $urandom_range(int'(12.0 * PCLK_NS / clock_period()), 2);
+            shortest = int'($ceil(real'(CORE_RESET_MIN) * PCLK_NS / clock_period())) + 1;
+            hold     = $urandom_range(int'(12.0 * PCLK_NS / clock_period()), shortest);
             fork
                 apb(!read_id, read_id ? REG_ID : address, value, result);
                 begin
@@ -1284,22 +1334,22 @@ module dmap_tb;
             if (read_id && result.answered && !result.error)
                 check_word("ID read met by rst_n", result.data, ID_VALUE);
 
-            // a symbol on the second edge is lost, the one on the third is taken;
-            // a transfer sampled on the second pclk edge after release is refused,
-            // the one on the third is answered
+            // a symbol on the fourth edge is lost, the one on the fifth is taken;
+            // a transfer sampled on the fourth pclk edge after the clear is
+            // refused, the one on the fifth is answered
             fork
                 first_symbols_after_core_reset();
                 if (trial % 3 == 0) begin
-                    wait_apb_slot(2);
+                    wait_apb_slot(FIRST_SLOT - 1);
                     apb(1'b0, address, '0, result, 1'b1);
-                    check_slot(result, 2);
+                    check_slot(result, FIRST_SLOT - 1);
                     if (!result.answered || !result.error)
-                        fail($sformatf("read of %03h sampled on the second pclk edge after the core reset: expected PSLVERR 1, got answered %0d PSLVERR %0d",
-                                       address, result.answered, result.error));
+                        fail($sformatf("read of %03h sampled on pclk edge %0d after the core's clear: expected PSLVERR 1, got answered %0d PSLVERR %0d",
+                                       address, FIRST_SLOT - 1, result.answered, result.error));
                 end else begin
-                    wait_apb_slot(3);
+                    wait_apb_slot(FIRST_SLOT);
                     reg_read(address, data, 1'b1);
-                    check_slot(last_apb, 3);
+                    check_slot(last_apb, FIRST_SLOT);
                 end
             join
             read_expect(REG_STATUS);
@@ -1351,16 +1401,16 @@ module dmap_tb;
                     @(negedge pclk);
                     repeat (offset) @(negedge pclk);
                     #(PCLK_NS * ($urandom_range(80, 20) / 100.0));
-                    apb_reset($urandom_range(4, 2));
+                    apb_reset($urandom_range(APB_RESET_MIN + 2, APB_RESET_MIN));
                 end
             join
             if (kind == 0 && result.answered && !result.error) set_shadow(address, new_value);
 
-            // the first transfer sampled on the third edge is answered
-            wait_apb_slot(3);
+            // the first transfer sampled on the fifth edge is answered
+            wait_apb_slot(FIRST_SLOT);
             if (kind == 0) begin
                 apb(1'b0, address, '0, result, 1'b1);
-                check_slot(result, 3);
+                check_slot(result, FIRST_SLOT);
                 expect_answer(result, 1'b0, address, 1'b0);
                 data = result.data;
                 if (data !== old_value && data !== new_value)
@@ -1369,11 +1419,11 @@ module dmap_tb;
                 set_shadow(address, data);
             end else if (kind == 1) begin
                 read_expect(REG_ID, 1'b1);
-                check_slot(last_apb, 3);
+                check_slot(last_apb, FIRST_SLOT);
             end else begin
                 // the COMMIT landed whole or not at all
                 apb(1'b0, REG_STATUS, '0, result, 1'b1);
-                check_slot(result, 3);
+                check_slot(result, FIRST_SLOT);
                 expect_answer(result, 1'b0, REG_STATUS, 1'b0);
                 if (result.data[0]) begin
                     commit_old      = active_set;
@@ -1465,11 +1515,11 @@ module dmap_tb;
                 clear_of_edges();
                 asserted = $realtime;
                 case (kind)
-                    RESET_CORE: core_reset(2);
-                    RESET_APB:  apb_reset(2);
+                    RESET_CORE: core_reset(CORE_RESET_MIN);
+                    RESET_APB:  apb_reset(APB_RESET_MIN);
                     default: fork
-                        core_reset(2);
-                        apb_reset(2);
+                        core_reset(CORE_RESET_MIN);
+                        apb_reset(APB_RESET_MIN);
                     join
                 endcase
             end
@@ -1486,12 +1536,12 @@ module dmap_tb;
             set_shadow(address, new_value);
 
         // first slot after both resets, unless the cut transfer outlasted it
-        exact = !(core_release_time < $realtime && preset_edges >= 2 && core_edges >= 2);
-        wait_apb_slot(3);
+        exact = !(core_release_time < $realtime && preset_edges >= FIRST_SLOT - 1 && core_edges >= FIRST_SLOT - 1);
+        wait_apb_slot(FIRST_SLOT);
         if (write) begin
             if (kind == RESET_APB) begin
                 apb(1'b0, address, '0, result, 1'b1);
-                if (exact) check_slot(result, 3);
+                if (exact) check_slot(result, FIRST_SLOT);
                 expect_answer(result, 1'b0, address, 1'b0);
                 data = result.data;
                 if (data !== old_value && data !== new_value)
@@ -1500,11 +1550,11 @@ module dmap_tb;
                 set_shadow(address, data);
             end else begin
                 read_expect(address, 1'b1);
-                if (exact) check_slot(last_apb, 3);
+                if (exact) check_slot(last_apb, FIRST_SLOT);
             end
         end else begin
             read_expect(REG_ID, 1'b1);
-            if (exact) check_slot(last_apb, 3);
+            if (exact) check_slot(last_apb, FIRST_SLOT);
             read_expect(address);
         end
 
@@ -1547,6 +1597,234 @@ module dmap_tb;
         stop_traffic();
         drain();
         $display("reset_min: seed %0d, transfers of %0d clk and %0d pclk cycles", seed, write_clk, write_pclk);
+    endtask
+
+    // ========================================================================
+    // Tests: rst_n against a transfer in flight
+    // ========================================================================
+
+    int cut_trials  = 0;
+    int cut_refused = 0;
+    int cut_taken   = 0;
+    int cut_dropped = 0;
+    int cut_late    = 0;      // first slot after the resets passed during the read of ID
+
+    // Longest of a few plain transfers, in pclk edges from the setup phase to PREADY
+    task automatic longest_wait(bit write, output int longest);
+        longest = 0;
+        for (int k = 0; k < 12; k++) begin
+            idle($urandom_range(12, 0));
+            if (write) reg_write(REG_NOISE_SCALE, shadow_model[REG_NOISE_SCALE >> 2]);
+            else       read_expect(REG_NOISE_SCALE);
+            if (last_apb.wait_cycles > longest) longest = last_apb.wait_cycles;
+        end
+    endtask
+
+    // On a rising edge the order of events in the time step would decide the
+    // outcome, so a fall there is moved 2 ps away from the pclk edge it is
+    // placed against, or later
+    function automatic bit on_rising_edge(longint moment_ps);
+        return (moment_ps - clk_low_ps) % clk_period_ps == 0
+            || (moment_ps - PCLK_RISE_PS) % (2 * PCLK_HALF_PS) == 0;
+    endfunction
+
+    // A percentage into the given clk cycle after the setup edge, or
+    // picoseconds from the given pclk edge after it
+    function automatic longint fall_moment(longint setup_ps, bit on_pclk, int step, int amount);
+        longint moment;
+        longint rise;
+        if (on_pclk) begin
+            moment = setup_ps + step * 2 * PCLK_HALF_PS + amount;
+        end else begin
+            rise   = setup_ps + (clk_period_ps - (setup_ps - clk_low_ps) % clk_period_ps) % clk_period_ps;
+            moment = rise + step * clk_period_ps + clk_period_ps * amount / 100;
+        end
+        while (on_rising_edge(moment)) moment += (on_pclk && amount < 0) ? -2 : 2;
+        return moment;
+    endfunction
+
+    // Starts a transfer at the next pclk falling edge and meets it with rst_n,
+    // alone or with presetn, each at its minimum length. With probe set, a
+    // read of ID follows while rst_n is low. Returns at the falling edge that
+    // drives the first setup phase answered after the resets.
+    task automatic cut_transfer(bit write, logic [11:0] address, logic [31:0] value, bit both,
+                                bit probe, bit on_pclk, int step, int amount,
+                                output apb_t result, output real asserted, output bit exact);
+        apb_t   during;
+        bit     fallen = 1'b0;
+        bit     probed = 1'b0;
+        real    start;
+        longint setup_ps;
+        longint fall_ps;
+
+        @(negedge pclk);
+        start    = $realtime;
+        setup_ps = longint'(pclk_rise_after(start, 1) * 1000.0);
+        fall_ps  = fall_moment(setup_ps, on_pclk, step, amount);
+        if (verbose) begin
+            string resets = both ? "rst_n and presetn" : "rst_n";
+            $display("%0.3f ns: %s of %03h, %s fall %0d ps after the setup edge%s", $realtime,
+                     write ? "write" : "read", address, resets, fall_ps - setup_ps, probe ? ", ID read follows" : "");
+        end
+        fork
+            begin
+                apb(write, address, value, result, 1'b1);
+                if (probe) begin
+                    wait (fallen);
+                    if (!rst_n) begin
+                        apb(1'b0, REG_ID, '0, during);
+                        probed = 1'b1;
+                    end
+                end
+            end
+            begin
+                #(real'(fall_ps) / 1000.0 - start);
+                asserted = $realtime;
+                fallen   = 1'b1;
+                if (both) begin
+                    fork
+                        core_reset_pulse(CORE_RESET_MIN);
+                        apb_reset_pulse(APB_RESET_MIN);
+                    join
+                end else begin
+                    core_reset_pulse(CORE_RESET_MIN);
+                end
+            end
+        join
+        if (longint'(asserted * 1000.0) != fall_ps)
+            fail($sformatf("bench placed the reset at %0.3f ns, meant %0.3f ns", asserted, real'(fall_ps) / 1000.0));
+
+        // answers
+        cut_trials++;
+        if (!result.answered) begin
+            cut_dropped++;
+            if (!both)
+                fail($sformatf("%s of %03h met by rst_n %0.3f ns after its setup edge was not answered",
+                               write ? "write" : "read", address, asserted - result.setup_time));
+        end else if (result.error) begin
+            cut_refused++;
+        end else begin
+            cut_taken++;
+        end
+        check_cut_answer(result, asserted);
+        if (probed) begin
+            expect_answer(during, 1'b0, REG_ID, 1'b1);
+            check_cut_answer(during, asserted);
+        end
+
+        exact = !(core_release_time < $realtime && preset_edges >= FIRST_SLOT - 1 && core_edges >= FIRST_SLOT - 1);
+        if (!exact && !probed)
+            fail($sformatf("bench missed the first slot after the resets, with the transfer answered at %0.3f ns",
+                           result.ready_time));
+        if (!exact) cut_late++;
+        wait_apb_slot(FIRST_SLOT);
+    endtask
+
+    // A table write or COMMIT on its way to the core, rst_n alone
+    task automatic request_trial(bit commit_write, bit on_pclk, int step, int amount);
+        apb_t        result;
+        real         asserted;
+        bit          exact;
+        logic [11:0] address = commit_write ? REG_LLR_SCALE : table_address[$urandom_range(WRITES - 1, 0)];
+        logic [31:0] changed = ~reset_model[address >> 2] & table_mask(address);
+
+        // a COMMIT that survived would swap in a scale that every word shows
+        if (commit_write) reg_write(address, changed);
+        cut_transfer(1'b1, commit_write ? REG_CTRL : address, commit_write ? 32'h1 : changed, 1'b0, 1'b0,
+                     on_pclk, step, amount, result, asserted, exact);
+
+        // the clear returned the register, and no commit is pending
+        read_expect(address, 1'b1);
+        if (exact) check_slot(last_apb, FIRST_SLOT);
+        read_expect(REG_STATUS);
+
+        // a pending commit would refuse this write and pass it to a frame start
+        if (commit_write) reg_write(address, changed);
+        send(pick_index(-1, 1), 1'b1);
+        send(pick_index(-1, 0), 1'b0);
+        send(pick_index(-1, 1), 1'b1);
+        drain();
+        if (commit_write) reg_write(address, reset_model[address >> 2]);
+    endtask
+
+    task automatic test_reset_request();
+        int seed = 1;
+        int longest;
+        int steps;
+        int near [4] = '{-50, -1, 1, 50};
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        start_up();
+        longest_wait(1'b1, longest);
+
+        // each clk cycle from the setup edge until a pclk cycle after the
+        // longest transfer ended, three phases in each, then either side of
+        // each pclk edge
+        steps = int'($ceil(real'(longest + 2) * PCLK_NS / clock_period()));
+        for (int commit_write = 0; commit_write < 2; commit_write++) begin
+            for (int step = 0; step <= steps; step++)
+                for (int band = 0; band < 3; band++)
+                    request_trial(1'(commit_write), 1'b0, step, $urandom_range(band * 30 + 35, band * 30 + 5));
+            for (int step = 0; step <= longest + 2; step++)
+                foreach (near[k])
+                    if (step > 0 || near[k] > 0) request_trial(1'(commit_write), 1'b1, step, near[k]);
+        end
+        $display("reset_request: seed %0d, PREADY within %0d pclk edges, %0d trials: %0d refused, %0d answered normally",
+                 seed, longest, cut_trials, cut_refused, cut_taken);
+    endtask
+
+    // A waiting write or read, rst_n alone or with presetn. The read of ID
+    // during rst_n can take the first slot after it, so only some trials
+    // make it.
+    task automatic wait_trial(bit write, bit both, bit probe, int step, int amount);
+        apb_t        result;
+        real         asserted;
+        bit          exact;
+        logic [11:0] address = table_address[$urandom_range(WRITES - 1, 0)];
+        logic [31:0] changed = ~reset_model[address >> 2] & table_mask(address);
+
+        // the read has a written value to return
+        if (!write) reg_write(address, changed);
+        cut_transfer(write, address, changed, both, probe && !both, 1'b1, step, amount, result, asserted, exact);
+        if (!write && result.answered && !result.error
+            && result.data !== changed && result.data !== reset_model[address >> 2])
+            fail($sformatf("read of %03h met by rst_n returned %08h, neither %08h nor the reset value %08h",
+                           address, result.data, changed, reset_model[address >> 2]));
+
+        // the slave is idle, and answers the first slot after the resets
+        if (write) begin
+            read_expect(address, 1'b1);
+            if (exact) check_slot(last_apb, FIRST_SLOT);
+        end else begin
+            read_expect(REG_ID, 1'b1);
+            if (exact) check_slot(last_apb, FIRST_SLOT);
+            read_expect(address);
+        end
+        read_expect(REG_STATUS);
+    endtask
+
+    task automatic test_reset_wait();
+        int seed = 1;
+        int longest [2];
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        start_up();
+        longest_wait(1'b0, longest[0]);
+        longest_wait(1'b1, longest[1]);
+
+        // within 50 ps either side of each pclk edge from the setup edge until
+        // a pclk cycle after the longest transfer ended
+        for (int both = 0; both < 2; both++)
+            for (int write = 0; write < 2; write++)
+                for (int step = 0; step <= longest[write] + 2; step++) begin
+                    int near [6] = '{-50, -25, -1, 1, 25, 50};
+                    near[1] = -int'($urandom_range(49, 2));
+                    near[4] = $urandom_range(49, 2);
+                    foreach (near[k])
+                        if (step > 0 || near[k] > 0) wait_trial(1'(write), 1'(both), 1'(k % 2), step, near[k]);
+                end
+        $display("reset_wait: seed %0d, PREADY within %0d (read) and %0d (write) pclk edges, %0d trials: %0d refused, %0d answered normally, %0d abandoned, %0d first slots passed",
+                 seed, longest[0], longest[1], cut_trials, cut_refused, cut_taken, cut_dropped, cut_late);
     endtask
 
     // ========================================================================
@@ -1659,10 +1937,10 @@ module dmap_tb;
 
     string test_name = "workload";
 
-    // The longest run takes about 100,000 clk cycles
+    // The longest run, reset_request on dmap_asap7, takes about 190,000 clk cycles
     initial begin : watchdog
         int cycles;
-        cycles = 250000;
+        cycles = 400000;
         void'($value$plusargs("watchdog_cycles=%d", cycles));
         #(real'(cycles) * clock_period());
         fail($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, cycles));
@@ -1678,15 +1956,17 @@ module dmap_tb;
         load_cases();
         init_register_model();
         case (test_name)
-            "workload":   test_workload();
-            "spacing":    test_spacing();
-            "commit":     test_commit();
-            "reset_core": test_reset_core();
-            "reset_apb":  test_reset_apb();
-            "reset_min":  test_reset_min();
-            "extreme":    test_extreme();
-            "registers":  test_registers();
-            default:      fail($sformatf("unknown test %s", test_name));
+            "workload":      test_workload();
+            "spacing":       test_spacing();
+            "commit":        test_commit();
+            "reset_core":    test_reset_core();
+            "reset_apb":     test_reset_apb();
+            "reset_min":     test_reset_min();
+            "reset_request": test_reset_request();
+            "reset_wait":    test_reset_wait();
+            "extreme":       test_extreme();
+            "registers":     test_registers();
+            default:         fail($sformatf("unknown test %s", test_name));
         endcase
         stop_traffic();
         drain();
