@@ -74,3 +74,62 @@ failing case, its severity, the fix now in the plan, and the test or run that co
    R11    Die 1.25:1 on both levels; the die_area_um2 goal waits for the RTL      check_floorplan in CI
           freeze
    =====  ======================================================================  ========================================
+
+Second review
+=============
+
+A second reading of the plan against the specification worked reset cases through the design
+at the level of single clock edges. Table 3 lists its findings, in the same form as Table 1. S4
+was not among them, and was found while fixing S3, because it has the same cause in the pclk
+domain.
+
+.. table:: Table 3. Findings of the second review.
+
+   =====  ============================================  =========  ======================================  ============================================
+   Item   Failing case                                  Severity   Fix                                     Covered by
+   =====  ============================================  =========  ======================================  ============================================
+   S1     rst_n falls just before a pclk edge. The      high       The status passes two pclk flops        Reset path check on both netlists of each
+          core-in-reset status flop is set at once,                without asynchronous reset before the   level. Bench run reset_wait: rst_n
+          and the bridge flops that read it sample it              bridge reads it. rst_n lasts at least   edges within 50 ps of pclk edges during a
+          on either side of the edge. PREADY can rise              5 pclk cycles, so a request raised      waiting write and read.
+          without PSLVERR for a write that the reset               before the bridge sees the reset
+          discards, or the bridge can return to idle               reaches the core before its clear
+          with its request high and stall every later              ends.
+          transfer.
+   S2     A table write raises its request and rst_n    high       None needed. The request synchronizer   Bench run reset_request: a table write and
+          cuts in before the core acts. If the reset               has no reset, so the core still sees    a COMMIT met by rst_n at its minimum length
+          cleared the request synchronizer, the core               the request high when its clear ends,   in every clk cycle of the request.
+          would take the request, which never fell, as             and waits to see it low.
+          a new one after its clear, and the refused
+          write would change a table.
+   S3     rst_n falls shortly before a clk edge at      high       Two clk flops without asynchronous      Reset path check on both netlists of each
+          which the LLR register loads a word. The                 reset follow the synchronizer and       level. RTL simulation clears every flop on
+          clear reaches some tdata flops before the                drive every clear. Clears take hold at  one edge and cannot show it.
+          edge and m_axis_tvalid after it, so a word               the third clk edge after rst_n falls.
+          with cleared bits is sent as valid.
+   S4     presetn falls shortly before a pclk edge at   high       The same two flops in the APB reset     Reset path check on both netlists of each
+          which a setup phase is taken. The bridge can             synchronizer.                           level.
+          raise its request for one cycle while the
+          holding registers load only in part, and the
+          core can write a mix of old and new address
+          and data.
+   =====  ============================================  =========  ======================================  ============================================
+
+Table 4 gives the result of each test or run of Table 3.
+
+.. table:: Table 4. Results of the second review.
+
+   =====  ======================================================================  ========================================
+   Item   Result                                                                  Run
+   =====  ======================================================================  ========================================
+   S1     Before the fix rst_n's assertion reached 40 bridge flops on each        check_reset_paths, e4e9b4c and c411271;
+          level, after it none. Every transfer met by rst_n near a pclk edge      bench reset_wait, 05e56ec
+          is answered by the rule of the interface document, and the next one
+          completes in the first legal slot
+   S2     A write or COMMIT cut by rst_n at its minimum length leaves the         bench reset_request, 05e56ec
+          register at its reset value and no commit pending, on both levels
+   S3     Before the fix rst_n's assertion reached 1,400 flops on dmap_asap7      check_reset_paths, e4e9b4c and c411271
+          and 1,354 on dmap_ihp, after it none
+   S4     Before the fix presetn's assertion reached 65 bridge flops, holding     check_reset_paths, e4e9b4c and c411271
+          registers among them, after it none
+   =====  ======================================================================  ========================================
