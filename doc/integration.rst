@@ -131,6 +131,12 @@ and the clock tree) are written without them. A top must therefore time the macr
 derates as the level, 0.95 early and 1.05 late, which sign-off also sets. Without them the input
 checks of the column in section 5 read up to 25 ps apart from flat timing at ASAP7 SS.
 
+The minimum period arc of the clk pin in the slow view of dmap_ihp reads 5.479 ns, 15 ps over
+the 5.464 ns period. The layout tool that writes the views applies the derates to the whole clock
+path without removing the pessimism of its common part. Sign-off, which removes it, reads +35 ps
+of setup at the slow corner on the same layout (runs/signoff.rst). The other five views meet their
+minimum period.
+
 4.3 Modes and exceptions
 ------------------------
 

@@ -29,7 +29,15 @@ the stage does not give yet.
    2026-12-25  991ab56  dmap_ihp        routed       +0.109 ns  0          +0.068 ns  0         0    1,027,047 um2    routing.rst
    2026-12-25  e1e7361  dmap_asap7      sign-off     +29.3 ps   0          +4.3 ps    0         0    7,443 um2        signoff.rst
    2026-12-25  360c106  dmap_ihp        sign-off     +0.047 ns  0          +0.068 ns  0         0    1,027,056 um2    signoff.rst
+   2026-12-25  cbedc71  dmap_asap7      synthesis    +3.1 ps    0          \-         \-        \-   6,465 um2        resets.rst
+   2026-12-25  cbedc71  dmap_ihp        synthesis    +0.113 ns  0          \-         \-        \-   861,193 um2      resets.rst
+   2026-12-25  c411271  dmap_asap7      routed       +15.8 ps   0          +3.9 ps    1 track   0    \-               resets.rst
+   2026-12-25  c411271  dmap_ihp        routed       +0.052 ns  0          +0.068 ns  1 track   0    \-               resets.rst
+   2026-12-25  05e56ec  dmap_asap7      sign-off     +20.1 ps   0          +3.5 ps    \-        0    7,437 um2        signoff.rst
+   2026-12-25  05e56ec  dmap_ihp        sign-off     +0.035 ns  0          +0.066 ns  \-        0    1,033,700 um2    signoff.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
-runs/synthesis.rst gives the slack of the netlists as written too.
+runs/synthesis.rst gives the slack of the netlists as written too. Routed
+figures are the flow's own, after the final stage. The overflow is the
+global router's last figure, and detailed routing ended with no violation.

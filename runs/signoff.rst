@@ -1,13 +1,14 @@
 .. ---------------------------------------------------------------------------
-.. signoff.rst    First whole sign-off runs of both levels
+.. signoff.rst    Whole sign-off runs of both levels
 .. ---------------------------------------------------------------------------
 
 ==========================
 Hasselt-DMAP: sign-off
 ==========================
 
-Both levels were rebuilt to GDS with the flow of commit 14a5ac8 and judged by
-the whole sign-off command, ``signoff run signoff/LEVEL.toml --record``, one
+Sections 1 to 3 record the first whole runs, and section 4 the runs after
+the resets were resynchronized (runs/resets.rst). Both levels were rebuilt to
+GDS with the flow of commit 14a5ac8 and judged by the whole sign-off command, ``signoff run signoff/LEVEL.toml --record``, one
 level at a time with eight cores. runs/signoff.csv holds the recorded figures.
 
 1 Verdicts
@@ -156,24 +157,136 @@ set_max_transition -clock_path, so no clock-slew script of the project's own
 applies; the sign-off command's clock check held the clock-pin slew at the
 typical corner (29.5 ps on ASAP7).
 
-4 Open and unchecked
+4 Runs after the reset change
+=============================
+
+Both levels were rebuilt to GDS with the RTL and flow of commit c411271 and
+judged again by ``signoff run signoff/LEVEL.toml --record`` on commit
+05e56ec, whose changes since c411271 touch only the testbench, documents and
+records. dmap_asap7 gave SIGNOFF PASS (27 checks passed, the same seven not
+applicable as before). The lines of the ASAP7 run::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  design       14 of 14 items passed, 55 s
+   PASS  crossings    8 of 8 items passed, 142 s
+   PASS  lvs          7 of 7 items passed, 163 s
+   PASS  parasitics   3 of 3 items passed, 183 s
+   PASS  electrical   13 of 13 items passed, 183 s
+   PASS  slack        36 of 36 items passed, 184 s
+   PASS  corners      11 of 11 items passed, 184 s
+   PASS  equiv        5 of 5 items passed, 253 s
+   PASS  routing      6 of 6 items passed, 459 s
+   PASS  bench        14 of 14 items passed, 459 s
+   PASS  constrained  19 of 19 items passed, 586 s
+   PASS  clocks       16 of 16 items passed, 586 s
+   PASS  exceptions   3 of 3 items passed, 586 s
+   PASS  sdc          21 of 21 items passed, 586 s
+   PASS  coverage     3 of 3 items passed, 668 s
+   PASS  power        4 of 4 items passed, 738 s
+   PASS  drc          3 of 3 items passed, 774 s
+   PASS  gatesim      20 of 20 items passed, 776 s
+   PASS  ir           2 of 2 items passed, 814 s
+   PASS  mutants      2 of 2 items passed, 849 s
+   PASS  rtl          6 of 6 items passed, 893 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS dmap_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+dmap_ihp gave SIGNOFF PASS (28 checks passed, the same six not applicable as
+before). The lines of the IHP run::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  antenna      1 of 1 items passed, 66 s
+   PASS  equiv        5 of 5 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 104 s
+   PASS  crossings    7 of 7 items passed, 161 s
+   PASS  placement    3 of 3 items passed, 204 s
+   PASS  bench        14 of 14 items passed, 205 s
+   PASS  coverage     3 of 3 items passed, 273 s
+   PASS  parasitics   3 of 3 items passed, 291 s
+   PASS  corners      12 of 12 items passed, 291 s
+   PASS  electrical   19 of 19 items passed, 291 s
+   PASS  slack        36 of 36 items passed, 292 s
+   PASS  routing      6 of 6 items passed, 402 s
+   PASS  lvs          8 of 8 items passed, 603 s
+   PASS  power        4 of 4 items passed, 713 s
+   PASS  constrained  19 of 19 items passed, 742 s
+   PASS  clocks       16 of 16 items passed, 742 s
+   PASS  exceptions   3 of 3 items passed, 742 s
+   PASS  sdc          21 of 21 items passed, 742 s
+   PASS  ir           2 of 2 items passed, 812 s
+   PASS  gatesim      20 of 20 items passed, 819 s
+   PASS  mutants      2 of 2 items passed, 879 s
+   PASS  rtl          6 of 6 items passed, 923 s
+   PASS  drc          3 of 3 items passed, 1542 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS dmap_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Table 3 gives the main figures of these runs, from each run's report.json,
+beside those of section 1.
+
+.. table:: Table 3. Sign-off figures before and after the reset change.
+
+   ==============================  ==========  ==========  ============  ============
+   Figure                          ASAP7,      ASAP7,      IHP,          IHP,
+                                   e1e7361     05e56ec     360c106       05e56ec
+   ==============================  ==========  ==========  ============  ============
+   Setup slack, func, slow corner  +29.3 ps    +20.1 ps    +0.047 ns     +0.035 ns
+   Hold slack, func, fast corner   +4.3 ps     +3.5 ps     +0.068 ns     +0.066 ns
+   Static IR drop, worst rail      1.31%       1.07%       0.24%         0.24%
+   Power on the workload           28.7 mW     28.4 mW     107.3 mW      106.7 mW
+   Synthesized cells               45,404      45,857      63,166        63,128
+   Die area                        11,291 um2  11,549 um2  1.4966 mm2    1.4966 mm2
+   Control mutants caught          17 of 20    18 of 20    17 of 20      17 of 20
+   ==============================  ==========  ==========  ============  ============
+
+On dmap_asap7 the new bench runs caught the mutant that lets the write-data
+register load on every edge. On dmap_ihp it survives: there the core takes a
+request at most three clk edges (16.4 ns) after it rises, before the next
+pclk edge (20 ns), so a register that reloads on every pclk edge holds the
+same word whenever the core reads it. This rests on reasoning, not on a
+proof. The synthesized cell count of dmap_asap7 rose by 453 and its
+die by 2.3%, since the outline is sized from the synthesized area. Where the
+453 cells went was not traced.
+
+5 Own checks after the reset change
+===================================
+
+``make scan_shift xcheck own_checks check_floorplan views model_check`` and
+``make check_reset_paths`` with the final netlist passed on both levels on
+the layouts of c411271: all eight chains shift (1,113 to 1,114 flops on
+ASAP7, 855 to 856 on IHP), no control output is unknown after reset, clock
+insertion and skew at the slow corner are 206.7 ps and 56.1 ps on ASAP7 and
+1.595 ns and 0.287 ns on IHP, the ASAP7 SLVT share is 10.0%, the outline,
+pins, layers and TopMetal2 rules hold, and the model check's largest
+differences are 1.0, 1.2 and 1.4 ps on ASAP7 and 5.1, 3.8 and 3.5 ps on IHP
+(doc/integration.rst).
+
+6 Open and unchecked
 ====================
 
-- Three control mutants of the APB bridge survive on both levels, within the
-  bars: a setup phase sampled while the bridge waits (rtl/dmap_apb.sv:61,
-  the IDLE condition of the address register), which no APB3 master makes;
-  the write-data register loading on every edge (same line), which shows
-  only if the core takes a request after the bus changed; and a refusal from
-  the WAIT state (line 95), which needs the acknowledge to stay high for two
-  pclk edges. The last two need pclk faster than clk. A bench run at such a
-  clock ratio was started and is not finished: one of four seeds failed on
-  ASAP7, with the cause not yet found, and the interface now states that the
-  APB timing rules hold only where pclk is slower than clk.
-- The scan_en net is buffered by repair as a chain of buffers (12 levels on
-  ASAP7, 28 on IHP) that meets its timing, not a balanced tree.
+- Two control mutants of the APB bridge survive on both levels, within the
+  bars, and on dmap_ihp a third (section 4). One loads the address register on a setup phase sampled while the
+  bridge waits (rtl/dmap_apb.sv:61), which no APB3 master makes. The other
+  refuses a transfer from the WAIT state (line 95), which needs the
+  acknowledge to stay high for two pclk edges and so a pclk faster than clk.
+  The interface document states that the APB timing rules hold only where
+  pclk is slower than clk, as at both levels, so no bench run of the
+  specified clocks can reach either.
+- The scan_en net is buffered by repair as a chain of buffers that meets its
+  timing, not a balanced tree.
 - The IR drop is static with ideal supplies on the block's own supply pins
   (M9 on ASAP7, TopMetal2 on IHP); the chips' bumps are not modelled.
-- The ASAP7 deck ran on 36 of the die's 120 windows, as the sign-off command
+- The ASAP7 deck ran on 36 of the die's 130 windows, as the sign-off command
   draws them.
-- Not built yet: the Liberty models, the LEF abstract, the four-instance
-  column model check and the hand-off views.
+- The minimum period arc of the slow IHP view reads 15 ps over the period,
+  because the views' timing keeps the common clock path's pessimism
+  (doc/integration.rst, section 4.2).
+- The LEF abstract and the views have not been used in a chip's layout, and
+  the sign-off command's LEF check has not been run on the abstract.
