@@ -35,8 +35,8 @@ only when the content of what it is made from changes. Table 1 lists the set.
    dmap_model.py                               reference model
    ==========================================  ==================================================
 
-The level's SDC sources the sign-off helper ``/opt/signoff/sdc.tcl`` for its port budgets, so a
-flat run of the top needs that file as well.
+The level's SDC sources the sign-off command's procedures in ``/opt/signoff/sdc.tcl`` for its
+port budgets, so a flat run of the top needs that file as well.
 
 2 Corners
 =========

@@ -4,7 +4,7 @@
 
 # The mode file and the files it sources beside itself are written out as
 # one file, every set_driving_cell command left out. Other sources, such as
-# the sign-off helper, stay as they are.
+# the sign-off command's procedures, stay as they are.
 lassign $argv mode_sdc out
 
 proc commands {file} {

@@ -87,7 +87,7 @@ proc record_sdc {file} {
         rename source tcl_source
         proc source {file} {
             # Port budgets count from the clock at the view's pin, so the
-            # helper of the mean arrival is replaced below.
+            # procedure of the mean arrival is replaced below.
             if {[file tail $file] eq "sdc.tcl"} {
                 return
             }
