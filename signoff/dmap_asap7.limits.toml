@@ -85,3 +85,13 @@ max    = 40
 [[goal]]
 figure = "bench_latency_cycles_32apsk"
 max    = 40
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline at RTL freeze: 120.15 x 96.12 um, 1.25:1, sized for 62%
+# starting utilization from the frozen netlist's cell area.
+[[goal]]
+figure = "die_area_um2"
+max    = 11550

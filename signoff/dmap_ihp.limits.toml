@@ -85,3 +85,13 @@ max    = 28
 [[goal]]
 figure = "bench_latency_cycles_32apsk"
 max    = 28
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline at RTL freeze: 1367.75 x 1094.2 um, 1.25:1, sized for 62%
+# starting utilization from the frozen netlist's cell area.
+[[goal]]
+figure = "die_area_um2"
+max    = 1496600
