@@ -200,19 +200,47 @@ loads the LLR register, and adds F - 1 for the fold.
 -----------
 
 The die is exactly 1.25 times as wide as it is tall, and the core margins keep the same ratio, so
-that eight copies tile the backhaul die. The core is sized for 62% utilization by the standard
-cells at floorplan, taps included. The measured sizes stand in the placement records in runs/.
+that eight copies tile the backhaul die. The outline was sized once, from the cell area of the
+netlists synthesized at RTL freeze (commit cbedc71), and is now fixed in each level's floorplan
+script, so that a new netlist can't move the abstract under a chip that has placed it.
+
+The core is the whole number of rows nearest to the height at which those cells fill 62% of a core
+1.25 times as wide as it is tall, with a whole number of sites across. On IHP no row count gives
+exactly 1.25, so the core misses the ratio by less than an eighth of a site and the x margin takes
+up the difference. The margins are the smallest that keep the ratio, put the die on the
+manufacturing grid and leave room for the pins, and on IHP for the TopMetal rings. Table 6 gives
+the result, which the lock holds as the die area goal of each level.
+
+.. table:: Table 6. Frozen outline.
+
+   ==========================  ====================  =======================
+   Figure                      dmap_asap7            dmap_ihp
+   ==========================  ====================  =======================
+   Frozen cell area            6,465 um2             861,193 um2
+   Row height, site width      0.270, 0.054 um       3.78, 0.48 um
+   Core                        114.75 x 91.80 um     1327.68 x 1062.18 um
+   Rows x sites                340 x 2125            281 x 2766
+   Utilization of the core     61.4%                 61.1%
+   Margins, x and y            2.70 and 2.16 um      20.035 and 16.01 um
+   Die                         120.15 x 96.12 um     1367.75 x 1094.20 um
+   Die area                    11,548.8 um2          1,496,592 um2
+   Die area goal               at most 11,550 um2    at most 1,496,600 um2
+   ==========================  ====================  =======================
+
+The IHP die lies 0.125 um right of and 2.89 um above the origin, because its rows start on the
+site grid from the origin. The floorplan check holds the ratio and margins and measures the
+utilization of each new netlist in this outline.
 
 5.2 Regions
 -----------
 
-The layout follows the data flow from west to east. Table 6 gives the first regions as shares of
+The layout follows the data flow from west to east. Table 7 gives the first regions as shares of
 the core. They are created by script from the module instance names, do not overlap and leave at
 least 10% of the core outside every region for clock and repair buffers. Each region is sized
 from its synthesized area at no more than the core utilization, and is kept only where the first
 placement shows that it shortens the critical paths.
 
-.. table:: Table 6. First regions.
+.. table:: Table 7. First regions.
 
    =========================================================  ===========  ======================
    Region                                                     x            y

@@ -6,10 +6,11 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Margins step by 4 rows and 25 sites (1.08 by 1.35 um), which keeps their
-# ratio at 1.25 with both on the placement grid.
-set cell_area [netlist_cell_area]
-lassign [outline_by_area $cell_area $utilization $aspect $site_name 2.0 1.35 1.08] die core
+# The outline was frozen with the RTL, so that a new netlist can't move the
+# abstract under a chip that has placed it. The plan derives it from the
+# frozen cell area at 62%, with margins of 2.70 by 2.16 um.
+set die  {0.0 0.0 120.15 96.12}
+set core {2.7 2.16 117.45 93.96}
 initialize_floorplan -die_area $die -core_area $core -site $site_name
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

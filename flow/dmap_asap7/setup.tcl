@@ -68,8 +68,6 @@ set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* SDFL* DHLx* IC
 # ----------------------------------------------------------------------------
 
 set site_name      asap7sc7p5t
-set utilization    0.62
-set aspect         1.25
 set tap_master     TAPCELL_ASAP7_75t_R
 set tap_distance   25
 

@@ -6,12 +6,12 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Few row counts give a whole number of sites at 1.25 times their height,
-# so the core may miss the ratio by an eighth of a site, which the x margin
-# takes up. The rows start on the site grid from the origin, and the die sits
-# just off it.
-set cell_area [netlist_cell_area]
-lassign [outline_by_area $cell_area $utilization $aspect $site_name 16.0 0.005 0.005] die core
+# The outline was frozen with the RTL, so that a new netlist can't move the
+# abstract under a chip that has placed it. The plan derives it from the
+# frozen cell area at 62%. The rows start on the site grid from the origin,
+# and the die sits just off it.
+set die  {0.125 2.89 1367.875 1097.09}
+set core {20.16 18.9 1347.84 1081.08}
 initialize_floorplan -die_area $die -core_area $core -site $site_name
 
 # The platform's tracks miss the cells' pins, which lie on 0.48 um across

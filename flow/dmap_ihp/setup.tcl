@@ -54,8 +54,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # ----------------------------------------------------------------------------
 
 set site_name      CoreSite
-set utilization    0.62
-set aspect         1.25
 
 set signal_layers  Metal2-Metal5
 set clock_layers   Metal2-Metal5
