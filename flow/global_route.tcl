@@ -21,6 +21,7 @@ source $level/route.tcl
 # ----------------------------------------------------------------------------
 
 # No -allow_congestion: any overflow stops the stage.
+file delete -force $reports/5_1_congestion.rpt
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_closure $reports 5_1_grt_before_repair
@@ -37,6 +38,11 @@ buffer_bare_inputs $port_buffer
 detailed_placement
 global_route -end_incremental
 check_placement
+
+# The incremental update gives no final overflow, and on dmap_ihp it began
+# from 21 tracks. The routes are made again in full, so that detailed
+# routing starts from a route whose final congestion report shows none.
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Antennas
