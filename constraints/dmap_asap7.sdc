@@ -32,6 +32,9 @@ set_clock_uncertainty -setup $clk_setup  [get_clocks clk]
 set_clock_uncertainty -setup $pclk_setup [get_clocks pclk]
 set_clock_uncertainty -hold  10.0        [get_clocks {clk pclk}]
 
+# clock-path slew, every corner
+set_max_transition -clock_path 80.0 [get_clocks {clk pclk}]
+
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 

@@ -279,6 +279,25 @@ sg13g2_slgcp_1 with buffers below it on IHP, whose fanout limit is 8). scan_en h
 open in shift. The limits are 350 ps of insertion delay and 80 ps of skew on ASAP7, and 2.7 ns and
 0.5 ns on IHP. The ASAP7 tree uses LVT buffers and is estimated with M5 wire resistance.
 
+Each SDC limits the slew on the clock paths of clk and pclk with set_max_transition -clock_path,
+at every corner, and the tree builder aims at that limit. The limit comes from two bounds. The
+sign-off limit on the slew at register clock pins at the typical corner (60 ps on ASAP7, 150 ps on
+IHP) is scaled to the slow corner by the ratio of the tree's own slews at the two corners, 1.4 on
+both kits. And half the slew, about what a difference in slew between two leaves adds to their
+skew, must stay within half the skew limit. Both limits lie well inside the ranges over which the
+libraries are characterized (320 ps on ASAP7, 2.5 ns on IHP). Table 8 gives the figures.
+
+.. table:: Table 8. Clock-path slew limits.
+
+   ======================================  ===========  ==========
+   Figure                                  dmap_asap7   dmap_ihp
+   ======================================  ===========  ==========
+   Sign-off limit at typical                60 ps        150 ps
+   Scaled to the slow corner (x 1.4)        84 ps        210 ps
+   Bound from the skew limit                80 ps        500 ps
+   Limit in the SDC, clk and pclk           80 ps        200 ps
+   ======================================  ===========  ==========
+
 7 Resets
 ========
 

@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 
 # The outline was frozen with the RTL, so that a new netlist can't move the
-# abstract under a chip that has placed it. The plan derives it from the
-# frozen cell area at 62%, with margins of 2.70 by 2.16 um.
+# abstract under a chip that has placed it. Its core holds the frozen
+# netlist's cells at 62%, with margins of 2.70 by 2.16 um.
 set die  {0.0 0.0 120.15 96.12}
 set core {2.7 2.16 117.45 93.96}
 initialize_floorplan -die_area $die -core_area $core -site $site_name

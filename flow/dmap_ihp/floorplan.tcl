@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 
 # The outline was frozen with the RTL, so that a new netlist can't move the
-# abstract under a chip that has placed it. The plan derives it from the
-# frozen cell area at 62%. The rows start on the site grid from the origin,
+# abstract under a chip that has placed it. Its core holds the frozen
+# netlist's cells at 62%. The rows start on the site grid from the origin,
 # and the die sits just off it.
 set die  {0.125 2.89 1367.875 1097.09}
 set core {20.16 18.9 1347.84 1081.08}
