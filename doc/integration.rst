@@ -41,8 +41,10 @@ port budgets, so a flat run of the top needs that file as well.
 2 Corners
 =========
 
-The view and the SPEF of each corner are written in a session of their own, with only that corner's
-libraries loaded. Table 2 gives the corners.
+The final layout is extracted once for each level, by OpenROAD from the final DEF with the extraction
+rules of Table 2 and the kit's cut resistances, as sign-off extracts it. The view and the SPEF of each
+corner are then written in a session of their own, with only that corner's libraries loaded. Table 2
+gives the corners.
 
 .. table:: Table 2. Corners of the views.
 
@@ -63,14 +65,23 @@ The IHP rules are nominal. The slow and fast SPEF files carry the spread of the 
 sets in their capacitance unit (``*C_UNIT 1.12 PF`` and ``0.88 PF``), as sign-off does, and every
 SPEF reader applies it. ASAP7 has one rule set for all corners.
 
+The cut resistances are 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8) on
+ASAP7, whose technology LEF gives none, and those of the IHP technology LEF (20 ohm on Via1 to Via4).
+The layout database of dmap_ihp carries a tenth of the latter from the platform's RC settings, so it
+is not used for extraction. The router's own extraction read 8 to 11% more capacitance than sign-off
+from the same rules on both levels, and its slow IHP view showed a minimum period of 5.479 ns where
+sign-off met 5.464 ns.
+
 3 Abstract
 ==========
 
 The abstract has the size of the die and the pins of the final layout. When it is written, every
 pin shape is compared with the layout, and a pin that differs stops the build. The block's signal
-layers are closed over the whole die, so that no wire of a top enters them. The layers above keep
-the block's own shapes, so that a top can route over the macro between them and reach the supply
-pins. Table 3 gives the content of both abstracts.
+layers are closed over the whole die but for the pins and a spacing of the layer around each, so
+that no wire of a top enters them and every pin can be reached from outside the die. The layers
+above keep the block's own shapes as drawn, so that a top can route over the macro between them and
+reach the supply pins. A shape that is also a pin is given as the pin only. Table 3 gives the content
+of both abstracts.
 
 .. table:: Table 3. Abstracts.
 
@@ -82,8 +93,10 @@ pins. Table 3 gives the content of both abstracts.
    South pins                103 on M5                           103 on Metal2
    Supply pins               VDD and VSS straps on M8 and M9     VDD and VSS straps on TopMetal2
    Closed over the die       M1 to M6                            Metal1 to Metal5
-   Kept as drawn             M7 via landing pads (0.05% of the   TopMetal1 straps (9.2% of the die)
-                             die), M8 and M9 straps              and TopMetal2 straps
+   Obstructions above        756 M7 via landing pads of 0.032 x  36 TopMetal1 straps (5.6% of the
+                             0.070 um (0.015% of the die)        die)
+   Open over the die         M7 but for the pads, M8 and M9      TopMetal1 between the straps,
+                             but for the supply pins             TopMetal2 but for the supply pins
    ========================  ==================================  ==================================
 
 The die of dmap_ihp starts at (0.125, 2.89) um in its own layout. The abstract counts from the die's
@@ -109,12 +122,12 @@ Table 6 shows.
    ==========  ======  ===================  ===================
    Level       Corner  clk, min to max      pclk, min to max
    ==========  ======  ===================  ===================
-   dmap_asap7  SS      142.8 to 172.6 ps    46.6 to 53.3 ps
-   dmap_asap7  TT      106.8 to 131.6 ps    36.3 to 41.4 ps
-   dmap_asap7  FF      86.4 to 109.3 ps     30.5 to 34.8 ps
-   dmap_ihp    slow    1.316 to 1.434 ns    0.347 to 0.380 ns
-   dmap_ihp    typ     0.820 to 0.900 ns    0.222 to 0.242 ns
-   dmap_ihp    fast    0.540 to 0.595 ns    0.154 to 0.166 ns
+   dmap_asap7  SS      142.0 to 171.9 ps    46.5 to 53.0 ps
+   dmap_asap7  TT      106.5 to 131.1 ps    36.3 to 41.2 ps
+   dmap_asap7  FF      86.2 to 109.1 ps     30.6 to 34.8 ps
+   dmap_ihp    slow    1.357 to 1.492 ns    0.364 to 0.397 ns
+   dmap_ihp    typ     0.868 to 0.967 ns    0.240 to 0.259 ns
+   dmap_ihp    fast    0.576 to 0.666 ns    0.173 to 0.185 ns
    ==========  ======  ===================  ===================
 
 4.2 Drivers, loads and derates
@@ -131,11 +144,10 @@ and the clock tree) are written without them. A top must therefore time the macr
 derates as the level, 0.95 early and 1.05 late, which sign-off also sets. Without them the input
 checks of the column in section 5 read up to 25 ps apart from flat timing at ASAP7 SS.
 
-The minimum period arc of the clk pin in the slow view of dmap_ihp reads 5.479 ns, 15 ps over
-the 5.464 ns period. The layout tool that writes the views applies the derates to the whole clock
-path without removing the pessimism of its common part. Sign-off, which removes it, reads +35 ps
-of setup at the slow corner on the same layout (runs/signoff.rst). The other five views meet their
-minimum period.
+Each view carries a minimum period arc on clk and on pclk, which is the clock's period less the
+worst setup slack between the block's registers, with the pessimism of the common clock path
+removed. Table 5 gives the margin of clk at every corner. At the slow corner of dmap_ihp the arc
+reads 5.429 ns, which is the +35 ps of setup that sign-off reads on the same layout.
 
 4.3 Modes and exceptions
 ------------------------
@@ -171,7 +183,9 @@ instances about 3 ps early, and the check read 5.6 ps at ASAP7 SS.
 
 For every top port the worst setup and the worst hold slack of the paths that start or end there are
 taken from both runs. A corner fails if any difference exceeds 5 ps on ASAP7 or 30 ps on IHP, if a
-slack is found in one run only, or if an expected figure is missing. The unread inputs pwdata[31:12]
+slack is found in one run only, or if an expected figure is missing. It also fails if a minimum
+period arc of the corner's view exceeds the period of its clock, or if the view has no such arc for
+clk or pclk, or one that can't be read. The unread inputs pwdata[31:12]
 and the held ports scan_en and test_mode have no figures in either run. The tables of each corner
 and a summary are written to ``build/LEVEL/model_check/``.
 
@@ -179,41 +193,39 @@ and a summary are written to ``build/LEVEL/model_check/``.
 -----------
 
 Table 5 gives the results for the layouts built from commit c411271. Each corner compares 1216
-slacks, the setup of 644 ports and the hold of the 572 stream and APB ports among them.
+slacks, the setup of 644 ports and the hold of the 572 stream and APB ports among them. The margin
+is the period of clk less the minimum period arc of its view.
 
-.. table:: Table 5. Largest difference between the views and flat timing.
+.. table:: Table 5. Largest difference between the views and flat timing, and margin of clk.
 
-   ==========  ======  ==================  =========  ======
-   Level       Corner  Largest difference  Tolerance  Result
-   ==========  ======  ==================  =========  ======
-   dmap_asap7  SS      1.0 ps              5 ps       pass
-   dmap_asap7  TT      1.2 ps              5 ps       pass
-   dmap_asap7  FF      1.4 ps              5 ps       pass
-   dmap_ihp    slow    5.1 ps              30 ps      pass
-   dmap_ihp    typ     3.8 ps              30 ps      pass
-   dmap_ihp    fast    3.5 ps              30 ps      pass
-   ==========  ======  ==================  =========  ======
+   ==========  ======  ==================  =========  ==========  ======
+   Level       Corner  Largest difference  Tolerance  clk margin  Result
+   ==========  ======  ==================  =========  ==========  ======
+   dmap_asap7  SS      1.0 ps              5 ps       20.0 ps     pass
+   dmap_asap7  TT      1.3 ps              5 ps       264.7 ps    pass
+   dmap_asap7  FF      1.4 ps              5 ps       391.0 ps    pass
+   dmap_ihp    slow    7.5 ps              30 ps      34.8 ps     pass
+   dmap_ihp    typ     6.1 ps              30 ps      2023.8 ps   pass
+   dmap_ihp    fast    5.7 ps              30 ps      3111.4 ps   pass
+   ==========  ======  ==================  =========  ==========  ======
 
-On IHP the views read the clock about 3 ps later than flat timing. On m_axis_tvalid at slow,
-0.8 ps of the 3.1 ps comes from the clock pin, which the views take as a lumped load without the
-resistance of the wire behind it, and the rest from the interpolation of the clock-to-output table
-at the pin's slew of 0.21 ns. Table 6 gives the worst slacks of the stream and APB ports at the
-sign-off corners, in ps.
+On IHP the views read the clock 4 to 7 ps later than flat timing. Table 6 gives the worst slacks of
+the stream and APB ports at the sign-off corners, in ps.
 
 .. table:: Table 6. Worst slack at the sign-off corners, views against flat, in ps.
 
    ==========  ============  ============  ============  ============  ============
    Level       Ports         Setup, views  Setup, flat   Hold, views   Hold, flat
    ==========  ============  ============  ============  ============  ============
-   dmap_asap7  s_axis_tdata  584.8         584.2         -178.8        -178.1
-   dmap_asap7  m_axis_tdata  -3.2          -2.4          325.5         325.0
-   dmap_asap7  paddr         4694.5        4694.4        -91.5         -91.3
-   dmap_asap7  prdata        4402.4        4402.8        220.9         220.7
-   dmap_ihp    s_axis_tdata  3735.2        3733.0        -1216.5       -1214.0
-   dmap_ihp    m_axis_tdata  67.5          70.2          2076.2        2073.9
-   dmap_ihp    paddr         9388.4        9384.7        -318.7        -314.7
-   dmap_ihp    prdata        7805.2        7810.2        1125.0        1121.3
+   dmap_asap7  s_axis_tdata  581.3         580.7         -175.3        -174.6
+   dmap_asap7  m_axis_tdata  2.5           3.3           321.7         321.2
+   dmap_asap7  paddr         4695.5        4695.4        -92.8         -92.6
+   dmap_asap7  prdata        4402.6        4403.0        221.1         220.9
+   dmap_ihp    s_axis_tdata  3755.8        3751.9        -1260.8       -1256.4
+   dmap_ihp    m_axis_tdata  5.5           10.4          2105.6        2101.5
+   dmap_ihp    paddr         9410.1        9404.5        -338.2        -332.0
+   dmap_ihp    prdata        7793.7        7801.1        1138.9        1133.2
    ==========  ============  ============  ============  ============  ============
 
 A view of the wrong corner is caught. With the FF view timed at SS, the check failed with a largest
-difference of 184 ps.
+difference of 182.5 ps.

@@ -32,6 +32,10 @@ VIEW_RULES_dmap_asap7 = $(PLATFORM_dmap_asap7)/rcx_patterns.rules
 VIEW_RULES_dmap_ihp   = $(PLATFORM_dmap_ihp)/IHP_rcx_patterns.rules
 VIEW_RULES            = $(VIEW_RULES_$(LEVEL))
 
+# Cut resistances of the kits, in ohms
+VIEW_CUT_OHMS_dmap_asap7 = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+VIEW_CUT_OHMS_dmap_ihp   = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+
 # IHP's extraction rules are nominal. The slow and fast corners take the
 # spread of the kit's other rule sets as a capacitance factor, as sign-off
 # does. ASAP7 has one set.
@@ -52,6 +56,7 @@ MODEL_TOLERANCE_PS_dmap_ihp   = 30
 # ----------------------------------------------------------------------------
 
 FINAL_ODB   = $(LAYOUT_DIR)/6_final.odb
+FINAL_DEF   = $(LAYOUT_DIR)/6_final.def
 VIEW_SDC    = $(VIEWS_DIR)/$(LEVEL)_views.sdc
 VIEW_LIBS   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)
 VIEW_SPEFS  = $(VIEW_LIBS:.lib=.spef)
@@ -88,6 +93,29 @@ $(VIEW_SDC): $(FUNC_SDC) $(FLOW_SDC) flow/views_sdc.tcl
 	tclsh flow/views_sdc.tcl $(FUNC_SDC) $@
 
 # ----------------------------------------------------------------------------
+# Nominal parasitics
+# ----------------------------------------------------------------------------
+
+# The open tool extracts the final DEF as sign-off does. The router's own
+# extraction read 8 to 11% more capacitance from the same rules on both
+# levels, and so a slow IHP view that missed the period which sign-off met.
+VIEW_PARASITICS = $(VIEWS_DIR)/extraction/$(LEVEL).spef
+OPENROAD_VERSION = $(shell $(OPENROAD) -version)
+
+SPEF_ENV = RESULTS_DIR=$(LAYOUT_DIR) \
+           VIEW_PARASITICS=$(VIEW_PARASITICS) \
+           VIEW_LEF_FILES="$(KIT_LEF)" \
+           VIEW_RULES=$(VIEW_RULES) \
+           VIEW_CUT_OHMS="$(VIEW_CUT_OHMS_$(LEVEL))"
+
+$(VIEWS_DIR)/stamps/extraction.sha256: $(FINAL_DEF) FORCE
+	$(call stamp,$@,$(FINAL_DEF) $(KIT_LEF) $(VIEW_RULES) flow/views_spef.tcl,$(OPENROAD_VERSION) $(SPEF_ENV))
+
+$(VIEW_PARASITICS): $(VIEWS_DIR)/stamps/extraction.sha256
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(SPEF_ENV) $(OPENROAD) -no_init -exit flow/views_spef.tcl 2>&1 | tee $(VIEWS_DIR)/logs/extraction.log
+
+# ----------------------------------------------------------------------------
 # Liberty and parasitics, one session for each corner
 # ----------------------------------------------------------------------------
 
@@ -97,12 +125,12 @@ view_env = DESIGN_NAME=$(LEVEL) \
            NUM_CORES=$(THREADS) \
            VIEW_CORNER=$(1) \
            VIEW_LIBERTY="$(call corner_liberty,$(1))" \
-           VIEW_RULES=$(VIEW_RULES) \
+           VIEW_PARASITICS=$(VIEW_PARASITICS) \
            VIEW_CAP_SCALE=$(call cap_scale,$(1)) \
            VIEW_SDC=$(VIEW_SDC)
 
-$(VIEWS_DIR)/stamps/%.sha256: $(FINAL_ODB) $(VIEW_SDC) FORCE
-	$(call stamp,$@,$(FINAL_ODB) $(VIEW_SDC) $(VIEW_RULES) flow/views.tcl /opt/signoff/sdc.tcl \
+$(VIEWS_DIR)/stamps/%.sha256: $(FINAL_ODB) $(VIEW_PARASITICS) $(VIEW_SDC) FORCE
+	$(call stamp,$@,$(FINAL_ODB) $(VIEW_PARASITICS) $(VIEW_SDC) flow/views.tcl /opt/signoff/sdc.tcl \
 	    $(call corner_liberty,$*),$(LAYOUT_VERSION) $(LAYOUT_RUN) $(call view_env,$*))
 
 $(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_DIR)/stamps/%.sha256
@@ -165,11 +193,13 @@ $(MODEL_CHECK_DIR)/%_flat.txt: $(MODEL_CHECK_DIR)/stamps/%.sha256
 MODEL_CHECK_RUNS = $(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK_DIR)/$(corner)_flat.txt)
 
 $(MODEL_CHECK_DIR)/stamps/compare.sha256: $(MODEL_CHECK_RUNS) FORCE
-	$(call stamp,$@,$(MODEL_CHECK_RUNS) $(MODEL_CHECK_RUNS:_flat.txt=_views.txt) scripts/model_check.tcl, \
-	    $(VIEW_CORNERS) $(MODEL_TOLERANCE_PS_$(LEVEL)))
+	$(call stamp,$@,$(MODEL_CHECK_RUNS) $(MODEL_CHECK_RUNS:_flat.txt=_views.txt) $(VIEW_LIBS) \
+	    $(MODEL_CHECK_DIR)/clocks.txt scripts/model_check.tcl,$(VIEW_CORNERS) $(MODEL_TOLERANCE_PS_$(LEVEL)))
 
+# A corner also fails where a minimum period of its view exceeds the clock's
+# period, or where the view has none for a clock.
 $(MODEL_CHECK_DIR)/summary.txt: $(MODEL_CHECK_DIR)/stamps/compare.sha256
-	$(MODEL_ENV) MODEL_CHECK_STEP=compare CORNERS="$(VIEW_CORNERS)" \
+	$(MODEL_ENV) MODEL_CHECK_STEP=compare CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(VIEWS_DIR) \
 	    MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS_$(LEVEL)) tclsh scripts/model_check.tcl
 
 model_check: $(MODEL_CHECK_DIR)/summary.txt

@@ -25,16 +25,10 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform's setRC.tcl is not sourced here. It rewrites the cut
-# resistances of the database (17.2 ohm on ASAP7's V1) as 0.0172 ohm, and
-# the extraction would then leave out the vias.
-extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $views/$name.spef.raw
-
-# The corner's capacitance factor goes into the unit of the file, so that
-# the timer here and every later reader apply it.
+# The corner's capacitance factor goes into the unit of the nominal file, so
+# that the timer here and every later reader apply it.
 set scale $::env(VIEW_CAP_SCALE)
-set in [open $views/$name.spef.raw]
+set in [open $::env(VIEW_PARASITICS)]
 set out [open $views/$name.spef.new w]
 set units 0
 while {[gets $in line] >= 0} {
@@ -47,10 +41,9 @@ while {[gets $in line] >= 0} {
 close $in
 close $out
 if {!$units} {
-    error "$name.spef.raw has no *C_UNIT 1 PF line to scale"
+    error "$::env(VIEW_PARASITICS) has no *C_UNIT 1 PF line to scale"
 }
 file rename -force $views/$name.spef.new $views/$name.spef
-file delete $views/$name.spef.raw
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -63,6 +56,11 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $views/$name.spef
 
+# The minimum period arcs are the clocks' worst setup slack between
+# registers, which is free of the common clock path's pessimism only while
+# CRPR is on.
+set sta_crpr_enabled 1
+
 # ----------------------------------------------------------------------------
 # Block figures at this corner
 # ----------------------------------------------------------------------------
@@ -71,6 +69,7 @@ puts [format "views: %s setup %s hold %s" $name \
           [sta::format_time [sta::worst_slack_cmd max] 3] \
           [sta::format_time [sta::worst_slack_cmd min] 3]]
 report_clock_latency -digits 3
+report_clock_min_period
 
 # ----------------------------------------------------------------------------
 # Timing view

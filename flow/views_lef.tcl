@@ -26,31 +26,102 @@ proc microns {value} {
 }
 
 # ----------------------------------------------------------------------------
+# Pins of the layout
+# ----------------------------------------------------------------------------
+
+# Shapes of every port, from the die's lower left corner, by layer
+set drawn {}
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set shape [list [expr {[$box xMin] - $origin_x}] [expr {[$box yMin] - $origin_y}] \
+                            [expr {[$box xMax] - $origin_x}] [expr {[$box yMax] - $origin_y}]]
+            lappend shapes [list $layer {*}$shape]
+            dict lappend pin_layers $layer $shape
+        }
+    }
+    dict set drawn $name $shapes
+}
+
+# The die without the given boxes, as boxes. Slabs between the boxes' x
+# edges are cut along y, and neighbouring slabs that are cut alike merge.
+proc die_without {holes} {
+    set edges [list 0 $::width]
+    foreach hole $holes {
+        lappend edges [lindex $hole 0] [lindex $hole 2]
+    }
+    set edges [lsort -integer -unique $edges]
+    set boxes {}
+    set previous {}
+    set start 0
+    for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+        set left  [lindex $edges $index]
+        set right [lindex $edges $index+1]
+        set spans {}
+        foreach hole $holes {
+            lassign $hole x0 y0 x1 y1
+            if {$x0 <= $left && $x1 >= $right} {
+                lappend spans [list $y0 $y1]
+            }
+        }
+        set open {}
+        set bottom 0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y0 y1
+            if {$y0 > $bottom} {
+                lappend open [list $bottom $y0]
+            }
+            set bottom [expr {max($bottom, $y1)}]
+        }
+        if {$bottom < $::height} {
+            lappend open [list $bottom $::height]
+        }
+        if {$open ne $previous} {
+            foreach span $previous {
+                lappend boxes [list $start [lindex $span 0] $left [lindex $span 1]]
+            }
+            set previous $open
+            set start $left
+        }
+    }
+    foreach span $previous {
+        lappend boxes [list $start [lindex $span 0] $::width [lindex $span 1]]
+    }
+    return $boxes
+}
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
-write_abstract_lef $lef.tool
-set in [open $lef.tool]
-set lines [split [string trimright [read $in]] \n]
-close $in
-file delete $lef.tool
+# The tool's shapes are written as drawn. Its default growth merges the
+# IHP TopMetal2 straps into one obstruction over 88% of the die.
+write_abstract_lef -bloat_factor 0 $lef.tool
 
 # The tool writes the shapes where the layout has them and sizes the macro
 # from the origin to the die's upper corner. Where the die does not start
 # at the origin (IHP), every shape is moved to the die's lower left corner,
 # the size becomes the die's, and FOREIGN keeps the GDS where it was.
 #
-# The block's signal layers are closed over the whole die, so that no wire
-# of a top enters them between the block's own. The layers above keep the
-# tool's shapes: the small via landing pads and the supply straps, between
-# which a top may route.
+# The block's signal layers are closed over the whole die but for its pins
+# and their spacing, so that no wire of a top enters them between the
+# block's own. The layers above keep the tool's shapes: the small via
+# landing pads and the supply straps, between which a top may route. A
+# shape that is also a pin is left to the pin.
+set in [open $lef.tool]
 set text ""
 set layer ""
 set in_obs 0
 set obs {}
 set pins {}
 set pin ""
-foreach line $lines {
+set held ""
+set tech [ord::get_db_tech]
+while {[gets $in line] >= 0} {
     set words [string trim $line]
     if {[regexp {^SIZE } $words]} {
         set line "  SIZE [microns $width] BY [microns $height] ;"
@@ -65,12 +136,28 @@ foreach line $lines {
         set in_obs 0
     } elseif {[regexp {^LAYER (\S+) ;$} $words -> layer]} {
         if {$in_obs && $layer in $covered} {
-            append text "    LAYER $layer ;\n     RECT  0 0 [microns $width] [microns $height] ;\n"
-            dict set obs $layer {1 1.0}
+            set spacing [[$tech findLayer $layer] getSpacing]
+            set holes {}
+            foreach shape [expr {[dict exists $pin_layers $layer] ? [dict get $pin_layers $layer] : {}}] {
+                lassign $shape x0 y0 x1 y1
+                lappend holes [list [expr {max(0, $x0 - $spacing)}] [expr {max(0, $y0 - $spacing)}] \
+                                    [expr {min($width, $x1 + $spacing)}] [expr {min($height, $y1 + $spacing)}]]
+            }
+            append text "    LAYER $layer ;\n"
+            set share 0.0
+            set boxes [die_without $holes]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                append text "     RECT  [join [lmap value $box { microns $value }]] ;\n"
+                set share [expr {$share + double($x1 - $x0) * ($y1 - $y0) / ($width * $height)}]
+            }
+            dict set obs $layer [list [llength $boxes] $share]
             continue
         }
         if {$in_obs} {
+            set held "$line\n"
             dict set obs $layer {0 0.0}
+            continue
         }
     } elseif {[regexp {^RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $words -> left bottom right top]} {
         if {$in_obs && $layer in $covered} continue
@@ -78,16 +165,21 @@ foreach line $lines {
                       [expr {round($right * $micron) - $origin_x}] [expr {round($top * $micron) - $origin_y}]]
         set line "[string range $line 0 [string first RECT $line]+3]  [join [lmap value $box { microns $value }]] ;"
         if {$in_obs} {
+            if {[dict exists $pin_layers $layer] && $box in [dict get $pin_layers $layer]} continue
             lassign [dict get $obs $layer] count share
             lassign $box left bottom right top
             dict set obs $layer [list [incr count] \
                 [expr {$share + double($right - $left) * ($top - $bottom) / ($width * $height)}]]
+            append text $held
+            set held ""
         } elseif {$pin ne ""} {
             dict lappend pins $pin [list $layer {*}$box]
         }
     }
     append text $line \n
 }
+close $in
+file delete $lef.tool
 foreach layer $covered {
     if {![dict exists $obs $layer]} {
         error "the abstract has no obstruction on $layer"
@@ -102,19 +194,10 @@ foreach layer $covered {
 # final DEF holds too, and every port must have its shapes in the abstract.
 set wrong {}
 set count 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set shapes {}
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            lappend shapes [list [[$box getTechLayer] getName] \
-                                [expr {[$box xMin] - $origin_x}] [expr {[$box yMin] - $origin_y}] \
-                                [expr {[$box xMax] - $origin_x}] [expr {[$box yMax] - $origin_y}]]
-        }
-    }
+dict for {name shapes} $drawn {
     incr count
-    set drawn [expr {[dict exists $pins $name] ? [dict get $pins $name] : {}}]
-    if {![llength $shapes] || [lsort $shapes] ne [lsort $drawn]} {
+    set written [expr {[dict exists $pins $name] ? [dict get $pins $name] : {}}]
+    if {![llength $shapes] || [lsort $shapes] ne [lsort $written]} {
         lappend wrong $name
     }
 }

@@ -263,6 +263,20 @@ if {$step eq "prepare"} {
         append text "[join $entry { }]\n"
     }
     write_text $check_dir/ports.txt $text
+
+    # Clock ports and periods, against which the views' minimum periods count
+    set text ""
+    foreach command $recorded {
+        if {[lindex $command 0] eq "create_clock"} {
+            set words [lrange $command 1 end]
+            set name [lindex $words [expr {[lsearch $words -name] + 1}]]
+            set period [lindex $words [expr {[lsearch $words -period] + 1}]]
+            foreach port [lindex [lindex $words end] 1] {
+                append text "$name $port $period\n"
+            }
+        }
+    }
+    write_text $check_dir/clocks.txt $text
     puts "model check: column of [llength $rows] $level, [llength $expected] ports, clocks $::clock_ports"
     puts "model check: timed against every clock from zero: [concat $open_inputs $open_outputs]"
     exit 0
@@ -478,9 +492,71 @@ proc slack_text {value} {
     expr {$value eq "" ? "-" : [format %.1f $value]}
 }
 
+# Body of the group whose brace follows index start of text
+proc group_body {text start} {
+    set open [string first "\{" $text $start]
+    set depth 0
+    for {set index $open} {$index < [string length $text]} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" { incr depth }
+            "\}" {
+                if {[incr depth -1] == 0} {
+                    return [string range $text [expr {$open + 1}] [expr {$index - 1}]]
+                }
+            }
+        }
+    }
+    error "a group at character $start is not closed"
+}
+
+# Picoseconds per time unit of a view, and {pin related_pin value} of its
+# every minimum_period constraint, the largest of the rise and fall values
+proc view_min_periods {file} {
+    if {![file exists $file]} {
+        error "[file tail $file] is missing"
+    }
+    set text [read_text $file]
+    if {![regexp {time_unit\s*:\s*"?1(ps|ns)"?\s*;} $text -> unit]} {
+        error "[file tail $file] has no time unit of 1ps or 1ns"
+    }
+    set to_ps [expr {$unit eq "ns" ? 1000.0 : 1.0}]
+    set found {}
+    foreach where [regexp -all -inline -indices {\mpin\s*\(\s*"?[A-Za-z_][A-Za-z0-9_]*"?\s*\)\s*\{} $text] {
+        set from [lindex $where 0]
+        regexp -start $from {pin\s*\(\s*"?([A-Za-z_][A-Za-z0-9_]*)} $text -> pin
+        set body [group_body $text $from]
+        set at 0
+        while {[regexp -start $at -indices {\mtiming\s*\(\s*\)\s*\{} $body group]} {
+            set timing [group_body $body [lindex $group 0]]
+            set at [expr {[lindex $group 1] + [string length $timing]}]
+            if {![regexp {timing_type\s*:\s*"?(min_period|minimum_period)"?\s*;} $timing]} continue
+            if {![regexp {related_pin\s*:\s*"?([A-Za-z_][A-Za-z0-9_]*)"?\s*;} $timing -> related]} {
+                error "[file tail $file]: a minimum period of $pin has no related pin"
+            }
+            set values {}
+            foreach {match list} [regexp -all -inline {values\s*\(\s*"([^)]*)"\s*\)} $timing] {
+                foreach value [split [string map {"\"" "" "\\" "" "\n" ""} $list] ,] {
+                    set value [string trim $value]
+                    if {![string is double -strict $value]} {
+                        error "[file tail $file]: the minimum period of $pin reads \"$value\""
+                    }
+                    lappend values $value
+                }
+            }
+            if {![regexp {rise_constraint} $timing] || ![regexp {fall_constraint} $timing]
+                || ![llength $values]} {
+                error "[file tail $file]: the minimum period of $pin has no rise and fall values"
+            }
+            lappend found [list $pin $related [tcl::mathfunc::max {*}$values]]
+        }
+    }
+    list $to_ps $found
+}
+
 if {$step eq "compare"} {
     set tolerance [expr {double($::env(MODEL_TOLERANCE_PS))}]
     set expected [split [string trim [read_text $check_dir/ports.txt]] \n]
+    set clocks [split [string trim [read_text $check_dir/clocks.txt]] \n]
     set failed 0
     set summary ""
     set rule [string repeat - 96]
@@ -544,6 +620,45 @@ if {$step eq "compare"} {
             }
         }
 
+        # Minimum periods of the view against the clocks' periods. The SDC's
+        # periods are in the kit's time unit, which the view takes too.
+        set limits {}
+        if {[catch {view_min_periods $::env(VIEWS_DIR)/${level}_$corner.lib} figures]} {
+            lappend faults $figures
+        } else {
+            lassign $figures to_ps limits
+        }
+        set periods {}
+        foreach clock $clocks {
+            lassign $clock name port period
+            if {![llength $limits]} {
+                lappend faults "$port: no minimum period read from the view"
+                continue
+            }
+            set worst ""
+            foreach limit $limits {
+                lassign $limit pin related value
+                if {$pin eq $port && $related eq $port && ($worst eq "" || $value > $worst)} {
+                    set worst $value
+                }
+            }
+            if {$worst eq ""} {
+                lappend faults "$port: the view has no minimum period"
+                continue
+            }
+            lappend periods [list $port [expr {$period * $to_ps}] [expr {$worst * $to_ps}]]
+            if {$worst > $period} {
+                lappend faults [format "%s: minimum period %.1f ps in the view exceeds the period %.1f ps" \
+                                    $port [expr {$worst * $to_ps}] [expr {$period * $to_ps}]]
+            }
+        }
+        foreach limit $limits {
+            lassign $limit pin related
+            if {$related ne $pin || [lsearch -index 1 $clocks $pin] < 0} {
+                lappend faults "$pin: minimum period against $related, which is not a clock port of the level"
+            }
+        }
+
         # Table of the corner
         set table "$level $corner: worst slack in ps at the ports of the column, views against flat\n$rule\n"
         append table [format "%-16s %6s %12s %12s %12s %12s %10s\n" group ports \
@@ -558,9 +673,23 @@ if {$step eq "compare"} {
             }
         }
         append table "$rule\n"
-        set verdict [expr {!$compared || [llength $faults] || $largest > $tolerance ? "FAIL" : "PASS"}]
+        append table [format "%-16s %12s %16s %10s\n" clock period "view min period" margin]
+        set margin ""
+        foreach entry $periods {
+            lassign $entry port period worst
+            append table [format "%-16s %12.1f %16.1f %10.1f\n" $port $period $worst [expr {$period - $worst}]]
+            if {$margin eq "" || $period - $worst < [lindex $margin 1]} {
+                set margin [list $port [expr {$period - $worst}]]
+            }
+        }
+        append table "$rule\n"
+        set verdict [expr {!$compared || ![llength $periods] || [llength $faults] || $largest > $tolerance
+                           ? "FAIL" : "PASS"}]
         set line [format "%s %s %s: largest difference %.1f ps over %d slacks, at most %g ps" \
                       $verdict $level $corner $largest $compared $tolerance]
+        if {$margin ne ""} {
+            append line [format ", least period margin %.1f ps (%s)" [lindex $margin 1] [lindex $margin 0]]
+        }
         append table "$line\n"
         foreach fault [lrange $faults 0 19] {
             append table "  $fault\n"
