@@ -36,4 +36,5 @@ drt::check_drc -output_file $reports/6_final_drc.rpt
 check_antennas -report_file $reports/6_final_antennas.txt
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 check_constrained_after_tree $reports/6_check_setup.txt
+report_enable_tree scan_en $reports/6_scan_enable.txt
 report_closure $reports 6_final

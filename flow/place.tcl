@@ -32,6 +32,13 @@ check_constrained $reports/3_check_setup.txt
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density -skip_initial_place
+
+# scan_en is built here as a balanced tree, and its nets are kept from the
+# repairs, which would otherwise buffer it as a chain up to 11 buffers deep
+# on ASAP7 and 24 on IHP.
+set enable_nets [build_enable_tree scan_en $enable_fanout]
+set_dont_touch [get_nets $enable_nets]
+
 estimate_parasitics -placement
 repair_design
 
@@ -44,5 +51,6 @@ check_placement
 global_connect
 check_supplies
 check_constrained $reports/3_check_setup.txt
+report_enable_tree scan_en $reports/3_scan_enable.txt
 
 save_stage 3_place

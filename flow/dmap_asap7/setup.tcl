@@ -88,6 +88,9 @@ set scan(exclude)    {u_core/u_core_reset/stage* u_core/u_apb_reset/stage* u_cor
 set scan(sync_first) {_sync\\?[./]stage1}
 set scan_chains      8
 
+# Most loads of one buffer in the scan_en tree
+set enable_fanout    24
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -84,11 +84,14 @@ proc report_closure {reports stage} {
 }
 
 # Buffers and inverters that drive the scan enable's loads, by level of the
-# tree from the port
-proc report_enable_tree {port file} {
+# tree from the port, the depth of each load, and where the shift mode is
+# loaded its arrivals at the slow and fast corners
+proc report_enable_tree {port file {clock clk}} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port] getNet]
     set level 0
+    set depths {}
+    set total 0
     set out [open $file w]
     while {[llength $net]} {
         set next {}
@@ -109,14 +112,66 @@ proc report_enable_tree {port file} {
                     incr cells
                 } else {
                     incr sinks
+                    dict incr depths $level
                 }
             }
         }
         puts $out [format "level %d  nets %5d  buffers %5d  loads %6d" $level [llength $net] $cells $sinks]
+        incr total $cells
         set net $next
         incr level
     }
+    set levels [lsort -integer [dict keys $depths]]
+    puts $out ""
+    puts $out [format "%-16s %d" loads [tcl::mathop::+ {*}[dict values $depths]]]
+    puts $out [format "%-16s %d" buffers $total]
+    puts $out [format "%-16s %d" depth_min [lindex $levels 0]]
+    puts $out [format "%-16s %d" depth_max [lindex $levels end]]
+
+    # The shift mode holds scan_en at 1, so that the timer has no arrival
+    # there. For these figures alone the case is lifted and the port takes
+    # half the shift period after the clock edge, as the other test inputs
+    # do, and both are put back afterwards.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_mode shift
+        set port_object [get_ports $port]
+        set delay [expr {0.5 * [get_property [get_clocks $clock] period]}]
+        unset_case_analysis $port_object
+        set_input_delay -clock $clock $delay $port_object
+
+        puts $out ""
+        puts $out [format "%-11s %6s %10s %10s %10s %10s %10s" \
+                       scene loads input latest earliest spread early_min]
+        foreach corner {slow fast} {
+            foreach side {max min} {
+                set arrivals($side) {}
+                foreach end [find_timing_paths -from $port_object -path_delay $side -corner shift_$corner \
+                                 -group_path_count 1000000 -endpoint_path_count 1] {
+                    lappend arrivals($side) [get_property $end arrival]
+                }
+            }
+            if {![llength $arrivals(max)]} {
+                puts $out [format "%-11s %6d" shift_$corner 0]
+                continue
+            }
+            set latest   [tcl::mathfunc::max {*}$arrivals(max)]
+            set earliest [tcl::mathfunc::min {*}$arrivals(max)]
+            set early    -
+            if {[llength $arrivals(min)]} { set early [format %.3f [tcl::mathfunc::min {*}$arrivals(min)]] }
+            puts $out [format "%-11s %6d %10.3f %10.3f %10.3f %10.3f %10s" shift_$corner \
+                           [llength $arrivals(max)] $delay $latest $earliest \
+                           [expr {$latest - $earliest}] $early]
+        }
+
+        unset_input_delay -clock $clock $port_object
+        set_case_analysis 1 $port_object
+        set_mode flow
+    }
     close $out
+
+    set in [open $file]
+    puts [read $in]
+    close $in
 }
 
 # check_constrained after the tree. Once port delays count from a reference
