@@ -218,7 +218,7 @@ xcheck: $(GATE_NETLIST)
 # Own checks of the final layout
 # ----------------------------------------------------------------------------
 
-.PHONY: own_checks
+.PHONY: own_checks lef_cases
 
 CHECK_DIR     = $(LAYOUT_DIR)/checks
 CHECK_THREADS = 4
@@ -230,7 +230,8 @@ CHECK_ENV     = DESIGN_NAME=$(LEVEL) \
                 CHECK_DIR=$(CHECK_DIR)
 PYTHON_EXE   ?= python3
 
-# The checks read the final layout as it stands, so they never start a stage.
+# The checks read the final layout and its abstract as they stand, so they
+# never start a stage.
 own_checks:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
@@ -240,6 +241,12 @@ own_checks:
 	    grep -E '^(PASS|FAIL) |checks failed' $$log || { tail -5 $$log; status=1; }; \
 	done; \
 	$(PYTHON_EXE) scripts/check_layout.py $(LEVEL) --def $(LAYOUT_DIR)/6_final.def \
-	    --netlist $(SYNTH_DIR)/netlist.v --gds $(LAYOUT_DIR)/6_final.gds 2>&1 \
+	    --netlist $(SYNTH_DIR)/netlist.v --gds $(LAYOUT_DIR)/6_final.gds --lef $(VIEW_LEF) 2>&1 \
 	    | tee $(CHECK_DIR)/layout.log || status=1; \
 	exit $$status
+
+# Edited copies of the abstract, each of which the layout check must fail
+# with its own line
+lef_cases:
+	$(PYTHON_EXE) tests/cases/lef_cases.py $(LEVEL) --lef $(VIEW_LEF) --def $(LAYOUT_DIR)/6_final.def \
+	    --netlist $(SYNTH_DIR)/netlist.v --gds $(LAYOUT_DIR)/6_final.gds --out $(CHECK_DIR)/lef_cases

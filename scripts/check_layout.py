@@ -5,12 +5,14 @@
 """Check a final layout against the plan's own targets."""
 
 import argparse
+import math
 import os
 import re
 import sys
+from collections import defaultdict
 
-from check_floorplan import (LEVELS, Verdict, check_free_layer, check_outline, check_pins,
-                             read_def, read_lef_sizes)
+from check_floorplan import (LANDING_PAD, LEVELS, Verdict, check_free_layer, check_outline, check_pins,
+                             read_def, read_lef_sizes, section, statements, unescape, via_pads)
 
 SLVT_SHARE = 0.35
 SLVT_SUFFIX = "_SL"
@@ -20,6 +22,264 @@ TOPMETAL2 = (134, 0)
 WIDE_LINE = 5.0
 WIDE_SPACE = 5.0
 PARALLEL_RUN = 50.0
+
+SUPPLY = {"VDD": "POWER", "VSS": "GROUND"}
+
+LEF_HEADER   = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"}
+LEF_BLOCKS   = {"UNITS", "PROPERTYDEFINITIONS"}
+MACRO_FIELDS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "SOURCE", "EEQ", "LEQ",
+                "PROPERTY", "FIXEDMASK"}
+PIN_FIELDS   = {"DIRECTION", "USE", "SHAPE", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY",
+                "GROUNDSENSITIVITY", "MUSTJOIN", "PROPERTY"}
+NUMBER       = re.compile(r"-?(\d+\.?\d*|\.\d+)([eE][-+]?\d+)?")
+
+DEF_LAYER  = re.compile(r"\+\s+LAYER\s+(\S+)\s+(?:(?:MASK|SPACING|DESIGNRULEWIDTH)\s+\d+\s+)*"
+                        r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+DEF_PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+ORIENT     = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+              "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+              "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+              "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+class Abstract:
+    """Size, pins and obstructions of a LEF abstract, in the DEF's database
+    units. Every statement that is not read is listed in unread."""
+
+    def __init__(self, path, units):
+        self.units = units
+        self.tokens = []
+        with open(path) as lef:
+            for number, line in enumerate(lef, 1):
+                words = line.split("#", 1)[0].replace(";", " ; ").split()
+                self.tokens += [(word, number) for word in words]
+        self.position = 0
+        self.line = 0
+        self.macros = []
+        self.size = None
+        self.pins = {}
+        self.obstructions = []
+        self.unread = []
+        try:
+            self.read_library()
+        except EOFError:
+            self.unread.append((self.line, "end of file inside a statement"))
+
+    def take(self):
+        if self.position >= len(self.tokens):
+            raise EOFError
+        word, self.line = self.tokens[self.position]
+        self.position += 1
+        return word
+
+    def statement(self):
+        words = []
+        while (word := self.take()) != ";":
+            words.append(word)
+        return words
+
+    def skip(self, first, words=None):
+        line = self.line
+        words = self.statement() if words is None else words
+        self.unread.append((line, " ".join([first] + words)[:60]))
+
+    def dbu(self, text):
+        return round(float(text) * self.units)
+
+    def read_library(self):
+        while self.position < len(self.tokens):
+            word = self.take()
+            if word == "MACRO":
+                self.read_macro(self.take())
+            elif word in LEF_HEADER:
+                self.statement()
+            elif word in LEF_BLOCKS:
+                while self.take() != "END" or self.take() != word:
+                    pass
+            elif word == "END":
+                name = self.take()
+                if name == "LIBRARY":
+                    return
+                self.unread.append((self.line, f"END {name}"))
+            else:
+                self.skip(word)
+
+    def read_macro(self, name):
+        self.macros.append(name)
+        while (word := self.take()) != "END":
+            if word == "PIN":
+                self.read_pin(self.take())
+            elif word == "OBS":
+                self.read_shapes(self.obstructions)
+            elif word in MACRO_FIELDS:
+                words = self.statement()
+                if word == "SIZE":
+                    if len(words) == 3 and words[1] == "BY" and NUMBER.fullmatch(words[0]) and NUMBER.fullmatch(words[2]):
+                        self.size = (self.dbu(words[0]), self.dbu(words[2]))
+                    else:
+                        self.skip(word, words)
+                elif word == "ORIGIN" and not (len(words) == 2 and all(NUMBER.fullmatch(w) and float(w) == 0 for w in words)):
+                    # The shapes would have to move by the origin, which no
+                    # writer of the flow asks for.
+                    self.skip(word, words)
+            else:
+                self.skip(word)
+        if self.take() != name:
+            self.unread.append((self.line, f"END of macro {name} misnamed"))
+
+    def read_pin(self, name):
+        if name in self.pins:
+            self.unread.append((self.line, f"second PIN {name}"))
+        pin = self.pins[name] = {"use": None, "shapes": []}
+        while (word := self.take()) != "END":
+            if word == "PORT":
+                self.read_shapes(pin["shapes"])
+            elif word in PIN_FIELDS or word.startswith("ANTENNA"):
+                words = self.statement()
+                if word == "USE":
+                    pin["use"] = words[0] if words else None
+            else:
+                self.skip(word)
+        if self.take() != name:
+            self.unread.append((self.line, f"END of pin {name} misnamed"))
+
+    def read_shapes(self, shapes):
+        """LAYER and RECT statements of a PORT or OBS, to its END."""
+        layer = None
+        while (word := self.take()) != "END":
+            line = self.line
+            words = self.statement()
+            if word == "LAYER" and len(words) == 1:
+                layer = words[0]
+            elif word == "RECT" and layer and len(words) == 4 and all(NUMBER.fullmatch(w) for w in words):
+                x0, y0, x1, y1 = (self.dbu(w) for w in words)
+                shapes.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+            elif word != "CLASS":
+                self.unread.append((line, " ".join([word] + words)[:60]))
+
+
+def read_def_pins(path, origin):
+    """Pin shapes of a DEF as boxes from the die's lower left corner, and
+    the pins whose shapes were not read."""
+    with open(path) as handle:
+        text = handle.read()
+    pins, unread = {}, []
+    for body in statements(section(text, "PINS")):
+        name = unescape(body.split()[0])
+        use = re.search(r"\+\s+USE\s+(\S+)", body)
+        groups = re.split(r"\+\s+PORT\b", body)
+        shapes = []
+        for group in groups[1:] or groups:
+            boxes = DEF_LAYER.findall(group)
+            placed = DEF_PLACED.search(group)
+            if len(boxes) != len(re.findall(r"\+\s+LAYER\b", group)) or re.search(r"\+\s+(POLYGON|VIA)\b", group) \
+                    or not boxes or not placed or placed.group(3) not in ORIENT:
+                unread.append(name)
+                continue
+            px, py = int(placed.group(1)) - origin[0], int(placed.group(2)) - origin[1]
+            turn = ORIENT[placed.group(3)]
+            for layer, *corners in boxes:
+                x0, y0, x1, y1 = map(int, corners)
+                (ax, ay), (bx, by) = turn(x0, y0), turn(x1, y1)
+                shapes.append((layer, (px + min(ax, bx), py + min(ay, by), px + max(ax, bx), py + max(ay, by))))
+        pins[name] = {"use": use.group(1) if use else None, "shapes": shapes}
+    return pins, unread
+
+
+def read_spacings(path, layers):
+    """Minimum spacing of each layer in um, from SPACING or the first entry
+    of SPACINGTABLE in the kit's technology LEF."""
+    with open(path) as lef:
+        text = lef.read()
+    spacings = {}
+    for layer in layers:
+        block = re.search(rf"^LAYER {re.escape(layer)}\s*$(.*?)^END {re.escape(layer)}\s*$", text, re.S | re.M)
+        if not block:
+            continue
+        single = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", block.group(1), re.M)
+        table = re.search(r"^\s*SPACINGTABLE\b.*?\bWIDTH\s+[\d.]+\s+([\d.]+)", block.group(1), re.S | re.M)
+        if single or table:
+            spacings[layer] = float((single or table).group(1))
+    return spacings
+
+
+def grid_pads(design, layer):
+    """Bounding boxes of the supply grid's shapes on a layer at each via
+    stack: the vias' own pads and the short patches beside them."""
+    units = design["units"]
+    limit = LANDING_PAD * units
+    pads = via_pads(design, layer)
+    boxes = []
+    for x, y, via in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", design["special_text"]):
+        if via in pads:
+            x0, y0, x1, y1 = pads[via]
+            boxes.append((int(x) + x0, int(y) + y0, int(x) + x1, int(y) + y1))
+    patch = re.compile(rf"(?:ROUTED|NEW)\s+{layer}\s+(\d+)\s+\+\s+SHAPE\s+DRCFILL\s+"
+                       r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)")
+    for width, x0, y0, x1, y1 in patch.findall(design["special_text"]):
+        # A patch ends at its points, as the database and the GDS draw it,
+        # without the half width that a path of the signal nets adds.
+        half = int(width) / 2
+        x0, y0 = int(x0), int(y0)
+        x1 = x0 if x1 == "*" else int(x1)
+        y1 = y0 if y1 == "*" else int(y1)
+        across_x, across_y = (half, 0) if x0 == x1 else (0, half)
+        box = (min(x0, x1) - across_x, min(y0, y1) - across_y, max(x0, x1) + across_x, max(y0, y1) + across_y)
+        if box[2] - box[0] <= limit and box[3] - box[1] <= limit:
+            boxes.append(box)
+    return merge_touching(boxes)
+
+
+def merge_touching(boxes):
+    """Bounding boxes of the groups of boxes that overlap or touch."""
+    if not boxes:
+        return []
+    parent = list(range(len(boxes)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    step = max(max(box[2] - box[0], box[3] - box[1]) for box in boxes) + 1
+    cells = defaultdict(list)
+    for index, box in enumerate(boxes):
+        for cx in range(math.floor(box[0] / step), math.floor(box[2] / step) + 1):
+            for cy in range(math.floor(box[1] / step), math.floor(box[3] / step) + 1):
+                for other in cells[cx, cy]:
+                    near = boxes[other]
+                    if box[0] <= near[2] and near[0] <= box[2] and box[1] <= near[3] and near[1] <= box[3]:
+                        parent[root(index)] = root(other)
+                cells[cx, cy].append(index)
+    groups = {}
+    for index, box in enumerate(boxes):
+        key = root(index)
+        group = groups.get(key, box)
+        groups[key] = (min(group[0], box[0]), min(group[1], box[1]), max(group[2], box[2]), max(group[3], box[3]))
+    return list(groups.values())
+
+
+def uncovered(boxes, outline):
+    """Area of an outline that no box covers, and the first gap found."""
+    ox0, oy0, ox1, oy1 = outline
+    clipped = [(max(b[0], ox0), max(b[1], oy0), min(b[2], ox1), min(b[3], oy1)) for b in boxes]
+    clipped = [b for b in clipped if b[0] < b[2] and b[1] < b[3]]
+    xs = sorted({ox0, ox1} | {b[0] for b in clipped} | {b[2] for b in clipped})
+    area, first = 0, None
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((b[1], b[3]) for b in clipped if b[0] <= left and b[2] >= right)
+        reach = oy0
+        for bottom, top in spans + [(oy1, oy1)]:
+            if bottom > reach:
+                area += (right - left) * (bottom - reach)
+                first = first or (left, reach, right, bottom)
+            reach = max(reach, top)
+    return area, first
 
 
 # ----------------------------------------------------------------------------
@@ -70,6 +330,155 @@ def check_topmetal2(gds, top_name, verdict):
     verdict(metal.count() > 0 and not places, "TopMetal2 gaps", text)
 
 
+def edge_place(box, width, height):
+    """Die edge that a pin shape touches, and its centre along that edge in
+    half database units."""
+    x0, y0, x1, y1 = box
+    touched = [side for side, touches in (("west", x0 <= 0), ("east", x1 >= width),
+                                           ("south", y0 <= 0), ("north", y1 >= height)) if touches]
+    side = touched[0] if len(touched) == 1 else ("inside" if not touched else "corner")
+    return side, (y0 + y1 if side in ("west", "east") else x0 + x1)
+
+
+def check_abstract(design, verdict, config, level, lef_path, def_path):
+    """The LEF abstract against the final DEF: size, pins and the layers
+    that it closes or leaves open."""
+    if not os.path.exists(lef_path):
+        verdict(False, "input", f"{lef_path} is missing")
+        return
+    units = design["units"]
+    dx0, dy0, dx1, dy1 = design["die"]
+    width, height = dx1 - dx0, dy1 - dy0
+    abstract = Abstract(lef_path, units)
+    def_pins, def_unread = read_def_pins(def_path, (dx0, dy0))
+
+    # Reading
+    layers = sorted({layer for layer, _ in abstract.obstructions})
+    text = (f"{os.path.basename(lef_path)}: macro {', '.join(abstract.macros) or 'missing'}, "
+            f"{len(abstract.pins)} pins, obstructions on {len(layers)} layers, {len(def_pins)} pins in the DEF")
+    if abstract.unread:
+        line, words = abstract.unread[0]
+        text += f", not read: {len(abstract.unread)} statements, first at line {line}: {words}"
+    if def_unread:
+        text += f", DEF pins not read: {def_unread[:3]}"
+    verdict(abstract.macros == [level] and not abstract.unread and not def_unread and def_pins,
+            "LEF parse", text)
+
+    # Size
+    if abstract.size:
+        verdict(abstract.size == (width, height), "LEF size",
+                f"{abstract.size[0] / units:.3f} x {abstract.size[1] / units:.3f} um, "
+                f"die {width / units:.3f} x {height / units:.3f} um")
+    else:
+        verdict(False, "LEF size", "no SIZE read")
+
+    # Signal pins
+    signals = {name for name in def_pins if name not in SUPPLY}
+    drawn = {name for name in abstract.pins if name not in SUPPLY}
+    missing, extra = sorted(signals - drawn), sorted(drawn - signals)
+    text = f"{len(signals & drawn)} of {len(signals)} signal pins of the DEF"
+    if missing:
+        text += f", missing: {missing[:5]}"
+    if extra:
+        text += f", not in the DEF: {extra[:5]}"
+    verdict(signals and not missing and not extra, "LEF pin set", text)
+
+    wrong = {"layers": [], "sides": [], "offsets": []}
+    for name in sorted(signals & drawn):
+        places = []
+        for pin in (def_pins[name], abstract.pins[name]):
+            places.append(sorted((*edge_place(box, width, height), layer) for layer, box in pin["shapes"]))
+        ours, theirs = places
+        if sorted(p[2] for p in ours) != sorted(p[2] for p in theirs):
+            wrong["layers"].append((name, sorted({p[2] for p in ours}), sorted({p[2] for p in theirs})))
+        elif [p[0] for p in ours] != [p[0] for p in theirs]:
+            wrong["sides"].append((name, sorted({p[0] for p in ours}), sorted({p[0] for p in theirs})))
+        elif any(abs(a[1] - b[1]) > 2 for a, b in zip(ours, theirs)):
+            a, b = next((a, b) for a, b in zip(ours, theirs) if abs(a[1] - b[1]) > 2)
+            wrong["offsets"].append((name, f"{a[1] / 2 / units:.3f} um along the {a[0]} edge", f"{b[1] / 2 / units:.3f} um"))
+    for kind, pins in wrong.items():
+        text = f"{len(signals & drawn) - len(pins)} pins as in the DEF" + (" to one database unit" if kind == "offsets" else "")
+        if pins:
+            name, ours, theirs = pins[0]
+            text += f", {len(pins)} differ, first {name}: {ours} in the DEF, {theirs} in the LEF"
+        verdict(signals & drawn and not pins, f"LEF pin {kind}", text)
+
+    # Supply pins
+    allowed = config["supply_pins"]
+    problems = []
+    for name, use in SUPPLY.items():
+        pin = abstract.pins.get(name)
+        if pin is None or name not in def_pins:
+            problems.append(f"{name} missing from the {'LEF' if pin is None else 'DEF'}")
+            continue
+        on = {layer for layer, _ in pin["shapes"]}
+        if pin["use"] != use:
+            problems.append(f"{name} USE {pin['use']}")
+        if on != allowed:
+            problems.append(f"{name} on {', '.join(sorted(on)) or 'no layer'}")
+        if set(pin["shapes"]) != set(def_pins[name]["shapes"]):
+            problems.append(f"{name} shapes differ from the DEF")
+    text = f"VDD POWER and VSS GROUND on {', '.join(sorted(allowed))} as in the DEF"
+    verdict(not problems, "LEF supply", text if not problems else ", ".join(problems))
+
+    # Closed layers
+    outline = (0, 0, width, height)
+    top = config["layers"].index(config["signal_top"])
+    closed = config["layers"][:top + 1]
+    spacings = read_spacings(config["lefs"][0], closed)
+    for layer in closed:
+        boxes = [box for name, box in abstract.obstructions if name == layer]
+        gap, _ = uncovered(boxes, outline)
+        text = f"{100 * (1 - gap / (width * height)):.2f}% of the macro under {len(boxes)} rectangle" + "s" * (len(boxes) != 1)
+        if not gap:
+            verdict(bool(boxes), f"{layer} closed", text)
+            continue
+
+        # Openings are allowed only where the writer cuts a pin free, within
+        # the layer's minimum spacing of the pin.
+        clear = round(spacings.get(layer, 0) * units)
+        cutouts = [(x0 - clear, y0 - clear, x1 + clear, y1 + clear) for pin in def_pins.values()
+                   for name, (x0, y0, x1, y1) in pin["shapes"] if name == layer]
+        away, first = uncovered(boxes + cutouts, outline)
+        text += f", {gap / units ** 2:.3f} um2 open"
+        if layer not in spacings:
+            text += f", no minimum spacing of {layer} read from {os.path.basename(config['lefs'][0])}"
+        text += f", {(gap - away) / units ** 2:.3f} um2 of it within {clear / units:g} um of {len(cutouts)} pin shapes"
+        if away:
+            text += (f", {away / units ** 2:.3f} um2 away from pins, first from ({first[0] / units:.3f}, "
+                     f"{first[1] / units:.3f}) to ({first[2] / units:.3f}, {first[3] / units:.3f}) um")
+        verdict(not away and layer in spacings, f"{layer} closed", text)
+
+    # Open layer
+    if config["free_layer"]:
+        check_open_layer(design, verdict, config["free_layer"], abstract, outline)
+
+
+def check_open_layer(design, verdict, layer, abstract, outline):
+    """Only the grid's landing pads obstruct the layer: no obstruction is
+    larger than the largest pad that the DEF draws there."""
+    units = design["units"]
+    pads = grid_pads(design, layer)
+    boxes = [box for name, box in abstract.obstructions if name == layer]
+    if not boxes:
+        verdict(True, f"{layer} open", "no rectangles")
+        return
+    if not pads:
+        verdict(False, f"{layer} open", f"{len(boxes)} rectangles, and the DEF has no landing pads to bound them")
+        return
+    pad_x = max(pad[2] - pad[0] for pad in pads)
+    pad_y = max(pad[3] - pad[1] for pad in pads)
+    over = [box for box in boxes if box[2] - box[0] > pad_x or box[3] - box[1] > pad_y]
+    largest = max(boxes, key=lambda box: (box[2] - box[0]) * (box[3] - box[1]))
+    area = outline[2] * outline[3] - uncovered(boxes, outline)[0]
+    text = (f"{len(boxes)} rectangles, largest {(largest[2] - largest[0]) / units:.3f} x "
+            f"{(largest[3] - largest[1]) / units:.3f} um, pads at most {pad_x / units:.3f} x {pad_y / units:.3f} um, "
+            f"{area / units ** 2:.2f} um2 obstructed ({100 * area / (outline[2] * outline[3]):.2f}% of the macro)")
+    if over:
+        text += f", {len(over)} larger than a pad, first at ({over[0][0] / units:.3f}, {over[0][1] / units:.3f}) um"
+    verdict(not over, f"{layer} open", text)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -80,6 +489,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="final DEF, default build/LEVEL/6_final.def")
     parser.add_argument("--netlist", help="synthesized netlist, default build/LEVEL/synth/netlist.v")
     parser.add_argument("--gds", help="final GDS, default build/LEVEL/6_final.gds")
+    parser.add_argument("--lef", help="LEF abstract, default build/LEVEL/views/LEVEL.lef")
     args = parser.parse_args()
 
     config = LEVELS[args.level]
@@ -87,6 +497,7 @@ def main():
     def_file = args.def_file or os.path.join(build, "6_final.def")
     netlist = args.netlist or os.path.join(build, "synth", "netlist.v")
     gds = args.gds or os.path.join(build, "6_final.gds")
+    lef = args.lef or os.path.join(build, "views", f"{args.level}.lef")
 
     verdict = Verdict()
     needed = [def_file, netlist] + ([] if config["free_layer"] else [gds])
@@ -106,6 +517,7 @@ def main():
         check_free_layer(design, verdict, config)
     else:
         check_topmetal2(gds, args.level, verdict)
+    check_abstract(design, verdict, config, args.level, lef, def_file)
 
     print(f"{args.level}: {verdict.failed} checks failed")
     return 1 if verdict.failed else 0
