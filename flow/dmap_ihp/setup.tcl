@@ -38,15 +38,6 @@ if {[info exists design_db]} {
 
 source $platform/setRC.tcl
 
-# The platform's RC script gives the cuts a tenth of the technology LEF's
-# resistance, so the LEF's values are set again, in kilo-ohms.
-set_layer_rc -via Via1    -resistance 0.020
-set_layer_rc -via Via2    -resistance 0.020
-set_layer_rc -via Via3    -resistance 0.020
-set_layer_rc -via Via4    -resistance 0.020
-set_layer_rc -via TopVia1 -resistance 0.0040
-set_layer_rc -via TopVia2 -resistance 0.0022
-
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -cell_delay 1.05
