@@ -40,9 +40,19 @@ global_route -end_incremental
 check_placement
 
 # The incremental update gives no final overflow, and on dmap_ihp it began
-# from 21 tracks. The routes are made again in full, so that detailed
-# routing starts from a route whose final congestion report shows none.
+# from 21 tracks. The routes are made again in full, and the stage stops on
+# any overflow that they leave. The router writes the overflowing edges to
+# the report file without stopping, so the file is read here.
+file delete -force $reports/5_1_congestion.rpt
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+if {[file exists $reports/5_1_congestion.rpt]} {
+    set in [open $reports/5_1_congestion.rpt]
+    set edges [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    if {$edges || [file size $reports/5_1_congestion.rpt]} {
+        error "global route ends with overflow on $edges gcell edges, see $reports/5_1_congestion.rpt"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
