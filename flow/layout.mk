@@ -227,7 +227,8 @@ CHECK_ENV     = DESIGN_NAME=$(LEVEL) \
                 PLATFORM_DIR=$(PLATFORM_$(LEVEL)) \
                 RESULTS_DIR=$(LAYOUT_DIR) \
                 NUM_CORES=$(CHECK_THREADS) \
-                CHECK_DIR=$(CHECK_DIR)
+                CHECK_DIR=$(CHECK_DIR) \
+                CUT_OHMS="$(VIEW_CUT_OHMS_$(LEVEL))"
 PYTHON_EXE   ?= python3
 
 # The checks read the final layout and its abstract as they stand, so they

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_clock.tcl    Clock insertion delay and skew of the final layout
+# check_clock.tcl    Clock insertion delay, skew and slew of the final layout
 # ----------------------------------------------------------------------------
 
 set level    $::env(DESIGN_NAME)
@@ -80,6 +80,12 @@ foreach file $lefs {
 }
 read_def $def
 
+# The kit's cut resistances, which ASAP7's technology LEF leaves out
+set tech [ord::get_db_tech]
+foreach {name ohms} $::env(CUT_OHMS) {
+    [$tech findLayer $name] setResistance $ohms
+}
+
 # Extracted parasitics are written out and read back into each corner, so
 # that every corner is known to carry them.
 if {[file exists $rules]} {
@@ -138,6 +144,116 @@ foreach corner $corners {
             [format "%.3f %s, at most %g" $latest $unit $insertion]
         verdict [expr {$widest <= $skew}] "$mode $corner $name skew" \
             [format "%.3f %s, at most %g" $widest $unit $skew]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The timer keeps the clock-path limits of set_max_transition, but its own
+# slew check never applies them to a propagated tree (those pins get the
+# data-path limit). The limits are therefore read back from the constraints
+# as the timer holds them, and every pin of each clock network is compared
+# here.
+set written [file join $::env(CHECK_DIR) ${level}_${mode}.sdc]
+file mkdir $::env(CHECK_DIR)
+write_sdc $written
+set stream [open $written]
+set lines [split [read $stream] "\n"]
+close $stream
+
+# Clock-path limits
+array set limit {}
+foreach line $lines {
+    if {![string match "set_max_transition*get_clocks*" $line]} {
+        continue
+    }
+    if {![regexp {^set_max_transition\s+(?:-(clock|data)_path\s+)?(?:-(rise|fall)\s+)?(\S+)\s+\[get_clocks \{([^\}]+)\}\]$} \
+              $line match path edge value name] || ![string is double -strict $value]} {
+        verdict 0 "$mode slew limits" "unparsed: $line"
+        continue
+    }
+    if {$path eq "data"} {
+        continue
+    }
+    foreach rf [expr {$edge eq "" ? {rise fall} : $edge}] {
+        set limit($name,$rf) $value
+    }
+}
+
+puts "$level $mode: clock slew at every clock network pin, limits from $sdc"
+if {[llength [all_clocks]] == 0} {
+    verdict 0 "$mode clocks" "none defined in $sdc"
+}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+
+    # Network pins
+    set pins [get_property $clock sources]
+    foreach net [sta::find_clk_nets $clock] {
+        lappend pins {*}[get_pins -quiet -of_objects [get_nets [$net getName]]]
+    }
+    set found [dict create]
+    foreach pin $pins {
+        dict set found [get_full_name $pin] $pin
+    }
+
+    # Every register clock pin that the clock reaches must be among them, also
+    # behind the clock gates.
+    set registers [get_pins -quiet [all_registers -clock $name -clock_pins]]
+    set missed 0
+    foreach pin $registers {
+        if {![dict exists $found [get_full_name $pin]]} {
+            incr missed
+        }
+    }
+    verdict [expr {[llength $registers] > 0 && $missed == 0}] "$mode $name clock pins" \
+        [format "%d pins, %d of %d register clock pins" [dict size $found] \
+             [expr {[llength $registers] - $missed}] [llength $registers]]
+
+    if {![info exists limit($name,rise)] || ![info exists limit($name,fall)]} {
+        verdict 0 "$mode $name slew limit" "no clock-path limit in $sdc"
+        continue
+    }
+
+    # Worst margin per corner
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        set worst {}
+        set over 0
+        dict for {pin_name pin} $found {
+            set pin_over 0
+            foreach vertex [$pin vertices] {
+                foreach rf {rise fall} {
+                    set slew [$vertex slew_scenes_string $rf [list $scene] max 0 6]
+                    if {![string is double -strict $slew]} {
+                        verdict 0 "$mode $corner $name slew" "unparsed slew $slew at $pin_name"
+                        continue
+                    }
+                    set margin [expr {$limit($name,$rf) - $slew}]
+                    if {$margin < 0} {
+                        set pin_over 1
+                    }
+                    if {$worst eq "" || $margin < [lindex $worst 0]} {
+                        set worst [list $margin $slew $rf $pin_name $limit($name,$rf)]
+                    }
+                }
+            }
+            incr over $pin_over
+        }
+        if {$worst eq ""} {
+            verdict 0 "$mode $corner $name slew" "no slew reported"
+            continue
+        }
+        lassign $worst margin slew rf pin_name most
+        set text [format "%.3f %s %s at %s, at most %g" $slew $unit $rf $pin_name $most]
+        if {$over == 1} {
+            append text ", 1 pin over"
+        } elseif {$over} {
+            append text ", $over pins over"
+        }
+        verdict [expr {$over == 0}] "$mode $corner $name slew" $text
     }
 }
 
