@@ -20,8 +20,8 @@ source $level/route.tcl
 # Global route
 # ----------------------------------------------------------------------------
 
-# No -allow_congestion: any overflow stops the stage.
-file delete -force $reports/5_1_congestion.rpt
+# The first route may overflow, since repair follows and the routes are
+# made again after it.
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_closure $reports 5_1_grt_before_repair
@@ -41,18 +41,19 @@ check_placement
 
 # The incremental update gives no final overflow, and on dmap_ihp it began
 # from 21 tracks. The routes are made again in full, and the stage stops on
-# any overflow that they leave. The router writes the overflowing edges to
-# the report file without stopping, so the file is read here.
-file delete -force $reports/5_1_congestion.rpt
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
-if {[file exists $reports/5_1_congestion.rpt]} {
-    set in [open $reports/5_1_congestion.rpt]
-    set edges [regexp -all -line {^violation type:} [read $in]]
-    close $in
-    if {$edges || [file size $reports/5_1_congestion.rpt]} {
-        error "global route ends with overflow on $edges gcell edges, see $reports/5_1_congestion.rpt"
-    }
+# any overflow that they leave. The router does not stop on it by itself
+# without -allow_congestion, and its report file can also hold edges that
+# later rounds cleared, so the total of its final congestion report is read.
+tee -variable route_log {global_route -verbose}
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log]
+if {![llength $totals]} {
+    error "global route printed no final congestion report"
 }
+set overflow [lindex $totals end]
+if {$overflow != 0} {
+    error "global route ends with an overflow of $overflow tracks"
+}
+puts "global route ends with no overflow"
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -31,7 +31,14 @@ check_constrained $reports/3_check_setup.txt
 # Placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -skip_initial_place
+# The placer judges routes against the capacity that the global router
+# will leave after its layer adjustments, and aims at 90% of it. Aimed at
+# full capacity, single gcells of the IHP cosine tables and front end
+# reached 98 to 109% and the final global route kept 1 to 3 tracks of
+# overflow.
+source $level/route.tcl
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 \
+    -density $place_density -skip_initial_place
 
 # scan_en is built here as a balanced tree, and its nets are kept from the
 # repairs, which would otherwise buffer it as a chain up to 11 buffers deep
