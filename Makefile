@@ -154,9 +154,10 @@ tables:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from its sources to GDS, then the sign-off command, the
-# project's own checks, the hand-off views and their model check. Every
-# check runs; any failure fails the target.
+# Every level from its sources to GDS, then the hand-off views, the
+# sign-off command, which compares the committed views with them, the
+# project's own checks and the views' model check. Every check runs; any
+# failure fails the target.
 LEVELS ?= dmap_asap7 dmap_ihp
 
 .PHONY: signoff signoff-level
@@ -168,9 +169,13 @@ signoff:
 	done; \
 	exit $$status
 
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+SIGNOFF_FLAGS ?=
+
 signoff-level: gds
 	@status=0; \
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) || status=1; \
-	$(MAKE) -k scan_shift xcheck own_checks check_floorplan views model_check || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check || status=1; \
 	$(MAKE) check_reset_paths RESET_NETLIST=$(BUILD)/$(LEVEL)/6_final.v || status=1; \
 	exit $$status

@@ -55,6 +55,10 @@ MODEL_TOLERANCE_PS_dmap_ihp   = 30
 # Hand-off set
 # ----------------------------------------------------------------------------
 
+# The abstract and timing views of the release are committed here, and
+# sign-off holds them equal to the ones built from the layout.
+HANDOFF_DIR = views/$(LEVEL)
+
 FINAL_ODB   = $(LAYOUT_DIR)/6_final.odb
 FINAL_DEF   = $(LAYOUT_DIR)/6_final.def
 VIEW_SDC    = $(VIEWS_DIR)/$(LEVEL)_views.sdc
@@ -65,6 +69,12 @@ VIEW_SDCS   = $(patsubst constraints/%,$(VIEWS_DIR)/%,$(SDC_FILES))
 VIEW_COPIES = $(VIEWS_DIR)/$(LEVEL).gds $(VIEWS_DIR)/$(LEVEL).v $(VIEWS_DIR)/dmap_model.py $(VIEW_SDCS)
 
 views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_LEF) $(VIEW_SDC) $(VIEW_COPIES)
+
+# Copies the built abstract and timing views into the committed set
+.PHONY: handoff
+handoff: $(VIEW_LEF) $(VIEW_LIBS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $^ $(HANDOFF_DIR)/
 
 # A copy is written only when its content changes, and takes its source's
 # date, so that nothing after it redoes for a new date alone.
@@ -176,30 +186,31 @@ $(MODEL_CHECK_DIR)/column.sdc: $(MODEL_CHECK_DIR)/stamps/column.sha256
 	$(MODEL_ENV) MODEL_CHECK_STEP=prepare NETLIST=$(VIEWS_DIR)/$(LEVEL).v SDC_FILE=$(FUNC_SDC) \
 	    tclsh scripts/model_check.tcl
 
-$(MODEL_CHECK_DIR)/stamps/%.sha256: $(MODEL_CHECK_DIR)/column.sdc $(VIEWS_DIR)/$(LEVEL)_%.lib FORCE
+$(MODEL_CHECK_DIR)/stamps/%.sha256: $(MODEL_CHECK_DIR)/column.sdc $(HANDOFF_DIR)/$(LEVEL)_%.lib $(VIEWS_DIR)/$(LEVEL)_%.spef FORCE
 	$(call stamp,$@,$(addprefix $(MODEL_CHECK_DIR)/,column.v column.sdc ports.txt) \
-	    $(VIEWS_DIR)/$(LEVEL)_$*.lib $(VIEWS_DIR)/$(LEVEL)_$*.spef $(COLUMN_INPUTS) \
+	    $(HANDOFF_DIR)/$(LEVEL)_$*.lib $(VIEWS_DIR)/$(LEVEL)_$*.spef $(COLUMN_INPUTS) \
 	    $(call corner_liberty,$*),$(LAYOUT_VERSION) $(LAYOUT_RUN) $(MODEL_ENV))
 
 $(MODEL_CHECK_DIR)/%_flat.txt: $(MODEL_CHECK_DIR)/stamps/%.sha256
 	@mkdir -p $(MODEL_CHECK_DIR)/logs
 	$(MODEL_ENV) MODEL_CHECK_STEP=time MODEL_CHECK_RUN=views CORNER=$* \
-	    LIBERTY="$(call corner_liberty,$*)" VIEW_LIBERTY=$(VIEWS_DIR)/$(LEVEL)_$*.lib \
+	    LIBERTY="$(call corner_liberty,$*)" VIEW_LIBERTY=$(HANDOFF_DIR)/$(LEVEL)_$*.lib \
 	    $(LAYOUT_RUN) scripts/model_check.tcl 2>&1 | tee $(MODEL_CHECK_DIR)/logs/$*_views.log
 	$(MODEL_ENV) MODEL_CHECK_STEP=time MODEL_CHECK_RUN=flat CORNER=$* \
 	    LIBERTY="$(call corner_liberty,$*)" NETLIST=$(VIEWS_DIR)/$(LEVEL).v SPEF=$(VIEWS_DIR)/$(LEVEL)_$*.spef \
 	    $(LAYOUT_RUN) scripts/model_check.tcl 2>&1 | tee $(MODEL_CHECK_DIR)/logs/$*_flat.log
 
+HANDOFF_LIBS     = $(patsubst $(VIEWS_DIR)/%,$(HANDOFF_DIR)/%,$(VIEW_LIBS))
 MODEL_CHECK_RUNS = $(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK_DIR)/$(corner)_flat.txt)
 
 $(MODEL_CHECK_DIR)/stamps/compare.sha256: $(MODEL_CHECK_RUNS) FORCE
-	$(call stamp,$@,$(MODEL_CHECK_RUNS) $(MODEL_CHECK_RUNS:_flat.txt=_views.txt) $(VIEW_LIBS) \
+	$(call stamp,$@,$(MODEL_CHECK_RUNS) $(MODEL_CHECK_RUNS:_flat.txt=_views.txt) $(HANDOFF_LIBS) \
 	    $(MODEL_CHECK_DIR)/clocks.txt scripts/model_check.tcl,$(VIEW_CORNERS) $(MODEL_TOLERANCE_PS_$(LEVEL)))
 
 # A corner also fails where a minimum period of its view exceeds the clock's
 # period, or where the view has none for a clock.
 $(MODEL_CHECK_DIR)/summary.txt: $(MODEL_CHECK_DIR)/stamps/compare.sha256
-	$(MODEL_ENV) MODEL_CHECK_STEP=compare CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(VIEWS_DIR) \
+	$(MODEL_ENV) MODEL_CHECK_STEP=compare CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(HANDOFF_DIR) \
 	    MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS_$(LEVEL)) tclsh scripts/model_check.tcl
 
 model_check: $(MODEL_CHECK_DIR)/summary.txt

@@ -11,6 +11,19 @@ def   = "build/dmap_asap7/6_final.def"
 gds   = "build/dmap_asap7/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed abstract and timing views are those of the final layout.
+[[rebuilt]]
+committed = "views/dmap_asap7/*.lef"
+built     = "build/dmap_asap7/views/*.lef"
+
+[[rebuilt]]
+committed = "views/dmap_asap7/*.lib"
+built     = "build/dmap_asap7/views/*.lib"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -11,6 +11,19 @@ def   = "build/dmap_ihp/6_final.def"
 gds   = "build/dmap_ihp/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed abstract and timing views are those of the final layout.
+[[rebuilt]]
+committed = "views/dmap_ihp/*.lef"
+built     = "build/dmap_ihp/views/*.lef"
+
+[[rebuilt]]
+committed = "views/dmap_ihp/*.lib"
+built     = "build/dmap_ihp/views/*.lib"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
