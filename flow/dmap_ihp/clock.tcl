@@ -12,5 +12,8 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
 set_propagated_clock [all_clocks]
 
 # Repair after the tree, in ns
-set setup_margin 0.05
+# The flow's estimates, with the platform's cut resistances, read about
+# 0.07 ns more setup slack at the slow corner than sign-off's extraction,
+# so setup is repaired to 0.12 ns.
+set setup_margin 0.12
 set hold_margin  0.03

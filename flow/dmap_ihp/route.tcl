@@ -12,7 +12,10 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set port_buffer sg13g2_buf_2
 
 # Repair at global route, in ns
-set setup_margin 0.05
+# The flow's estimates, with the platform's cut resistances, read about
+# 0.07 ns more setup slack at the slow corner than sign-off's extraction,
+# so setup is repaired to 0.12 ns.
+set setup_margin 0.12
 set hold_margin  0.03
 
 set diode_cell sg13g2_antennanp
