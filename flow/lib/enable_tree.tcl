@@ -206,8 +206,9 @@ proc build_enable_tree {port fanout} {
                             + $wire * $meter * [enable_wire_length $x $y $group]}]
             lassign [enable_pick_buffer $cells $load $target] cell_name - - input_cap
 
+            # An instance and a net of one name would clash in the netlist.
             set name ${port}_tree_${level}_$index
-            set buffer [odb::dbInst_create $block [$db findMaster $cell_name] $name]
+            set buffer [odb::dbInst_create $block [$db findMaster $cell_name] ${port}_buffer_${level}_$index]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             set net [odb::dbNet_create $block $name]
