@@ -127,9 +127,17 @@ module dmap_tb;
         return period;
     endfunction
 
-    localparam longint PCLK_START_PS = longint'(PCLK_NS * 370.0);
-    localparam longint PCLK_HALF_PS  = longint'(PCLK_NS * 500.0);
-    localparam longint PCLK_RISE_PS  = PCLK_START_PS + PCLK_HALF_PS;    // first rising edge
+    // +pclk_ns runs pclk at another period than the level's own
+    function automatic real apb_period();
+        real period = PCLK_NS;
+        void'($value$plusargs("pclk_ns=%f", period));
+        return period;
+    endfunction
+
+    real    pclk_ns       = PCLK_NS;
+    longint pclk_start_ps = longint'(PCLK_NS * 370.0);
+    longint pclk_half_ps  = longint'(PCLK_NS * 500.0);
+    longint pclk_rise_ps  = longint'(PCLK_NS * 870.0);    // first rising edge
 
     longint clk_period_ps = 1000;
     longint clk_low_ps    = 500;
@@ -146,8 +154,12 @@ module dmap_tb;
 
     // pclk starts off the clk grid to keep most edges apart
     initial begin : clock_apb
-        #(real'(PCLK_START_PS) / 1000.0);
-        forever #(real'(PCLK_HALF_PS) / 1000.0) pclk = ~pclk;
+        pclk_ns       = apb_period();
+        pclk_start_ps = longint'(pclk_ns * 370.0);
+        pclk_half_ps  = longint'(pclk_ns * 500.0);
+        pclk_rise_ps  = pclk_start_ps + pclk_half_ps;
+        #(real'(pclk_start_ps) / 1000.0);
+        forever #(real'(pclk_half_ps) / 1000.0) pclk = ~pclk;
     end
 
     // An asynchronous reset is never asserted on an edge of either clock,
@@ -159,9 +171,9 @@ module dmap_tb;
             real    now    = $realtime;
             longint now_ps = longint'(now * 1000.0);
             longint core   = now_ps % clk_period_ps;
-            longint apb    = (now_ps - PCLK_START_PS) % PCLK_HALF_PS;
+            longint apb    = (now_ps - pclk_start_ps) % pclk_half_ps;
             if (core > 20 && core < clk_period_ps - 20 && (core - clk_low_ps > 20 || clk_low_ps - core > 20)
-                && apb > 20 && apb < PCLK_HALF_PS - 20)
+                && apb > 20 && apb < pclk_half_ps - 20)
                 return;
             #0.031;
         end
@@ -616,12 +628,19 @@ module dmap_tb;
     int      traffic_slack      = 0;      // idle cycles added, up to
     int      traffic_early      = 0;      // percent of symbols sent too early
 
+    // The frame bit and the symbol are chosen on the edge that drives them,
+    // so a change of traffic_frames holds from the next symbol on. A frame
+    // start chosen before a COMMIT and sent after its write would otherwise
+    // take the commit unseen while the table sets are unknown.
     task automatic traffic();
         traffic_running = 1'b1;
         while (traffic_on) begin
             bit frame;
             int index;
             int extra;
+            extra = $urandom_range(traffic_slack, 0);
+            if (traffic_early > 0 && $urandom_range(99, 0) < traffic_early) extra = -1;
+            do @(negedge clk); while (cycle + 1 < next_ok + extra);
             case (traffic_frames)
                 FRAMES_RANDOM: frame = $urandom_range(9, 0) == 0;
                 FRAMES_ALL:    frame = 1'b1;
@@ -630,9 +649,7 @@ module dmap_tb;
             endcase
             index = pick_index(-1, frame);
             if (traffic_frames == FRAMES_FILE) frame = symbols[index][46];
-            extra = $urandom_range(traffic_slack, 0);
-            if (traffic_early > 0 && $urandom_range(99, 0) < traffic_early) extra = -1;
-            send(index, frame, extra);
+            put(index, frame, 0);
             if (traffic_frames == FRAMES_NEXT && frame && accepted) traffic_frames = FRAMES_NONE;
         end
         traffic_running = 1'b0;
@@ -756,8 +773,8 @@ module dmap_tb;
                     @(posedge pclk);
                     break;
                 end
-                if (pclk_rises - setup_edge > 16) begin
-                    fail($sformatf("no PREADY within 16 pclk cycles of the %s at %03h",
+                if (pclk_rises - setup_edge > 16 && cycle - result.setup_cycle > 16) begin
+                    fail($sformatf("no PREADY within 16 cycles of both clocks of the %s at %03h",
                                    write ? "write" : "read", address));
                     psel    = 1'b0;
                     penable = 1'b0;
@@ -771,10 +788,17 @@ module dmap_tb;
         apb_active = 1'b0;
     endtask
 
-    // Only transfers that met no reset tell the handshake time
+    // Only transfers that met no reset tell the handshake time. With pclk
+    // faster than clk a handshake can wait for the acknowledge of the previous
+    // transfer to fall, so it takes up to two round trips of 3 edges of each clock.
     function automatic void note_wait(apb_t result, bit write, logic [11:0] address);
+        real limit_ns = 6.0 * clock_period() + 6.0 * pclk_ns;
         if (!result.answered || result.core_resets != 0 || !result.apb_slot || !result.core_slot) return;
-        if (result.wait_cycles < 3 || result.wait_cycles > 8)
+        if (pclk_ns != PCLK_NS && (result.wait_cycles < 3 || result.ready_time - result.setup_time > limit_ns))
+            fail($sformatf("PREADY of the %s at %03h rose %0d pclk edges (%0.3f ns) after the setup phase, outside 3 edges to %0.3f ns",
+                           write ? "write" : "read", address, result.wait_cycles,
+                           result.ready_time - result.setup_time, limit_ns));
+        if (pclk_ns == PCLK_NS && (result.wait_cycles < 3 || result.wait_cycles > 8))
             fail($sformatf("PREADY of the %s at %03h rose %0d pclk edges after the setup phase, outside 3 to 8",
                            write ? "write" : "read", address, result.wait_cycles));
         if (result.wait_cycles < wait_min) wait_min = result.wait_cycles;
@@ -881,7 +905,7 @@ module dmap_tb;
     endtask
 
     // Arms a commit; a frame start in flight meanwhile may or may not take it
-    task automatic commit(output apb_t result);
+    task automatic commit(output apb_t result, input bit now = 1'b0);
         if (pending_now()) fail("bench issued a COMMIT while one is pending");
         commit_old         = active_set;
         commit_new         = shadow_set;
@@ -894,7 +918,7 @@ module dmap_tb;
         commit_phase       = C_WINDOW;
         commits++;
         apb_commit = 1'b1;
-        apb(1'b1, REG_CTRL, 32'h1, result);
+        apb(1'b1, REG_CTRL, 32'h1, result, now);
         apb_commit = 1'b0;
         note_wait(result, 1'b1, REG_CTRL);
         expect_answer(result, 1'b1, REG_CTRL, 1'b0);
@@ -946,7 +970,7 @@ module dmap_tb;
     // Holds rst_n from now for at least the given number of pclk periods and
     // rising edges, and releases it clear of the edges
     task automatic core_reset_pulse(int length);
-        real    deadline = $realtime + real'(length) * PCLK_NS;
+        real    deadline = $realtime + real'(length) * pclk_ns;
         longint first    = pclk_rises;
         core_reset_assert();
         #(deadline - $realtime);
@@ -973,12 +997,20 @@ module dmap_tb;
         if (apb_active) apb_abort = 1'b1;
     endtask
 
+    // +presetn_clk=N also holds presetn for N clk cycles. A transfer cut by
+    // presetn needs that when pclk is faster than clk.
+    int presetn_clk_cycles = 0;
+
     // Holds presetn from now and releases it at a pclk falling edge
     task automatic apb_reset_pulse(int length);
-        real    deadline = $realtime + real'(length) * PCLK_NS;
-        longint first    = pclk_rises;
+        real    deadline  = $realtime + real'(length) * pclk_ns;
+        longint first     = pclk_rises;
+        longint first_clk = cycle;
         apb_reset_assert();
-        do @(negedge pclk); while ($realtime < deadline || pclk_rises - first < length);
+        if ($realtime + presetn_clk_cycles * clock_period() > deadline)
+            deadline = $realtime + presetn_clk_cycles * clock_period();
+        do @(negedge pclk);
+        while ($realtime < deadline || pclk_rises - first < length || cycle - first_clk < presetn_clk_cycles);
         presetn = 1'b1;
     endtask
 
@@ -1004,9 +1036,9 @@ module dmap_tb;
     // Time of the given pclk rising edge after a moment, counting from 1
     function automatic real pclk_rise_after(real moment, int edge_number);
         longint moment_ps = longint'(moment * 1000.0);
-        longint period_ps = 2 * PCLK_HALF_PS;
-        longint passed    = moment_ps < PCLK_RISE_PS ? -1 : (moment_ps - PCLK_RISE_PS) / period_ps;
-        return real'(PCLK_RISE_PS + (passed + edge_number) * period_ps) / 1000.0;
+        longint period_ps = 2 * pclk_half_ps;
+        longint passed    = moment_ps < pclk_rise_ps ? -1 : (moment_ps - pclk_rise_ps) / period_ps;
+        return real'(pclk_rise_ps + (passed + edge_number) * period_ps) / 1000.0;
     endfunction
 
     // The slave sees the core in reset from the third pclk edge after rst_n
@@ -1312,13 +1344,13 @@ module dmap_tb;
             idle($urandom_range(30, 0));
 
             // rst_n in mid-transfer and mid-traffic, held past the transfer
-            shortest = int'($ceil(real'(CORE_RESET_MIN) * PCLK_NS / clock_period())) + 1;
-            hold     = $urandom_range(int'(12.0 * PCLK_NS / clock_period()), shortest);
+            shortest = int'($ceil(real'(CORE_RESET_MIN) * pclk_ns / clock_period())) + 1;
+            hold     = $urandom_range(int'(12.0 * pclk_ns / clock_period()), shortest);
             fork
                 apb(!read_id, read_id ? REG_ID : address, value, result);
                 begin
                     @(negedge pclk);
-                    idle($urandom_range(int'(6.0 * PCLK_NS / clock_period()), 0));
+                    idle($urandom_range(int'(6.0 * pclk_ns / clock_period()), 0));
                     clear_of_edges();
                     asserted = $realtime;
                     core_reset_assert();
@@ -1400,7 +1432,7 @@ module dmap_tb;
                 begin
                     @(negedge pclk);
                     repeat (offset) @(negedge pclk);
-                    #(PCLK_NS * ($urandom_range(80, 20) / 100.0));
+                    #(pclk_ns * ($urandom_range(80, 20) / 100.0));
                     apb_reset($urandom_range(APB_RESET_MIN + 2, APB_RESET_MIN));
                 end
             join
@@ -1510,7 +1542,7 @@ module dmap_tb;
                     #(clock_period() * ($urandom_range(80, 20) / 100.0));
                 end else begin
                     repeat (offset) @(negedge pclk);
-                    #(PCLK_NS * ($urandom_range(80, 20) / 100.0));
+                    #(pclk_ns * ($urandom_range(80, 20) / 100.0));
                 end
                 clear_of_edges();
                 asserted = $realtime;
@@ -1625,7 +1657,7 @@ module dmap_tb;
     // placed against, or later
     function automatic bit on_rising_edge(longint moment_ps);
         return (moment_ps - clk_low_ps) % clk_period_ps == 0
-            || (moment_ps - PCLK_RISE_PS) % (2 * PCLK_HALF_PS) == 0;
+            || (moment_ps - pclk_rise_ps) % (2 * pclk_half_ps) == 0;
     endfunction
 
     // A percentage into the given clk cycle after the setup edge, or
@@ -1634,7 +1666,7 @@ module dmap_tb;
         longint moment;
         longint rise;
         if (on_pclk) begin
-            moment = setup_ps + step * 2 * PCLK_HALF_PS + amount;
+            moment = setup_ps + step * 2 * pclk_half_ps + amount;
         end else begin
             rise   = setup_ps + (clk_period_ps - (setup_ps - clk_low_ps) % clk_period_ps) % clk_period_ps;
             moment = rise + step * clk_period_ps + clk_period_ps * amount / 100;
@@ -1760,7 +1792,7 @@ module dmap_tb;
         // each clk cycle from the setup edge until a pclk cycle after the
         // longest transfer ended, three phases in each, then either side of
         // each pclk edge
-        steps = int'($ceil(real'(longest + 2) * PCLK_NS / clock_period()));
+        steps = int'($ceil(real'(longest + 2) * pclk_ns / clock_period()));
         for (int commit_write = 0; commit_write < 2; commit_write++) begin
             for (int step = 0; step <= steps; step++)
                 for (int band = 0; band < 3; band++)
@@ -1932,6 +1964,132 @@ module dmap_tb;
     endtask
 
     // ========================================================================
+    // Test: APB with pclk faster than clk
+    // ========================================================================
+
+    // A write cut by presetn in the given pclk cycle, then the first transfer
+    // of the third edge: a read that finds the old or the new value, or a
+    // COMMIT that must be answered without error
+    task automatic cut_write(int offset, bit then_commit);
+        apb_t        result;
+        logic [11:0] address   = table_address[$urandom_range(WRITES - 1, 0)];
+        logic [31:0] old_value = shadow_model[address >> 2];
+        logic [31:0] new_value = then_commit ? old_value : ~old_value & table_mask(address);
+        logic [31:0] data;
+
+        // a back-to-back write ahead, so the cut one may wait for its acknowledge
+        if ($urandom_range(1, 0)) reg_write(address, old_value);
+        fork
+            apb(1'b1, address, new_value, result);
+            begin
+                @(negedge pclk);
+                repeat (offset) @(negedge pclk);
+                #(pclk_ns * ($urandom_range(80, 20) / 100.0));
+                apb_reset($urandom_range(4, 2));
+            end
+        join
+        if (result.answered && result.error)
+            fail($sformatf("write at %03h cut by presetn answered with PSLVERR", address));
+
+        wait_apb_slot(FIRST_SLOT);
+        if (verbose) $display("%0.3f ns: write of %03h cut in pclk cycle %0d", $realtime, address, offset);
+        if (then_commit) begin
+            commit(result, 1'b1);
+            check_slot(result, FIRST_SLOT);
+            read_expect(REG_STATUS);
+            read_expect(address);
+            traffic_frames = FRAMES_NEXT;
+            wait (commit_phase == C_IDLE);
+            read_expect(REG_STATUS);
+        end else begin
+            apb(1'b0, address, '0, result, 1'b1);
+            check_slot(result, FIRST_SLOT);
+            expect_answer(result, 1'b0, address, 1'b0);
+            data = result.data;
+            if (data !== old_value && data !== new_value)
+                fail($sformatf("write at %03h cut by presetn in pclk cycle %0d left %08h, neither %08h nor %08h",
+                               address, offset, data, old_value, new_value));
+            set_shadow(address, data);
+        end
+    endtask
+
+    task automatic test_apb_fast();
+        int span = 0;
+        if (!$value$plusargs("presetn_clk=%d", presetn_clk_cycles)) presetn_clk_cycles = 3;
+        start_up();
+        start_traffic(FRAMES_NONE, 1, 0);
+
+        // register map, back to back
+        read_expect(REG_ID);
+        read_expect(REG_CTRL);
+        read_expect(REG_STATUS);
+        read_expect(REG_OVERRUNS);
+        read_all_tables();
+        for (int k = 0; k < WRITES; k++) begin
+            logic [11:0] address = table_address[k];
+            reg_write(address, ~reset_model[address >> 2]);
+            read_expect(address);
+            reg_write(address, reset_model[address >> 2] | ~table_mask(address));
+            read_expect(address);
+        end
+        reg_write(REG_ID, 32'h0);
+        reg_write(12'h018, $urandom);
+        reg_write(12'h043, $urandom);
+        read_expect(12'h200);
+        read_expect(REG_ID);
+        reg_write(REG_STATUS, 32'h2);
+        read_expect(REG_STATUS);
+        read_expect(REG_OVERRUNS);
+
+        // a commit under traffic refuses shadow writes until its word leaves
+        load_set(SET_ALTERNATE);
+        for (int step = 0; step < 2; step++) begin
+            apb_t        result;
+            int          refusals;
+            logic [11:0] address = table_address[$urandom_range(WRITES - 1, 0)];
+            commit(result);
+            reg_write(REG_CTRL, 32'h1);
+            read_expect(REG_STATUS);
+            traffic_frames = FRAMES_NEXT;
+            retry_write(address, ~shadow_model[address >> 2] & table_mask(address), refusals);
+            read_expect(address);
+            load_set(step == 0 ? SET_DEFAULT : SET_ALTERNATE);
+        end
+        stop_traffic();
+        drain();
+        read_all_tables();
+
+        // length of a back-to-back write in pclk cycles
+        for (int k = 0; k < 4; k++) begin
+            longint first = pclk_rises;
+            reg_write(REG_NOISE_SCALE, shadow_model[REG_NOISE_SCALE >> 2]);
+            if (int'(pclk_rises - first) > span) span = int'(pclk_rises - first);
+        end
+
+        // presetn in every pclk cycle of a write
+        start_traffic(FRAMES_NONE, 1, 0);
+        for (int offset = 0; offset <= span + 1; offset++) begin
+            cut_write(offset, 1'b0);
+            cut_write(offset, 1'b1);
+        end
+        stop_traffic();
+        drain();
+        read_all_tables();
+
+        // rst_n, presetn and both in each cycle of a transfer
+        for (int kind = 0; kind < 3; kind++)
+            for (int write = 0; write < 2; write++)
+                for (int offset = 0; offset <= (kind == RESET_CORE ? span / 3 + 2 : span + 1); offset++)
+                    reset_trial(reset_kind_t'(kind), 1'(write), offset);
+        stop_traffic();
+        drain();
+        read_all_tables();
+        $display("apb_fast: pclk %0.3f ns, writes of up to %0d pclk cycles", pclk_ns, span);
+    endtask
+
+
+
+    // ========================================================================
     // Run
     // ========================================================================
 
@@ -1953,6 +2111,7 @@ module dmap_tb;
         verbose    = $test$plusargs("verbose");
         void'($value$plusargs("test=%s", test_name));
         $timeformat(-9, 3, " ns", 12);
+        void'($value$plusargs("presetn_clk=%d", presetn_clk_cycles));
         load_cases();
         init_register_model();
         case (test_name)
@@ -1966,6 +2125,7 @@ module dmap_tb;
             "reset_wait":    test_reset_wait();
             "extreme":       test_extreme();
             "registers":     test_registers();
+            "apb_fast":      test_apb_fast();
             default:         fail($sformatf("unknown test %s", test_name));
         endcase
         stop_traffic();
