@@ -210,10 +210,13 @@ before the core's clear ends, so the core never takes it. The request synchroniz
 reset, and the core takes a request only after it has seen it low once since its clear ended.
 The minimum length of presetn is 2 pclk cycles. These lengths, and the 3 to 8 pclk cycles of a
 transfer in section 3.1, hold where pclk is slower than clk, as it is at both levels (by 11 times
-on dmap_asap7 and 3.7 times on dmap_ihp). With a faster pclk, a request cut by presetn can reach
-the core after the next transfer has reloaded the holding registers, and a transfer takes longer.
-Those clock ratios are not specified. Asserted together, each reset must still meet its own
-minimum.
+on dmap_asap7 and 3.7 times on dmap_ihp). With a faster pclk, a transfer takes longer, and a
+presetn of 2 pclk cycles that cuts a transfer is too short. The core can then make the cut access
+after the APB slave's clear has ended, and the next transfer takes its acknowledge: it ends with
+the PRDATA and PSLVERR of the cut access, and its own access is never made. This was seen on
+dmap_asap7 with pclk periods of 0.3 to 0.85 ns against the 0.8888 ns clk, where a write answered
+without error was lost, and a presetn also held for 3 clk cycles avoided it in every run. Those
+clock ratios are not specified. Asserted together, each reset must still meet its own minimum.
 
 The input port register loads its first symbol on the fifth rising edge of clk after rst_n
 rises, when rst_n rises at least a setup time before the first. The first APB transfer that
