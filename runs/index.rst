@@ -35,9 +35,20 @@ the stage does not give yet.
    2026-12-25  c411271  dmap_ihp        routed       +0.052 ns  0          +0.068 ns  1 track   0    \-               resets.rst
    2026-12-25  05e56ec  dmap_asap7      sign-off     +20.1 ps   0          +3.5 ps    \-        0    7,437 um2        signoff.rst
    2026-12-25  05e56ec  dmap_ihp        sign-off     +0.035 ns  0          +0.066 ns  \-        0    1,033,700 um2    signoff.rst
+   2026-12-25  eaf8e7b  dmap_ihp        grt trial    \-         \-         \-         3 tracks  \-   \-               closure.rst
+                                        stopped
+   2026-12-25  cf61297  dmap_ihp        grt trial    \-         \-         \-         1 track   \-   \-               closure.rst
+                                        stopped
+   2026-12-25  fc2c6ad  dmap_asap7      routed       +17.1 ps   0          +5.2 ps    0         0    \-               closure.rst
+   2026-12-25  fc2c6ad  dmap_ihp        routed       +0.177 ns  0          +0.066 ns  0         0    \-               closure.rst
+   2026-12-25  3807990  dmap_asap7      sign-off     +22.0 ps   0          +4.0 ps    \-        0    7,456 um2        signoff.rst
+   2026-12-25  3807990  dmap_ihp        sign-off     +0.088 ns  0          +0.031 ns  \-        0    1,034,235 um2    signoff.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
 runs/synthesis.rst gives the slack of the netlists as written too. Routed
 figures are the flow's own, after the final stage. The overflow is the
 global router's last figure, and detailed routing ended with no violation.
+From fc2c6ad on it is the total of the final congestion report of the full
+route after repair; the rows before read the last intermediate line of the
+first route (runs/closure.rst, section 6).

@@ -3,33 +3,33 @@ dmap_asap7,bench_cycles_per_symbol_16apsk,2
 dmap_asap7,bench_cycles_per_symbol_32apsk,4
 dmap_asap7,bench_latency_cycles_16apsk,30
 dmap_asap7,bench_latency_cycles_32apsk,32
-dmap_asap7,cell_area_um2,7437.05
+dmap_asap7,cell_area_um2,7455.57
 dmap_asap7,core_area_um2,10534
 dmap_asap7,die_area_um2,11548.8
 dmap_asap7,excepted_endpoints,19680
 dmap_asap7,exceptions,17
-dmap_asap7,hold_slack_ns,0.003478
+dmap_asap7,hold_slack_ns,0.003988
 dmap_asap7,max_delays_ns,15.8888
 dmap_asap7,period_ns,0.8888
-dmap_asap7,power_mw,28.3917
-dmap_asap7,setup_slack_ns,0.020073
+dmap_asap7,power_mw,28.4057
+dmap_asap7,setup_slack_ns,0.022041
 dmap_asap7,synth_cells,45857
 dmap_asap7,timed_endpoints,35931
-dmap_asap7,wire_length_um,190120
+dmap_asap7,wire_length_um,191356
 dmap_ihp,bench_cycles_per_symbol_16apsk,2
 dmap_ihp,bench_cycles_per_symbol_32apsk,4
 dmap_ihp,bench_latency_cycles_16apsk,22
 dmap_ihp,bench_latency_cycles_32apsk,24
-dmap_ihp,cell_area_um2,1.03374e+06
+dmap_ihp,cell_area_um2,1.03424e+06
 dmap_ihp,core_area_um2,1.41024e+06
 dmap_ihp,die_area_um2,1.49659e+06
 dmap_ihp,excepted_endpoints,15532
 dmap_ihp,exceptions,17
-dmap_ihp,hold_slack_ns,0.065627
+dmap_ihp,hold_slack_ns,0.031024
 dmap_ihp,max_delays_ns,65.464
 dmap_ihp,period_ns,5.464
-dmap_ihp,power_mw,106.68
-dmap_ihp,setup_slack_ns,0.035288
+dmap_ihp,power_mw,107.423
+dmap_ihp,setup_slack_ns,0.088193
 dmap_ihp,synth_cells,63128
 dmap_ihp,timed_endpoints,27611
-dmap_ihp,wire_length_um,2.52354e+06
+dmap_ihp,wire_length_um,2.60968e+06

@@ -290,3 +290,120 @@ differences are 1.0, 1.2 and 1.4 ps on ASAP7 and 5.1, 3.8 and 3.5 ps on IHP
   (doc/integration.rst, section 4.2).
 - The LEF abstract and the views have not been used in a chip's layout, and
   the sign-off command's LEF check has not been run on the abstract.
+
+7 Runs after the closure review
+===============================
+
+Both levels were rebuilt from the frozen RTL with the flow of commit fc2c6ad
+(runs/closure.rst) and judged by ``signoff run signoff/LEVEL.toml --record``
+on commit 3807990, whose changes since fc2c6ad touch only the testbench, the
+interface document and the committed views. The runs went side by side,
+dmap_asap7 with eight jobs and dmap_ihp with six. Both gave SIGNOFF PASS,
+with nothing pending, the die area goal in, and the committed views equal to
+the rebuilt ones. The lines of the ASAP7 run::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 33 s
+   PASS  design       14 of 14 items passed, 41 s
+   PASS  grid         7 of 7 items passed, 105 s
+   PASS  equiv        5 of 5 items passed, 128 s
+   PASS  parasitics   3 of 3 items passed, 132 s
+   PASS  electrical   13 of 13 items passed, 133 s
+   PASS  slack        36 of 36 items passed, 137 s
+   PASS  corners      11 of 11 items passed, 144 s
+   PASS  lvs          7 of 7 items passed, 174 s
+   PASS  crossings    8 of 8 items passed, 264 s
+   PASS  constrained  19 of 19 items passed, 317 s
+   PASS  clocks       16 of 16 items passed, 317 s
+   PASS  exceptions   3 of 3 items passed, 317 s
+   PASS  sdc          21 of 21 items passed, 317 s
+   PASS  bench        14 of 14 items passed, 438 s
+   PASS  routing      6 of 6 items passed, 472 s
+   PASS  coverage     3 of 3 items passed, 475 s
+   PASS  power        4 of 4 items passed, 629 s
+   PASS  gatesim      20 of 20 items passed, 644 s
+   PASS  rtl          6 of 6 items passed, 646 s
+   PASS  drc          3 of 3 items passed, 648 s
+   PASS  ir           2 of 2 items passed, 685 s
+   PASS  mutants      2 of 2 items passed, 697 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dmap_asap7: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+The lines of the IHP run::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 19 s
+   N/A   macros       the layout holds no macro
+   PASS  placement    3 of 3 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  antenna      1 of 1 items passed, 56 s
+   PASS  equiv        5 of 5 items passed, 79 s
+   PASS  crossings    7 of 7 items passed, 213 s
+   PASS  grid         7 of 7 items passed, 260 s
+   PASS  parasitics   3 of 3 items passed, 264 s
+   PASS  electrical   19 of 19 items passed, 264 s
+   PASS  corners      12 of 12 items passed, 264 s
+   PASS  slack        36 of 36 items passed, 265 s
+   PASS  lvs          8 of 8 items passed, 426 s
+   PASS  bench        14 of 14 items passed, 567 s
+   PASS  constrained  19 of 19 items passed, 652 s
+   PASS  clocks       16 of 16 items passed, 652 s
+   PASS  sdc          21 of 21 items passed, 653 s
+   PASS  exceptions   3 of 3 items passed, 653 s
+   PASS  routing      6 of 6 items passed, 673 s
+   PASS  coverage     3 of 3 items passed, 711 s
+   PASS  power        4 of 4 items passed, 719 s
+   PASS  ir           2 of 2 items passed, 958 s
+   PASS  gatesim      20 of 20 items passed, 1000 s
+   PASS  mutants      2 of 2 items passed, 1079 s
+   PASS  rtl          6 of 6 items passed, 1165 s
+   PASS  drc          3 of 3 items passed, 1538 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dmap_ihp: 29 passed; not applicable: frozen, macros, levels, faults, record
+
+Table 4 gives the main figures, from each run's report.json, beside those of
+section 4.
+
+.. table:: Table 4. Sign-off figures before and after the closure changes.
+
+   ==============================  ==========  ==========  ============  ============
+   Figure                          ASAP7,      ASAP7,      IHP,          IHP,
+                                   05e56ec     3807990     05e56ec       3807990
+   ==============================  ==========  ==========  ============  ============
+   Setup slack, func, slow corner  +20.1 ps    +22.0 ps    +0.035 ns     +0.088 ns
+   Hold slack, func, fast corner   +3.5 ps     +4.0 ps     +0.066 ns     +0.031 ns
+   Static IR drop, worst rail      1.07%       1.10%       0.24%         0.25%
+   Power on the workload           28.4 mW     28.4 mW     106.7 mW      107.4 mW
+   Synthesized cells               45,857      45,857      63,128        63,128
+   Placed cells                    49,255      49,334      70,216        70,043
+   Die area                        11,549 um2  11,549 um2  1.4966 mm2    1.4966 mm2
+   Mutants, all and control        30, 18      30, 18      30, 17        30, 17
+   ==============================  ==========  ==========  ============  ============
+
+The IHP setup slack rose with the repair margin of 0.12 ns, and its hold
+slack fell from +0.066 to +0.031 ns, on the input ports of the symbol stream
+(runs/closure.rst, section 8). The project's own checks passed on the same
+layouts: ``make own_checks lef_cases check_floorplan model_check scan_shift
+xcheck`` and ``make check_reset_paths`` with the final netlist, on both
+levels. The clock check found the worst clock-tree slew at 61.8 ps on ASAP7
+and 0.170 ns on IHP, against 80 ps and 0.20 ns.
+
+Of the items of section 6, the scan_en chain and the minimum period of the
+slow IHP view are closed (runs/closure.rst, sections 3 and 5). The APB
+mutants, the IR drop with ideal supplies, the ASAP7 deck's windows and the
+abstract's use in a chip stay open.
