@@ -133,3 +133,83 @@ Table 4 gives the result of each test or run of Table 3.
    S4     Before the fix presetn's assertion reached 65 bridge flops, holding     check_reset_paths, e4e9b4c and c411271
           registers among them, after it none
    =====  ======================================================================  ========================================
+
+Closure review
+==============
+
+A review of what had been signed off on commit 05e56ec read the constraints, floorplan, flow
+scripts, run records, views and pictures against the specification, without running a flow. Table
+5 lists its findings and those that the closure work found on the way (C10 to C12), in the same
+form as Table 1. C6 and C9 were partly wrong, as the fix column says.
+
+.. table:: Table 5. Findings of the closure review.
+
+   =====  ============================================  =========  ======================================  ============================================
+   Item   Failing case                                  Severity   Fix                                     Covered by
+   =====  ============================================  =========  ======================================  ============================================
+   C1     The outline is derived from each new          medium     Die and core boxes fixed in each        Floorplan check in CI; the die_area_um2
+          netlist, so a resynthesis moves the LEF                  level's floorplan script at the         goal of the sign-off.
+          abstract under a chip that has placed it.                frozen outline; the derivation stays
+                                                                   in the plan (section 5.1).
+   C2     A pending row names no miss: the locked       low        Row and README paragraph removed.       Sign-off with --release, which allows
+          cell ceiling is twice the plan by design.                                                        nothing pending.
+   C3     The slow IHP view's minimum period is         high       The cause was the views' extraction,    Model check at six corners, which now
+          5.479 ns against 5.464 ns, so a chip can't               not CRPR. OpenROAD extracts the         also fails on a minimum period over the
+          close 183 MHz with it.                                   final DEF with the kit's cut            period; IHP setup repaired to 0.12 ns.
+                                                                   resistances, as sign-off does.
+   C4     Neither SDC limits the slew on clock paths.   medium     set_max_transition -clock_path of       The clock check reads every clock-tree
+                                                                   80 ps and 0.20 ns on both clocks,       pin at each corner and mode and fails
+                                                                   derived in the plan (section 6).        make signoff on a slew over the limit.
+   C5     scan_en is a buffer chain, 12 and 28 levels   medium     Balanced tree from the south pin by     The scan_en report of each stage (depth,
+          deep, with 0.73 ns and 7.3 ns of spread.                 one script on both levels.              arrival, spread); scan shift simulation.
+   C6     One track of global-route overflow on both    low        The track was an intermediate line;     The global route stage, which stops on
+          levels.                                                  the final route had none. With the new  any overflow in its final report.
+                                                                   flow IHP overflowed by 1 to 3 tracks:
+                                                                   placement now aims at 90% of the
+                                                                   router's capacity, and the stage
+                                                                   routes again after repair and reads
+                                                                   the total.
+   C7     With pclk faster than clk, one seed of four   medium     Outside the specified ratios: a         Bench run reset_min with +pclk_ns=0.3
+          checks a word under the wrong table set.                 presetn cut can be answered by the      fails; with +presetn_clk=3 it passes.
+                                                                   next transfer. Stated in the interface  Two bench faults at that ratio fixed.
+                                                                   document (section 5).
+   C8     The run records give slacks but no paths.     low        Worst three setup and two hold paths    runs/closure.rst, section 8.
+                                                                   of each level are recorded.
+   C9     The RC script's V1 resistance of 0.0172 may   low        Only a unit on ASAP7 (kilo-ohm). IHP's  runs/closure.rst, section 9.
+          not be the LEF's 17.2 ohm.                               script sets a tenth of the LEF's, kept
+                                                                   for the flow's estimates only.
+   C10    The LEF abstract covers the signal pins, and  high       Closed layers leave each pin open by    LEF check of the layout check, and its
+          on IHP one TopMetal2 obstruction covers 88%              one spacing; shapes written as drawn.   twelve edited abstracts (make
+          of the die.                                                                                      lef_cases).
+   C11    The scan_en tree named each buffer after its  medium     Buffers and nets are named apart.       Sign-off gate-level simulation.
+          net, so the final netlist could not be read.
+   C12    The router does not stop on a final           medium     The stage reads the total of the final  The global route stage.
+          overflow without -allow_congestion.                      congestion report.
+   =====  ============================================  =========  ======================================  ============================================
+
+Table 6 gives the result of each test or run of Table 5.
+
+.. table:: Table 6. Results of the closure review.
+
+   =====  ======================================================================  ========================================
+   Item   Result                                                                  Run
+   =====  ======================================================================  ========================================
+   C1     Same die, rows and tracks as c411271; die area goal met on both         check_floorplan; sign-off, 3807990
+          levels
+   C2     Nothing pending                                                         sign-off --release
+   C3     Slow IHP view 5.479 ns before, 5.376 ns after; the model check failed   model_check on c411271 and fc2c6ad
+          the old view and passes at all six corners
+   C4     Worst clock-tree slew 61.8 ps (ASAP7) and 0.170 ns (IHP) at the slow    own_checks, fc2c6ad
+          corner; the check failed at half the slew and without a limit
+   C5     Depth 3 and 5, spread in shift at the slow corner 125 ps and 0.78 ns    6_scan_enable reports, fc2c6ad
+   C6     Final global route without overflow on both levels; the trial of        global route, cf61297 and fc2c6ad
+          cf61297 stopped on 1 track
+   C7     reset_min at pclk 0.3 ns fails at seed 1, passes with presetn held 3    bench, 3807990
+          clk cycles; all 10 runs pass at the levels' clocks
+   C8     Worst setup +22.0 ps and +0.088 ns, hold +4.0 ps and +0.031 ns          runs/closure.rst, section 8
+   C9     ASAP7 only a unit; IHP a tenth, kept for the flow's estimates           runs/closure.rst, section 9
+   C10    Both abstracts pass the LEF check; each of twelve edited abstracts      own_checks and lef_cases, fc2c6ad
+          fails it
+   C11    gatesim passes on both levels                                           sign-off, 3807990
+   C12    A trial stopped on 1 track of final overflow                            global route, cf61297
+   =====  ======================================================================  ========================================
