@@ -248,3 +248,21 @@ Table 7 gives the outcome wherever two requests can meet on one register or reso
    presetn during a transfer                    Section 5.
    Overrun                                      Section 2.1.
    ===========================================  ===============================================
+
+7 Known limitations
+===================
+
+Table 8 lists the behaviour that is seen outside what this document specifies, with the bench run
+that shows it. Neither run is one of the levels' sign-off runs.
+
+.. table:: Table 8. Known limitations.
+
+   ===========================================  ===============================================
+   Limitation                                   Bench run
+   ===========================================  ===============================================
+   With pclk faster than clk, presetn at its    ``+test=reset_min +pclk_ns=0.3`` on dmap_asap7
+   2-pclk minimum that cuts a transfer can      fails at seed 1: the next read is answered 2
+   leave the next transfer answered by the cut  pclk edges after its setup phase, by the cut
+   access (section 5).                          access. With ``+presetn_clk=3``, which holds
+                                                presetn for 3 clk cycles as well, it passes.
+   ===========================================  ===============================================
