@@ -13,40 +13,149 @@ every copy on its west edge and the LLR stream leaves on its east edge, while AP
 the clocks reach it from the south, with clk at the centre of that edge. A top is built and timed
 with the views described here and signed off flat from the same netlists and parasitics.
 
-1 Hand-off views
+1 Pin plan
+==========
+
+Both levels have the same 187 pins in the same order, so one column serves both chips. The symbol
+stream enters on the west edge and the LLR stream leaves on the east edge at mirrored offsets, so a
+copy's outputs line up with the next block's inputs in the same order. Table 1 gives the offsets
+from the die's lower left corner. Pin k of each group lies one pitch above pin k - 1.
+
+.. table:: Table 1. West and east pins.
+
+   ====================================  ====================  ====================
+   Pin                                   dmap_asap7            dmap_ihp
+   ====================================  ====================  ====================
+   Layer, pitch                          M4, 0.96 um           Metal3, 8.40 um
+   s_axis_tvalid, m_axis_tvalid          y = 25.02 um          y = 345.71 um
+   s_axis_tdata[k], m_axis_tdata[k]      y = 25.98 + 0.96 k    y = 354.11 + 8.40 k
+   s_axis_tdata[31], m_axis_tdata[31]    y = 55.74 um          y = 614.51 um
+   s_axis_tdata[47], west only           y = 71.10 um          y = 748.91 um
+   ====================================  ====================  ====================
+
+The 49 west pins are centred on the edge. The east pins m_axis_tvalid and m_axis_tdata[31:0] lie at
+exactly the heights of s_axis_tvalid and s_axis_tdata[31:0], which the layout check holds. Table 2
+gives the south pins, from west to east.
+
+.. table:: Table 2. South pins, west to east.
+
+   ===========================  ===================  ===================
+   Item                         dmap_asap7           dmap_ihp
+   ===========================  ===================  ===================
+   Layer, pitch                 M5, 0.576 um         Metal2, 4.80 um
+   First pin, pclk              x = 12.252 um        x = 285.475 um
+   clk                          x = 60.060 um        x = 683.875 um
+   Last pin, scan_out[7]        x = 71.580 um        x = 779.875 um
+   ===========================  ===================  ===================
+
+The south pins run, from west to east, pclk, presetn, psel, penable, pwrite, paddr[11:0],
+pwdata[31:0], prdata[31:0], pready, pslverr, clk, rst_n, test_mode, scan_en, and then scan_in[k]
+and scan_out[k] for k = 0 to 7, each bus from bit 0 up. clk lies at the middle of the south edge,
+within half a track, and the APB group lies west of it.
+
+2 Supplies and layers
+=====================
+
+Table 3 gives the supply pins and the layers that a chip may use over the macro. The block's own
+signals use M1 to M6 on ASAP7 and Metal1 to Metal5 on IHP, and the abstract closes these layers
+over the whole die but for the pins (section 7).
+
+.. table:: Table 3. Supply pins and layers over the macro.
+
+   ==============================  ==================================  ==================================
+   Item                            dmap_asap7                          dmap_ihp
+   ==============================  ==================================  ==================================
+   VDD, VSS pins                   straps on M8 (horizontal) and M9    straps on TopMetal2
+                                   (vertical), 10.8 um pitch
+   Chip routes over the macro      M7, except the grid's 756 landing   TopMetal1 between its 36 straps
+                                   pads of 0.032 x 0.070 um            and TopMetal2 between the supply
+                                                                       pins
+   Chip's grid joins at            M8 and M9 straps                    TopMetal2 straps
+   ==============================  ==================================  ==================================
+
+The static IR drop of the macro alone is within the sign-off limits (runs/signoff.rst) with the
+supplies ideal at its pins. A chip's own grid drop adds to it, so the chip must share out the
+specification's limit between its grid and the macro.
+
+3 Clocks, resets and clock ratio
+================================
+
+clk and pclk are asynchronous. A chip drives each from its own tree to the pin, and clocks the
+registers that exchange data with the macro later than the macro's clock pin by the insertion delay
+of Table 8. rst_n and presetn are asserted asynchronously and released synchronously by the macro
+itself. rst_n must stay low for at least 5 pclk cycles and presetn for at least 2 pclk cycles
+(interface document, section 5). scan_en and test_mode must be held at 0 in functional operation.
+
+pclk must not be faster than clk. Both chips run pclk slower (11 times on dmap_asap7, 3.7 times on
+dmap_ihp), and the transfer times and reset lengths of the interface document hold only there.
+Where pclk is faster, a presetn that cuts a transfer must also last 3 clk cycles (section 10).
+
+4 Constraints and port budgets
+==============================
+
+The views assume the constraints of Table 4, which are the level's functional SDC without its
+driving cells. A chip that times the column with the views sets the same budgets at its own
+registers, or checks its own against them.
+
+.. table:: Table 4. Budgets of the views.
+
+   ==================================  ==================================  ==================================
+   Item                                dmap_asap7                          dmap_ihp
+   ==================================  ==================================  ==================================
+   clk, pclk period                    888.8 ps, 10 ns                     5.464 ns, 20 ns
+   Setup uncertainty                   3% of each period                   3% of each period
+   Hold uncertainty                    10 ps                               50 ps
+   Derates, early and late             0.95 and 1.05                       0.95 and 1.05
+   s_axis input delay                  40% of the clk period               40% of the clk period
+   m_axis output delay                 45% of the clk period               45% of the clk period
+   APB input and output delay          50% of the pclk period              50% of the pclk period
+   Output load                         10 fF                               20 fF
+   Clock-path slew                     80 ps                               0.20 ns
+   rst_n, presetn                      bounded by one period of clk or     bounded by one period of clk or
+                                       pclk, no hold check                 pclk, no hold check
+   ==================================  ==================================  ==================================
+
+The delays count from the mean arrival of the clock at the block's registers in the level's own
+sign-off, and from the clock pin in the views (section 8.1).
+
+5 Hand-off views
 ================
 
 ``make views LEVEL=dmap_asap7`` (or ``dmap_ihp``) writes the hand-off set of one level into
 ``build/LEVEL/views/``, and ``make signoff`` writes it for both levels. Each file is written again
-only when the content of what it is made from changes. Table 1 lists the set.
+only when the content of what it is made from changes. The LEF abstract and the three timing views
+of each level are also committed, in ``views/LEVEL/``, and the sign-off command holds them equal to
+the ones built from the layout (``[[rebuilt]]`` in signoff/LEVEL.toml). ``make handoff`` copies the
+built ones there. GDS, netlists and SPEF are built only. Table 5 lists the set, and the release notes
+name the runs that made it.
 
-.. table:: Table 1. Hand-off set of a level.
+.. table:: Table 5. Hand-off set of a level.
 
    ==========================================  ==================================================
    File                                        Content
    ==========================================  ==================================================
    LEVEL.gds                                   final layout with the cells merged
-   LEVEL.lef                                   abstract (section 3)
-   LEVEL_CORNER.lib                            timing view of one corner (Table 2)
+   LEVEL.lef                                   abstract (section 7), committed
+   LEVEL_CORNER.lib                            timing view of one corner (Table 6), committed
    LEVEL_CORNER.spef                           parasitics of the final layout at that corner
    LEVEL.v                                     final netlist, flat, with the scan chains
    LEVEL.sdc, LEVEL_func.sdc, LEVEL_shift.sdc  the level's constraints as committed
-   LEVEL_views.sdc                             functional constraints of the views (section 4.2)
+   LEVEL_views.sdc                             functional constraints of the views (section 8.2)
    dmap_model.py                               reference model
    ==========================================  ==================================================
 
 The level's SDC sources the sign-off command's procedures in ``/opt/signoff/sdc.tcl`` for its
 port budgets, so a flat run of the top needs that file as well.
 
-2 Corners
+6 Corners
 =========
 
 The final layout is extracted once for each level, by OpenROAD from the final DEF with the extraction
-rules of Table 2 and the kit's cut resistances, as sign-off extracts it. The view and the SPEF of each
-corner are then written in a session of their own, with only that corner's libraries loaded. Table 2
+rules of Table 6 and the kit's cut resistances, as sign-off extracts it. The view and the SPEF of each
+corner are then written in a session of their own, with only that corner's libraries loaded. Table 6
 gives the corners.
 
-.. table:: Table 2. Corners of the views.
+.. table:: Table 6. Corners of the views.
 
    ==========  ======  ====================================  ==============  =========================
    Level       Corner  Libraries                             Supply, temp.   Extraction rules
@@ -72,7 +181,7 @@ is not used for extraction. The router's own extraction read 8 to 11% more capac
 from the same rules on both levels, and its slow IHP view showed a minimum period of 5.479 ns where
 sign-off met 5.464 ns.
 
-3 Abstract
+7 Abstract
 ==========
 
 The abstract has the size of the die and the pins of the final layout. When it is written, every
@@ -80,10 +189,10 @@ pin shape is compared with the layout, and a pin that differs stops the build. T
 layers are closed over the whole die but for the pins and a spacing of the layer around each, so
 that no wire of a top enters them and every pin can be reached from outside the die. The layers
 above keep the block's own shapes as drawn, so that a top can route over the macro between them and
-reach the supply pins. A shape that is also a pin is given as the pin only. Table 3 gives the content
+reach the supply pins. A shape that is also a pin is given as the pin only. Table 7 gives the content
 of both abstracts.
 
-.. table:: Table 3. Abstracts.
+.. table:: Table 7. Abstracts.
 
    ========================  ==================================  ==================================
    Item                      dmap_asap7                          dmap_ihp
@@ -103,34 +212,34 @@ The die of dmap_ihp starts at (0.125, 2.89) um in its own layout. The abstract c
 lower left corner, and its FOREIGN offset of (-0.125, -2.89) um places the GDS cell so that the two
 coincide.
 
-4 Timing a top with the views
+8 Timing a top with the views
 =============================
 
-4.1 Clock latency
+8.1 Clock latency
 -----------------
 
 The views time every port against the clock at the macro's clk or pclk pin. Their arcs hold the
 clock tree inside the block, so a port's setup and hold count from the clock pin and not from the
 mean register arrival that the level's budgets use. A top therefore clocks its registers that
-exchange data with the macro later than the macro's clock pin by the insertion delay of Table 4,
+exchange data with the macro later than the macro's clock pin by the insertion delay of Table 8,
 which the views also carry as minimum and maximum clock tree path arcs for the top's tree builder.
 Without that offset the hold of the macro's inputs reads negative by about the insertion delay, as
-Table 6 shows.
+Table 10 shows.
 
-.. table:: Table 4. Insertion delay of the views at zero clock slew, without derates.
+.. table:: Table 8. Insertion delay of the views at zero clock slew, without derates.
 
    ==========  ======  ===================  ===================
    Level       Corner  clk, min to max      pclk, min to max
    ==========  ======  ===================  ===================
-   dmap_asap7  SS      142.0 to 171.9 ps    46.5 to 53.0 ps
-   dmap_asap7  TT      106.5 to 131.1 ps    36.3 to 41.2 ps
-   dmap_asap7  FF      86.2 to 109.1 ps     30.6 to 34.8 ps
-   dmap_ihp    slow    1.357 to 1.492 ns    0.364 to 0.397 ns
-   dmap_ihp    typ     0.868 to 0.967 ns    0.240 to 0.259 ns
-   dmap_ihp    fast    0.576 to 0.666 ns    0.173 to 0.185 ns
+   dmap_asap7  SS      142.3 to 175.8 ps    46.5 to 52.5 ps
+   dmap_asap7  TT      107.5 to 134.7 ps    36.0 to 40.8 ps
+   dmap_asap7  FF      88.3 to 113.4 ps     30.1 to 34.3 ps
+   dmap_ihp    slow    1.359 to 1.473 ns    0.357 to 0.372 ns
+   dmap_ihp    typ     0.864 to 0.958 ns    0.233 to 0.241 ns
+   dmap_ihp    fast    0.592 to 0.663 ns    0.165 to 0.171 ns
    ==========  ======  ===================  ===================
 
-4.2 Drivers, loads and derates
+8.2 Drivers, loads and derates
 ------------------------------
 
 The views are written from ``LEVEL_views.sdc``, which is the functional SDC with its
@@ -142,14 +251,15 @@ loads are timed as they are.
 The setup and hold arcs of the views hold the level's derates, while the delay arcs (clock to output
 and the clock tree) are written without them. A top must therefore time the macro under the same
 derates as the level, 0.95 early and 1.05 late, which sign-off also sets. Without them the input
-checks of the column in section 5 read up to 25 ps apart from flat timing at ASAP7 SS.
+checks of the column in section 9 read up to 25 ps apart from flat timing at ASAP7 SS.
 
 Each view carries a minimum period arc on clk and on pclk, which is the clock's period less the
 worst setup slack between the block's registers, with the pessimism of the common clock path
-removed. Table 5 gives the margin of clk at every corner. At the slow corner of dmap_ihp the arc
-reads 5.429 ns, which is the +35 ps of setup that sign-off reads on the same layout.
+removed. Table 9 gives the margin of clk at every corner. At the slow corner of dmap_ihp the arc
+reads 5.376 ns, which is the period less the +88 ps of setup that the views' session reads
+with the same parasitics as sign-off.
 
-4.3 Modes and exceptions
+8.3 Modes and exceptions
 ------------------------
 
 The views are of the functional mode, with scan_en and test_mode held at 0, and carry no arcs from
@@ -160,13 +270,19 @@ The level bounds rst_n, presetn, scan_in and scan_out by set_max_delay with
 the clock latency, so a top times these ports against clk and pclk by input and output delays, like
 the other ports, and leaves them out of hold checks as the level does.
 
-5 Model check
+9 Model check
 =============
 
 ``make model_check LEVEL=...`` builds a column of four instances, u_row0 to u_row3, and times its
 boundary at each of the level's three corners, once with the views and once flat. Every data, APB,
 scan and reset port of each instance has its own top port, and clk and pclk each come from one
 shared port. ``make signoff`` runs it for both levels.
+
+The column has no placement of its own. Its top wires are ideal, which stands for copies abutted
+in the column at a pitch of the die's height (96.12 um on ASAP7, 1094.2 um on IHP), with each
+copy's east pins joined straight to the next block's inputs. A chip that leaves a channel between
+copies, or routes the streams further, adds that wire to the paths at the pins, and times it
+itself.
 
 The column's SDC is made from the level's functional SDC. Its clocks, uncertainties, derates, case
 analysis, drivers, loads and port budgets apply at the top ports, and the top wires are ideal. The
@@ -189,43 +305,67 @@ clk or pclk, or one that can't be read. The unread inputs pwdata[31:12]
 and the held ports scan_en and test_mode have no figures in either run. The tables of each corner
 and a summary are written to ``build/LEVEL/model_check/``.
 
-5.1 Results
+9.1 Results
 -----------
 
-Table 5 gives the results for the layouts built from commit c411271. Each corner compares 1216
+Table 9 gives the results for the layouts and views of the release (doc/release.rst). Each corner compares 1216
 slacks, the setup of 644 ports and the hold of the 572 stream and APB ports among them. The margin
 is the period of clk less the minimum period arc of its view.
 
-.. table:: Table 5. Largest difference between the views and flat timing, and margin of clk.
+.. table:: Table 9. Largest difference between the views and flat timing, and margin of clk.
 
    ==========  ======  ==================  =========  ==========  ======
    Level       Corner  Largest difference  Tolerance  clk margin  Result
    ==========  ======  ==================  =========  ==========  ======
-   dmap_asap7  SS      1.0 ps              5 ps       20.0 ps     pass
-   dmap_asap7  TT      1.3 ps              5 ps       264.7 ps    pass
-   dmap_asap7  FF      1.4 ps              5 ps       391.0 ps    pass
-   dmap_ihp    slow    7.5 ps              30 ps      34.8 ps     pass
-   dmap_ihp    typ     6.1 ps              30 ps      2023.8 ps   pass
-   dmap_ihp    fast    5.7 ps              30 ps      3111.4 ps   pass
+   dmap_asap7  SS      1.1 ps              5 ps       21.9 ps     pass
+   dmap_asap7  TT      1.3 ps              5 ps       265.8 ps    pass
+   dmap_asap7  FF      1.4 ps              5 ps       392.4 ps    pass
+   dmap_ihp    slow    6.9 ps              30 ps      87.5 ps     pass
+   dmap_ihp    typ     5.7 ps              30 ps      2071.6 ps   pass
+   dmap_ihp    fast    4.8 ps              30 ps      3196.1 ps   pass
    ==========  ======  ==================  =========  ==========  ======
 
-On IHP the views read the clock 4 to 7 ps later than flat timing. Table 6 gives the worst slacks of
-the stream and APB ports at the sign-off corners, in ps.
+On IHP the views read the clock 4 to 7 ps later than flat timing. Table 10 gives the worst slacks of
+the stream and APB ports at the slow corner, in ps.
 
-.. table:: Table 6. Worst slack at the sign-off corners, views against flat, in ps.
+.. table:: Table 10. Worst slack at the slow corner, views against flat, in ps.
 
    ==========  ============  ============  ============  ============  ============
    Level       Ports         Setup, views  Setup, flat   Hold, views   Hold, flat
    ==========  ============  ============  ============  ============  ============
-   dmap_asap7  s_axis_tdata  581.3         580.7         -175.3        -174.6
-   dmap_asap7  m_axis_tdata  2.5           3.3           321.7         321.2
-   dmap_asap7  paddr         4695.5        4695.4        -92.8         -92.6
-   dmap_asap7  prdata        4402.6        4403.0        221.1         220.9
-   dmap_ihp    s_axis_tdata  3755.8        3751.9        -1260.8       -1256.4
-   dmap_ihp    m_axis_tdata  5.5           10.4          2105.6        2101.5
-   dmap_ihp    paddr         9410.1        9404.5        -338.2        -332.0
-   dmap_ihp    prdata        7793.7        7801.1        1138.9        1133.2
+   dmap_asap7  s_axis_tdata  566.9         566.3         -171.5        -170.7
+   dmap_asap7  m_axis_tdata  13.1          14.0          319.6         319.1
+   dmap_asap7  paddr         4687.9        4687.9        -85.9         -85.8
+   dmap_asap7  prdata        4416.3        4416.6        213.5         213.4
+   dmap_ihp    s_axis_tdata  3787.4        3783.7        -1376.4       -1372.3
+   dmap_ihp    m_axis_tdata  51.8          56.3          2126.3        2122.5
+   dmap_ihp    paddr         9338.3        9333.3        -266.0        -260.4
+   dmap_ihp    prdata        7828.8        7835.4        1077.0        1071.9
    ==========  ============  ============  ============  ============  ============
 
 A view of the wrong corner is caught. With the FF view timed at SS, the check failed with a largest
-difference of 182.5 ps.
+difference of 182.5 ps on the layouts of c411271.
+
+10 Known limitations
+====================
+
+Table 11 lists what a chip must allow for, with the figure and the run that shows it.
+
+.. table:: Table 11. Known limitations.
+
+   ==========================================  ==================================================
+   Limitation                                  Figure and run
+   ==========================================  ==================================================
+   pclk faster than clk is not specified. A    Bench run reset_min with pclk at 0.3 ns on
+   presetn of 2 pclk cycles that cuts a        dmap_asap7 fails; with presetn held 3 clk cycles
+   transfer can leave the next transfer        it passes (interface document, section 7).
+   answered by the cut access.
+   The views carry no arcs from scan_en and    Scan shift is timed flat at the top (section 8.3).
+   test_mode, and none for rst_n, presetn,
+   scan_in and scan_out hold.
+   The IR drop was computed with ideal         Static drop of the macro alone (runs/signoff.rst).
+   supplies at the macro's pins.
+   The abstract has not yet been placed and    The layout check holds it to the final layout on
+   routed in a chip.                           size, pins and layers (make own_checks).
+   ==========================================  ==================================================
+
