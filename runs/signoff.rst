@@ -407,3 +407,104 @@ Of the items of section 6, the scan_en chain and the minimum period of the
 slow IHP view are closed (runs/closure.rst, sections 3 and 5). The APB
 mutants, the IR drop with ideal supplies, the ASAP7 deck's windows and the
 abstract's use in a chip stay open.
+
+8 Release runs
+==============
+
+The release was run from a fresh clone of commit a174654 with an empty build
+folder, by ``make signoff SIGNOFF_FLAGS=--release``, under an empty
+environment but for PATH. It rebuilt both levels from the RTL to GDS with
+eight threads (the Makefile's THREADS), built the hand-off views, ran
+``signoff run signoff/LEVEL.toml -j 8 --release`` on each, then every own
+check, the LEF cases, the floorplan check, the model check and the reset path
+check of the final netlists. It passed, in 2,363 s of wall time (39 min 23 s)
+for both levels one after the other. The final DEF of each level was equal,
+byte for byte, to that of the runs of section 7, so the layouts repeat
+exactly at this thread count. The release bars left the extra rules of the
+IHP deck out, as they do above 10,000 cells; the run of section 7 ran them on
+the same GDS and passed. Neither run checked the IHP metal density. The lines
+of the ASAP7 run::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 25 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  design       14 of 14 items passed, 44 s
+   PASS  grid         7 of 7 items passed, 131 s
+   PASS  lvs          7 of 7 items passed, 132 s
+   PASS  parasitics   3 of 3 items passed, 140 s
+   PASS  electrical   13 of 13 items passed, 141 s
+   PASS  slack        36 of 36 items passed, 142 s
+   PASS  corners      11 of 11 items passed, 142 s
+   PASS  equiv        5 of 5 items passed, 152 s
+   PASS  crossings    8 of 8 items passed, 190 s
+   PASS  constrained  19 of 19 items passed, 527 s
+   PASS  clocks       16 of 16 items passed, 527 s
+   PASS  exceptions   3 of 3 items passed, 527 s
+   PASS  sdc          21 of 21 items passed, 527 s
+   PASS  bench        14 of 14 items passed, 552 s
+   PASS  coverage     3 of 3 items passed, 613 s
+   PASS  power        4 of 4 items passed, 634 s
+   PASS  drc          3 of 3 items passed, 698 s
+   PASS  routing      6 of 6 items passed, 700 s
+   PASS  gatesim      20 of 20 items passed, 710 s
+   PASS  ir           2 of 2 items passed, 722 s
+   PASS  mutants      2 of 2 items passed, 773 s
+   PASS  rtl          6 of 6 items passed, 816 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dmap_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+The lines of the IHP run::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 18 s
+   N/A   macros       the layout holds no macro
+   PASS  placement    3 of 3 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  antenna      1 of 1 items passed, 61 s
+   PASS  equiv        5 of 5 items passed, 78 s
+   PASS  grid         7 of 7 items passed, 192 s
+   PASS  crossings    7 of 7 items passed, 255 s
+   PASS  parasitics   3 of 3 items passed, 267 s
+   PASS  electrical   19 of 19 items passed, 267 s
+   PASS  corners      12 of 12 items passed, 267 s
+   PASS  slack        36 of 36 items passed, 268 s
+   PASS  bench        14 of 14 items passed, 295 s
+   PASS  routing      6 of 6 items passed, 400 s
+   PASS  coverage     3 of 3 items passed, 504 s
+   PASS  clocks       16 of 16 items passed, 506 s
+   PASS  constrained  19 of 19 items passed, 506 s
+   PASS  exceptions   3 of 3 items passed, 506 s
+   PASS  sdc          21 of 21 items passed, 507 s
+   PASS  gatesim      20 of 20 items passed, 526 s
+   PASS  power        4 of 4 items passed, 545 s
+   PASS  ir           2 of 2 items passed, 620 s
+   PASS  lvs          8 of 8 items passed, 650 s
+   PASS  mutants      2 of 2 items passed, 688 s
+   PASS  rtl          6 of 6 items passed, 738 s
+   PASS  drc          3 of 3 items passed, 754 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dmap_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+
+Every figure equals that of section 7: setup +22.0 ps and +0.088 ns, hold
++4.0 ps and +0.031 ns, IR drop 1.10% and 0.25%, power 28.4 mW and 107.4 mW,
+the same cell counts and die areas, and the same mutants caught. The record
+check passed on all 19 figures of each level. The own checks gave the same
+lines as on the layouts of fc2c6ad: all eight chains shift, no control output
+is unknown after reset, the clock, outline, layer and LEF checks pass, each of
+the twelve edited abstracts fails the LEF check, and the model check's
+largest differences are 1.1, 1.3 and 1.4 ps on ASAP7 and 6.9, 5.7 and 4.8 ps
+on IHP.
