@@ -332,6 +332,17 @@ def via_pads(design, layer):
     return pads
 
 
+def placed_via_pads(design, layer):
+    """Boxes of the supply grid's via pads on a layer, where the vias stand."""
+    pads = via_pads(design, layer)
+    boxes = []
+    for x, y, via in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", design["special_text"]):
+        if via in pads:
+            x0, y0, x1, y1 = pads[via]
+            boxes.append((int(x) + x0, int(y) + y0, int(x) + x1, int(y) + y1))
+    return boxes
+
+
 def check_free_layer(design, verdict, config):
     """The free layer holds only the landing pads of the grid's via stacks:
     each via's own shape there, and the short patches that the grid adds
@@ -339,13 +350,7 @@ def check_free_layer(design, verdict, config):
     free = config["free_layer"]
     units = design["units"]
     limit = LANDING_PAD * units
-    pads = via_pads(design, free)
-
-    boxes = []
-    for x, y, via in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", design["special_text"]):
-        if via in pads:
-            x0, y0, x1, y1 = pads[via]
-            boxes.append((int(x) + x0, int(y) + y0, int(x) + x1, int(y) + y1))
+    boxes = placed_via_pads(design, free)
     wide_pads = [box for box in boxes if box[2] - box[0] > limit or box[3] - box[1] > limit]
 
     pieces = []

@@ -12,7 +12,7 @@ import sys
 from collections import defaultdict
 
 from check_floorplan import (LANDING_PAD, LEVELS, Verdict, check_free_layer, check_outline, check_pins,
-                             read_def, read_lef_sizes, section, statements, unescape, via_pads)
+                             placed_via_pads, read_def, read_lef_sizes, section, statements, unescape)
 
 SLVT_SHARE = 0.35
 SLVT_SUFFIX = "_SL"
@@ -212,12 +212,7 @@ def grid_pads(design, layer):
     stack: the vias' own pads and the short patches beside them."""
     units = design["units"]
     limit = LANDING_PAD * units
-    pads = via_pads(design, layer)
-    boxes = []
-    for x, y, via in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", design["special_text"]):
-        if via in pads:
-            x0, y0, x1, y1 = pads[via]
-            boxes.append((int(x) + x0, int(y) + y0, int(x) + x1, int(y) + y1))
+    boxes = placed_via_pads(design, layer)
     patch = re.compile(rf"(?:ROUTED|NEW)\s+{layer}\s+(\d+)\s+\+\s+SHAPE\s+DRCFILL\s+"
                        r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)")
     for width, x0, y0, x1, y1 in patch.findall(design["special_text"]):
