@@ -1408,6 +1408,37 @@ module dmap_tb;
     // Test: presetn alone
     // ========================================================================
 
+    // A transfer with presetn asserted in the given pclk cycle of it, at a
+    // random point within that cycle
+    task automatic apb_cut(bit write, logic [11:0] address, logic [31:0] data, int offset,
+                           output apb_t result);
+        fork
+            apb(write, address, data, result);
+            begin
+                @(negedge pclk);
+                repeat (offset) @(negedge pclk);
+                #(pclk_ns * ($urandom_range(80, 20) / 100.0));
+                apb_reset($urandom_range(APB_RESET_MIN + 2, APB_RESET_MIN));
+            end
+        join
+    endtask
+
+    // Reads back a register after a write to it was cut, which lands whole or
+    // not at all, and takes what it finds as the new shadow value
+    task automatic read_cut_write(logic [11:0] address, logic [31:0] old_value,
+                                  logic [31:0] new_value, int offset);
+        apb_t        result;
+        logic [31:0] data;
+        apb(1'b0, address, '0, result, 1'b1);
+        check_slot(result, FIRST_SLOT);
+        expect_answer(result, 1'b0, address, 1'b0);
+        data = result.data;
+        if (data !== old_value && data !== new_value)
+            fail($sformatf("write at %03h cut by presetn in pclk cycle %0d left %08h, neither %08h nor %08h",
+                           address, offset, data, old_value, new_value));
+        set_shadow(address, data);
+    endtask
+
     task automatic test_reset_apb();
         start_up();
         start_traffic(FRAMES_NONE, 1, 10);
@@ -1417,7 +1448,6 @@ module dmap_tb;
             logic [11:0] address = table_address[$urandom_range(WRITES - 1, 0)];
             logic [31:0] old_value = shadow_model[address >> 2];
             logic [31:0] new_value = ~old_value & table_mask(address);
-            logic [31:0] data;
             int          offset = trial / 3;
 
             if (kind == 2) begin
@@ -1426,29 +1456,14 @@ module dmap_tb;
             end
 
             // presetn in each pclk cycle of a transfer
-            fork
-                apb(kind != 1, kind == 0 ? address : (kind == 1 ? REG_ID : REG_CTRL),
-                    kind == 0 ? new_value : 32'h1, result);
-                begin
-                    @(negedge pclk);
-                    repeat (offset) @(negedge pclk);
-                    #(pclk_ns * ($urandom_range(80, 20) / 100.0));
-                    apb_reset($urandom_range(APB_RESET_MIN + 2, APB_RESET_MIN));
-                end
-            join
+            apb_cut(kind != 1, kind == 0 ? address : (kind == 1 ? REG_ID : REG_CTRL),
+                    kind == 0 ? new_value : 32'h1, offset, result);
             if (kind == 0 && result.answered && !result.error) set_shadow(address, new_value);
 
             // the first transfer sampled on the fifth edge is answered
             wait_apb_slot(FIRST_SLOT);
             if (kind == 0) begin
-                apb(1'b0, address, '0, result, 1'b1);
-                check_slot(result, FIRST_SLOT);
-                expect_answer(result, 1'b0, address, 1'b0);
-                data = result.data;
-                if (data !== old_value && data !== new_value)
-                    fail($sformatf("write at %03h cut by presetn left %08h, neither %08h nor %08h",
-                                   address, data, old_value, new_value));
-                set_shadow(address, data);
+                read_cut_write(address, old_value, new_value, offset);
             end else if (kind == 1) begin
                 read_expect(REG_ID, 1'b1);
                 check_slot(last_apb, FIRST_SLOT);
@@ -1885,6 +1900,23 @@ module dmap_tb;
     // Test: register map
     // ========================================================================
 
+    // Reset values, then every held bit of every table register both ways;
+    // unheld bits read 0
+    task automatic walk_register_map();
+        read_expect(REG_ID);
+        read_expect(REG_CTRL);
+        read_expect(REG_STATUS);
+        read_expect(REG_OVERRUNS);
+        read_all_tables();
+        for (int k = 0; k < WRITES; k++) begin
+            logic [11:0] address = table_address[k];
+            reg_write(address, ~reset_model[address >> 2]);
+            read_expect(address);
+            reg_write(address, reset_model[address >> 2] | ~table_mask(address));
+            read_expect(address);
+        end
+    endtask
+
     task automatic test_registers();
         logic [11:0] unmapped [] = '{12'h018, 12'h01C, 12'h020, 12'h03C, 12'h05C, 12'h06C, 12'h070,
                                      12'h0FC, 12'h140, 12'h17C, 12'h200, 12'h210, 12'h244, 12'h410,
@@ -1893,21 +1925,7 @@ module dmap_tb;
                                        12'h043, 12'h101, 12'h182, 12'h1FF};
         start_up();
 
-        // reset values
-        read_expect(REG_ID);
-        read_expect(REG_CTRL);
-        read_expect(REG_STATUS);
-        read_expect(REG_OVERRUNS);
-        read_all_tables();
-
-        // every held bit both ways, unheld bits read 0
-        for (int k = 0; k < WRITES; k++) begin
-            logic [11:0] address = table_address[k];
-            reg_write(address, ~reset_model[address >> 2]);
-            read_expect(address);
-            reg_write(address, reset_model[address >> 2] | ~table_mask(address));
-            read_expect(address);
-        end
+        walk_register_map();
 
         // read-only, unmapped and misaligned accesses are refused and change nothing
         load_set(SET_ALTERNATE);
@@ -1975,19 +1993,10 @@ module dmap_tb;
         logic [11:0] address   = table_address[$urandom_range(WRITES - 1, 0)];
         logic [31:0] old_value = shadow_model[address >> 2];
         logic [31:0] new_value = then_commit ? old_value : ~old_value & table_mask(address);
-        logic [31:0] data;
 
         // a back-to-back write ahead, so the cut one may wait for its acknowledge
         if ($urandom_range(1, 0)) reg_write(address, old_value);
-        fork
-            apb(1'b1, address, new_value, result);
-            begin
-                @(negedge pclk);
-                repeat (offset) @(negedge pclk);
-                #(pclk_ns * ($urandom_range(80, 20) / 100.0));
-                apb_reset($urandom_range(4, 2));
-            end
-        join
+        apb_cut(1'b1, address, new_value, offset, result);
         if (result.answered && result.error)
             fail($sformatf("write at %03h cut by presetn answered with PSLVERR", address));
 
@@ -2002,14 +2011,7 @@ module dmap_tb;
             wait (commit_phase == C_IDLE);
             read_expect(REG_STATUS);
         end else begin
-            apb(1'b0, address, '0, result, 1'b1);
-            check_slot(result, FIRST_SLOT);
-            expect_answer(result, 1'b0, address, 1'b0);
-            data = result.data;
-            if (data !== old_value && data !== new_value)
-                fail($sformatf("write at %03h cut by presetn in pclk cycle %0d left %08h, neither %08h nor %08h",
-                               address, offset, data, old_value, new_value));
-            set_shadow(address, data);
+            read_cut_write(address, old_value, new_value, offset);
         end
     endtask
 
@@ -2020,18 +2022,7 @@ module dmap_tb;
         start_traffic(FRAMES_NONE, 1, 0);
 
         // register map, back to back
-        read_expect(REG_ID);
-        read_expect(REG_CTRL);
-        read_expect(REG_STATUS);
-        read_expect(REG_OVERRUNS);
-        read_all_tables();
-        for (int k = 0; k < WRITES; k++) begin
-            logic [11:0] address = table_address[k];
-            reg_write(address, ~reset_model[address >> 2]);
-            read_expect(address);
-            reg_write(address, reset_model[address >> 2] | ~table_mask(address));
-            read_expect(address);
-        end
+        walk_register_map();
         reg_write(REG_ID, 32'h0);
         reg_write(12'h018, $urandom);
         reg_write(12'h043, $urandom);
