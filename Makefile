@@ -22,6 +22,11 @@ ifeq ($(filter $(LEVEL),dmap_asap7 dmap_ihp),)
 $(error LEVEL must be dmap_asap7 or dmap_ihp)
 endif
 
+# ECO=1 selects release 1.1 of the level: release 1.0 changed by the ECO in
+# eco/, on a patched copy of the sources and the routed release 1.0 layout
+ECO    ?=
+CONFIG  = $(LEVEL)$(if $(ECO),_eco)
+
 # ----------------------------------------------------------------------------
 # Kits
 # ----------------------------------------------------------------------------
@@ -65,11 +70,12 @@ RTL_FILES   = $(PACKAGE) $(filter-out $(PACKAGE) $(GATE_$(LEVEL:dmap_%=%)),$(sor
 FLOW_SDC    = constraints/$(LEVEL).sdc
 SDC_FILES   = $(wildcard constraints/$(LEVEL)*.sdc)
 
-SYNTH_DIR   = $(BUILD)/$(LEVEL)/$(if $(filter 8,$(UNITS)),synth,synth_n$(UNITS))
+SYNTH_DIR   = $(BUILD)/$(CONFIG)/$(if $(filter 8,$(UNITS)),synth,synth_n$(UNITS))
 
 include tools/tools.mk
 -include flow/layout.mk
 include flow/views.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -107,7 +113,7 @@ $(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha256
 # The last netlist of the flow, proved against the RTL with scan_en at 0 and
 # without the scan outputs. The layout include may name a later one.
 EQUIV_NETLIST ?= $(BUILD)/$(LEVEL)/3_place.v
-EQUIV_DIR      = $(BUILD)/$(LEVEL)/equiv
+EQUIV_DIR      = $(BUILD)/$(CONFIG)/equiv
 EQUIV_HINTS    = $(SYNTH_DIR)/stages
 EQUIV_INPUTS   = $(RTL_FILES) $(KIT_LIBERTY) $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v \
                  $(EQUIV_FILES)

@@ -4,7 +4,7 @@
 
 .PHONY: floorplan place check_floorplan check_reset_paths cts global_route route final gds
 
-LAYOUT_DIR     = $(BUILD)/$(LEVEL)
+LAYOUT_DIR     = $(BUILD)/$(CONFIG)
 LAYOUT_REPORTS = $(LAYOUT_DIR)/reports
 LAYOUT_LOGS    = $(LAYOUT_DIR)/logs
 
@@ -38,7 +38,9 @@ LAYOUT_ENV = DESIGN_NAME=$(LEVEL) \
 
 TREE_ENV = $(LAYOUT_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC)
 
-LAYOUT_COMMON = $(wildcard flow/lib/*.tcl) flow/$(LEVEL)/setup.tcl flow/layout.mk \
+# The ECO's procs are defined in every stage but used only by the ECO, so a
+# change to them does not redo the stages of release 1.0.
+LAYOUT_COMMON = $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl)) flow/$(LEVEL)/setup.tcl flow/layout.mk \
                 $(sort $(SDC_FILES) $(FLOW_SDC) $(FUNC_SDC)) /opt/signoff/sdc.tcl tools/tools.mk
 
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/netlist.v $(LAYOUT_COMMON) \
@@ -58,6 +60,9 @@ ROUTE_INPUTS = $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_COMMON) \
 
 FINAL_INPUTS = $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_COMMON) \
                flow/final.tcl flow/$(LEVEL)/route.tcl
+
+# Release 1.1 takes its final database from the ECO stage instead.
+ifeq ($(ECO),)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -130,15 +135,17 @@ $(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/route.sha256
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-final: $(LAYOUT_DIR)/6_final.odb
-gds: $(LAYOUT_DIR)/6_final.gds
-
 $(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/5_2_route.odb FORCE
 	$(call stamp,$@,$(FINAL_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_RUN) $(TREE_ENV))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/final.sha256
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 	$(TREE_ENV) $(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(LAYOUT_LOGS)/6_final.log
+
+endif
+
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
 
 $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.odb ;
 

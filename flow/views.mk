@@ -57,7 +57,7 @@ MODEL_TOLERANCE_PS_dmap_ihp   = 30
 
 # The abstract and timing views of the release are committed here, and
 # sign-off holds them equal to the ones built from the layout.
-HANDOFF_DIR = views/$(LEVEL)
+HANDOFF_DIR = views/$(CONFIG)
 
 FINAL_ODB   = $(LAYOUT_DIR)/6_final.odb
 FINAL_DEF   = $(LAYOUT_DIR)/6_final.def

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# eco.mk    Patched sources and layout of release 1.1
+# ----------------------------------------------------------------------------
+
+.PHONY: eco eco_sources
+
+# The release 1.0 files stay as they are. Each ECO level patches its own
+# copy of them, so that both levels can build side by side.
+ECO_SOURCE    = $(BUILD)/$(LEVEL)_eco/src
+ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
+ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/cases/*.hex))
+
+ifneq ($(ECO),)
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+EQUIV_NETLIST ?= $(BUILD)/$(CONFIG)/6_final.v
+$(SYNTH_DIR)/inputs.sha256 $(BUILD)/$(CONFIG)/equiv/inputs.sha256: $(ECO_SOURCE)/patched.txt
+endif
+
+eco_sources: $(ECO_SOURCE)/patched.txt
+
+$(BUILD)/$(LEVEL)_eco/sources.sha256: FORCE
+	$(call stamp,$@,$(ECO_ORIGINALS) $(ECO_PATCHES),)
+
+$(ECO_SOURCE)/patched.txt: $(BUILD)/$(LEVEL)_eco/sources.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_ORIGINALS) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $$patch) || exit 1; \
+	    echo $$patch >> $@.new; \
+	done
+	mv $@.new $@
+
+$(filter $(ECO_SOURCE)/%,$(RTL_FILES)): $(ECO_SOURCE)/patched.txt ;
+
+# The ECO stage runs on the routed release 1.0 database, which the frozen
+# flow builds first.
+eco:
+	$(MAKE) LEVEL=$(LEVEL) final
+	$(MAKE) LEVEL=$(LEVEL) ECO=1 gds
+
+ifneq ($(ECO),)
+
+RELEASE_DIR = $(BUILD)/$(LEVEL)
+
+ECO_ENV = $(TREE_ENV) RELEASE_DIR=$(RELEASE_DIR)
+
+ECO_INPUTS = $(RELEASE_DIR)/6_final.odb $(LAYOUT_COMMON) flow/lib/eco.tcl \
+             flow/eco.tcl flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl
+
+$(LAYOUT_DIR)/eco.sha256: $(RELEASE_DIR)/6_final.odb FORCE
+	$(call stamp,$@,$(ECO_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_RUN) $(ECO_ENV))
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/eco.sha256
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	$(ECO_ENV) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LAYOUT_LOGS)/6_eco.log
+
+endif
