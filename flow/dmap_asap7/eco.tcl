@@ -7,7 +7,9 @@
 set tap_limit $enable_fanout
 set clock_limit 1000
 
-set flop SDFHx1_ASAP7_75t_R
+# Each new flop drives loads across its stage and a scan hop to the nearest
+# flop of a shortest chain, up to 63 um away, so it takes the strongest size.
+set flop SDFHx4_ASAP7_75t_R
 set eco_outputs {Y QN}
 set gate {and2 AND2x2 and3 AND3x1 and4 AND4x1 nor2 NOR2x1 nor3 NOR3x1 nand3 NAND3x1
           or2 OR2x2 inv INVx1 ao22 AO22x1 ao31 AO31x2 xnor2 XNOR2x1}
