@@ -168,8 +168,11 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/def2gds.py
 # Checks
 # ----------------------------------------------------------------------------
 
-check_floorplan: $(LAYOUT_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py $(LEVEL) --def $(LAYOUT_DIR)/3_place.def \
+# Release 1.1 has no placement of its own, so its final layout is checked.
+FLOORPLAN_STAGE = $(if $(ECO),6_final,3_place)
+
+check_floorplan: $(LAYOUT_DIR)/$(FLOORPLAN_STAGE).odb
+	python3 scripts/check_floorplan.py $(LEVEL) --def $(LAYOUT_DIR)/$(FLOORPLAN_STAGE).def \
 	    --netlist $(SYNTH_DIR)/netlist.v --setup flow/$(LEVEL)/setup.tcl
 
 # Asynchronous reset assertion reaches only the synchronizers
@@ -239,7 +242,10 @@ CHECK_ENV     = DESIGN_NAME=$(LEVEL) \
 PYTHON_EXE   ?= python3
 
 # The checks read the final layout and its abstract as they stand, so they
-# never start a stage.
+# never start a stage. An ECO's abstract keeps the pins and size of the
+# release that it changes.
+RELEASE_LEF = $(if $(ECO),--release-lef views/$(LEVEL)/$(LEVEL).lef)
+
 own_checks:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
@@ -249,7 +255,7 @@ own_checks:
 	    grep -E '^(PASS|FAIL) |checks failed' $$log || { tail -5 $$log; status=1; }; \
 	done; \
 	$(PYTHON_EXE) scripts/check_layout.py $(LEVEL) --def $(LAYOUT_DIR)/6_final.def \
-	    --netlist $(SYNTH_DIR)/netlist.v --gds $(LAYOUT_DIR)/6_final.gds --lef $(VIEW_LEF) 2>&1 \
+	    --netlist $(SYNTH_DIR)/netlist.v --gds $(LAYOUT_DIR)/6_final.gds --lef $(VIEW_LEF) $(RELEASE_LEF) 2>&1 \
 	    | tee $(CHECK_DIR)/layout.log || status=1; \
 	exit $$status
 
@@ -257,4 +263,4 @@ own_checks:
 # with its own line
 lef_cases:
 	$(PYTHON_EXE) tests/cases/lef_cases.py $(LEVEL) --lef $(VIEW_LEF) --def $(LAYOUT_DIR)/6_final.def \
-	    --netlist $(SYNTH_DIR)/netlist.v --gds $(LAYOUT_DIR)/6_final.gds --out $(CHECK_DIR)/lef_cases
+	    --netlist $(SYNTH_DIR)/netlist.v --gds $(LAYOUT_DIR)/6_final.gds --out $(CHECK_DIR)/lef_cases $(RELEASE_LEF)

@@ -478,6 +478,34 @@ def check_open_layer(design, verdict, layer, abstract, outline):
 # Main
 # ----------------------------------------------------------------------------
 
+def check_release(design, verdict, lef_path, release_path):
+    """The abstract's size and pins against those of the release that it
+    changes, which a chip built with that release keeps."""
+    if not os.path.exists(release_path):
+        verdict(False, "release pins", f"{release_path} is missing")
+        return
+    if not os.path.exists(lef_path):
+        verdict(False, "release pins", f"{lef_path} is missing")
+        return
+    abstract = Abstract(lef_path, design["units"])
+    release = Abstract(release_path, design["units"])
+    differences = []
+    if abstract.size != release.size or abstract.size is None:
+        differences.append(f"size {abstract.size} against {release.size}")
+    for name in sorted(set(abstract.pins) | set(release.pins)):
+        if name not in abstract.pins or name not in release.pins:
+            differences.append(f"{name} only in {'the release' if name in release.pins else 'this abstract'}")
+        elif (abstract.pins[name]["use"], sorted(abstract.pins[name]["shapes"])) != \
+                (release.pins[name]["use"], sorted(release.pins[name]["shapes"])):
+            differences.append(f"{name} drawn otherwise")
+    text = f"{len(release.pins)} pins and the size of {os.path.basename(release_path)}"
+    if differences:
+        text += f", {len(differences)} differ: {differences[:4]}"
+    else:
+        text += ", all equal"
+    verdict(not differences and not abstract.unread and not release.unread and release.pins, "release pins", text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level", choices=sorted(LEVELS))
@@ -485,6 +513,7 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, default build/LEVEL/synth/netlist.v")
     parser.add_argument("--gds", help="final GDS, default build/LEVEL/6_final.gds")
     parser.add_argument("--lef", help="LEF abstract, default build/LEVEL/views/LEVEL.lef")
+    parser.add_argument("--release-lef", help="abstract of the release that an ECO changes, whose size and pins it keeps")
     args = parser.parse_args()
 
     config = LEVELS[args.level]
@@ -513,6 +542,8 @@ def main():
     else:
         check_topmetal2(gds, args.level, verdict)
     check_abstract(design, verdict, config, args.level, lef, def_file)
+    if args.release_lef:
+        check_release(design, verdict, lef, args.release_lef)
 
     print(f"{args.level}: {verdict.failed} checks failed")
     return 1 if verdict.failed else 0

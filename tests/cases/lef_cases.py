@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, default build/LEVEL/synth/netlist.v")
     parser.add_argument("--gds", help="final GDS, default build/LEVEL/6_final.gds")
     parser.add_argument("--out", help="folder of the cases, default build/LEVEL/checks/lef_cases")
+    parser.add_argument("--release-lef", help="abstract of the release that an ECO changes")
     args = parser.parse_args()
 
     build = os.path.join("build", args.level)
@@ -177,7 +178,7 @@ def main():
     with open(lef) as handle:
         text = handle.read()
     os.makedirs(out, exist_ok=True)
-    runs = [("base", lef, None)]
+    runs = [("base", lef, None, [])]
     for name, edit, expected in cases(LEVELS[args.level]):
         path = os.path.join(out, f"{name}.lef")
         if os.path.exists(path):
@@ -190,11 +191,24 @@ def main():
                 continue
             with open(path, "w") as handle:
                 handle.write(edited)
-        runs.append((name, path, expected))
+        runs.append((name, path, expected, []))
+
+    # An ECO's abstract against a release abstract with one pin moved
+    if args.release_lef:
+        with open(args.release_lef) as handle:
+            release = handle.read()
+        path = os.path.join(out, "release_moved.lef")
+        try:
+            with open(path, "w") as handle:
+                handle.write(shift(release, "s_axis_tdata[0]", 0.096))
+            runs.append(("release_moved", lef, r"^FAIL  release pins .*s_axis_tdata\[0\] drawn otherwise",
+                         ["--release-lef", path]))
+        except ValueError as error:
+            verdict(False, "case release_moved", f"not made: {error}")
 
     def run(case):
-        name, path, _ = case
-        result = subprocess.run([sys.executable, CHECK, args.level, *inputs, "--lef", path],
+        name, path, _, extra = case
+        result = subprocess.run([sys.executable, CHECK, args.level, *inputs, "--lef", path, *extra],
                                 capture_output=True, text=True)
         with open(os.path.join(out, f"{name}.log"), "w") as log:
             log.write(result.stdout + result.stderr)
@@ -209,7 +223,7 @@ def main():
     _, base_lines = results[0]
     failing = [check_name(line) for line in base_lines if line.startswith("FAIL")]
     print(f"base  {os.path.basename(lef)} fails {', '.join(failing) or 'nothing'}")
-    for (name, _, expected), (code, lines) in zip(runs[1:], results[1:]):
+    for (name, _, expected, _), (code, lines) in zip(runs[1:], results[1:]):
         found = [line for line in lines if re.search(expected, line) and line not in base_lines]
         others = {check_name(line) for line in lines if line.startswith("FAIL")} - set(failing) \
             - {check_name(line) for line in found}
