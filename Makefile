@@ -131,10 +131,11 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 
 # Bench, flow through placement, equivalence, early sign-off, floorplan check
-# and reset paths of one level; 'make ci' runs both levels side by side.
+# and reset paths of one level, then the bench and the equivalence of its
+# release 1.1 sources; 'make ci' runs both levels side by side.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-level ci-dmap_asap7 ci-dmap_ihp
+.PHONY: ci ci-level ci-eco ci-dmap_asap7 ci-dmap_ihp
 
 ci:
 	$(MAKE) -j2 ci-dmap_asap7 ci-dmap_ihp
@@ -146,6 +147,13 @@ ci-level:
 	signoff run signoff/$(LEVEL).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
 	$(MAKE) place equiv check_floorplan check_reset_paths
 	signoff run signoff/$(LEVEL).toml -j 4 --early $(BUILD)/$(LEVEL)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
+	$(MAKE) ECO=1 ci-eco
+
+# The patched copy's synthesized netlist is proved against the patched RTL.
+# The ECO layout is left to make signoff.
+ci-eco: eco_sources
+	signoff run signoff/$(CONFIG).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(CONFIG).bench
+	$(MAKE) ECO=1 equiv EQUIV_NETLIST=$(SYNTH_DIR)/netlist.v
 
 # ----------------------------------------------------------------------------
 # Generated tables and cases
@@ -172,6 +180,7 @@ signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
 	    $(MAKE) LEVEL=$$level signoff-level || status=1; \
+	    $(MAKE) LEVEL=$$level ECO=1 signoff-level || status=1; \
 	done; \
 	exit $$status
 
@@ -181,7 +190,7 @@ SIGNOFF_FLAGS ?=
 signoff-level: gds
 	@status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check || status=1; \
-	$(MAKE) check_reset_paths RESET_NETLIST=$(BUILD)/$(LEVEL)/6_final.v || status=1; \
+	$(MAKE) check_reset_paths RESET_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
 	exit $$status
