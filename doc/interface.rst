@@ -66,6 +66,12 @@ The input word is laid out as Table 2 shows.
 The output word is laid out as Table 3 shows. LLR 0 belongs to the first transmitted bit of the
 label, which is its most significant bit. A positive LLR favours a 0. For 16APSK, LLR 4 is 0.
 
+From release 1.1, LLR_FORMAT.NEGATE (section 3.2) selects the sign convention. With NEGATE at 1,
+each of the five LLR fields is the two's complement negation of its value with NEGATE at 0, so a
+positive LLR favours a 1. The negation is exact, since every LLR lies in -31 to +31. LLR 4 of a
+16APSK word stays 0, and frame start and modulation are unchanged. With NEGATE at 0 every word
+is that of release 1.0.
+
 .. table:: Table 3. Output word.
 
    =======  =============  ===============================================================
@@ -126,16 +132,18 @@ The slave follows APB3 with wait states. Each transfer passes to the clk domain 
 request and acknowledge handshake, so PREADY rises between 3 and 8 pclk cycles after the setup
 phase. PRDATA is valid only in the cycle in which PREADY is high. A transfer ends with PSLVERR
 and changes nothing when its address is unmapped or not word aligned, when it writes a read-only
-register, when it writes a table or scale register or sets CTRL.COMMIT while a commit is pending,
+register, when it writes a table, scale or format register or sets CTRL.COMMIT while a commit is
+pending,
 or when the core is in reset (section 5). Bits that a register does not hold read as 0, and
-writes to them are ignored.
+writes to them are ignored. In release 1.0, address 0x018 is unmapped, so every transfer to it
+ends with PSLVERR. Release 1.1 maps LLR_FORMAT there, and changes nothing else in the map.
 
 3.2 Register map
 ----------------
 
-Table 5 lists the registers. The table and scale registers are shadow copies: the datapath reads
-an active copy of each, which is loaded from the shadow copy by a commit (section 4). A read of a
-table or scale register returns its shadow copy.
+Table 5 lists the registers. The table, scale and format registers are shadow copies: the
+datapath reads an active copy of each, which is loaded from the shadow copy by a commit
+(section 4). A read of one of them returns its shadow copy. LLR_FORMAT exists from release 1.1.
 
 .. table:: Table 5. Registers.
 
@@ -150,6 +158,7 @@ table or scale register returns its shadow copy.
    0x00C           OVERRUN_COUNT     15:0   RO      dropped symbols, saturating at 65535, 0
    0x010           NOISE_SCALE       11:0   RW      256
    0x014           LLR_SCALE         7:0    RW      16
+   0x018           LLR_FORMAT        0      RW      NEGATE, 0; release 1.1 only (section 1)
    0x040, 0x044    RADIUS16[0..1]    11:0   RW      578, 1647
    0x048, 0x04C    OFFSET16[0..1]    11:0   RW      512, 171
    0x050 to 0x058  RADIUS32[0..2]    11:0   RW      313, 888, 1647
@@ -172,8 +181,10 @@ frame start that is accepted on a later clk edge takes a swap flag down the pipe
 that reads a table loads its active copy from the shadow copy as the flagged symbol passes it, so
 the flagged symbol and every symbol after it use the new tables, and every symbol before it uses
 the old ones. COMMIT_PENDING clears in the cycle in which the flagged symbol's word leaves the LLR
-register, that is, with its m_axis_tvalid. Until then, writes to table and scale registers and a
-second COMMIT end with PSLVERR and change nothing. A dropped symbol never takes the flag.
+register, that is, with its m_axis_tvalid. Until then, writes to table, scale and format
+registers and a second COMMIT end with PSLVERR and change nothing. A dropped symbol never takes
+the flag. The active NEGATE is loaded with the active LLR scale, so the flagged symbol's word is
+the first in the new sign convention.
 
 5 Resets
 ========
@@ -192,7 +203,7 @@ rises. Table 6 gives what each reset alone does.
    ========  ==================================================================================
    rst_n     Clears the pipeline (symbols in flight are lost and give no output), the spacing
              count, STATUS, OVERRUN_COUNT and a pending commit, and returns every shadow and
-             active table and scale to its reset value. m_axis_tvalid and m_axis_tdata are 0
+             active table, scale and format to its reset value. m_axis_tvalid and m_axis_tdata are 0
              from the edge at which the clear takes hold. The APB slave sees the core in reset
              from the third rising edge of pclk after rst_n falls (the fourth within a setup
              time). A transfer still waiting at that edge, and every new one until the core
@@ -200,7 +211,7 @@ rises. Table 6 gives what each reset alone does.
              normally, and whatever it wrote is then returned to its reset value by the clear.
    presetn   Clears the APB slave's control state. A transfer in progress is abandoned with no
              response. A write that has already passed to the core lands whole, or not at all,
-             never in part, and nothing else in the core changes.
+             never in part, and nothing else in the core changes (LLR_FORMAT included).
    ========  ==================================================================================
 
 The minimum length of rst_n is 5 pclk cycles, which is more than 2 clk cycles at both levels. The

@@ -323,3 +323,80 @@ the interface document, section 5.
 Full scan uses eight chains, balanced to within 10% of one length and stitched by location after
 the first global placement. A chain that changes clock has a lockup latch. scan_en drives a buffer
 tree and the test enables of the clock gates.
+
+9 Release 1.1: LLR sign convention
+==================================
+
+9.1 Change
+----------
+
+Release 1.1 adds one register, LLR_FORMAT at 0x018, whose bit NEGATE selects the sign convention
+of the LLRs, so that one macro serves LDPC decoders of either convention. The interface document
+gives the register (sections 1 and 3.2). NEGATE is a shadow register committed with the tables and
+scales, cleared by rst_n and left alone by presetn. No port, clock, latency or throughput changes.
+
+9.2 Logic
+---------
+
+The LLR stage carries sign and magnitude apart up to the output register, so NEGATE is an
+exclusive-or on each of the five sign bits at the input of the product register, where the active
+scale is read. The active copy of NEGATE loads on the edge that loads the active scale, as the
+flagged symbol enters the magnitude stage. Where the magnitude stage is not registered (the IHP
+profile), the flagged symbol already sits in the multiply at that edge and takes the shadow copy
+through the same bypass as the scale. In the register block the shadow copy joins the shadow set:
+its word decode, write enable, read data and the refusal while a commit is pending.
+
+9.3 Estimate
+------------
+
+Table 9 gives the logic that the change adds at each level, before synthesis.
+
+.. table:: Table 9. Added cells per level.
+
+   ==================================================  =========
+   Item                                                Cells
+   ==================================================  =========
+   Shadow and active flip-flops, scan type             2
+   Word decode of 0x018, write enable, refusal term    6 to 12
+   Read data bit 0                                     1 to 3
+   Sign exclusive-or, five LLRs                        5
+   Load enable and bypass select of the active copy    1 to 3
+   Buffers where a tapped net is full (IHP, 8 loads)   0 to 8
+   Total                                               15 to 35
+   ==================================================  =========
+
+9.4 Implementation as an ECO
+----------------------------
+
+Release 1.0 stays as built, and make still rebuilds and signs off both of its layouts. The RTL,
+model, testbench and case change is a patch in eco/, which make applies to a copy of the sources
+for each level. The patched copy is synthesized by the release 1.0 script and is the reference for
+equivalence. The layout change is a stage of its own (flow/LEVEL/eco.tcl, with shared procedures
+in flow/lib/eco.tcl), which starts from the level's routed release 1.0 database and does what
+follows.
+
+1. It finds each register by its RTL name and each net to cut at the pin that the change drives.
+   It adds the new cells and reconnects the changed pins, so that the netlist equals the patched
+   RTL. A signal is tapped where a copy of it (behind buffers or inverters) has room for a load.
+2. It places the new cells at the free sites nearest to the logic that they join, where the fill
+   was. No release 1.0 cell moves, changes size or goes.
+3. It clocks each new flip-flop from the leaf of an ungated register of the same role: the active
+   copy from the active scale's leaf and the shadow copy from the LLR_SCALE shadow register's.
+   A leaf below a clock gate would miss the load edge of the flagged symbol and the clear. On IHP
+   the leaves hold 8 loads, the library's fanout limit, so a twin of the leaf's buffer on the same
+   parent net clocks the new flip-flop.
+4. It splices each new flip-flop into a scan chain next to a flip-flop of clk, after a scale
+   register of its role where that register's chain is among the shortest, else after the nearest
+   clk flip-flop of a shortest chain, so that the chains stay balanced within one flip-flop. It
+   stops if either neighbour is on pclk, since a hop between the clocks has no lockup latch.
+5. On IHP every tapped net keeps the fanout limit of 8. Where no copy of a signal has room, a
+   buffer beside the new cell takes over one load of the full net (a scan input first) and drives
+   it and the new load. A scan enable leaf with room is chosen, and the enable tree is not
+   repaired.
+6. It routes the touched nets again (global, then detailed), puts the fill back, and writes the
+   database, DEF, netlist and GDS.
+
+The ECO has its own sign-off configuration for each level (dmap_asap7_eco, dmap_ihp_eco), with the
+release 1.0 limits, the patched copy as its design, and a frozen comparison with the release 1.0
+final DEF that keeps ports, pins, pin order, outline and placement. Its goals bound the cells
+added, removed, moved and resized and the nets rerouted, from Table 9.
