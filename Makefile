@@ -191,6 +191,6 @@ signoff-level: gds
 	@status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check || status=1; \
+	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check $(if $(ECO),eco_guards) || status=1; \
 	$(MAKE) check_reset_paths RESET_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
 	exit $$status

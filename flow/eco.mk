@@ -55,4 +55,10 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/eco.sha256
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 	$(ECO_ENV) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LAYOUT_LOGS)/6_eco.log
 
+# The ECO procedures refuse a gated clock leaf and a scan hop from pclk.
+.PHONY: eco_guards
+eco_guards: $(RELEASE_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_LOGS)
+	$(ECO_ENV) $(LAYOUT_RUN) tests/cases/eco_guards.tcl 2>&1 | tee $(LAYOUT_LOGS)/eco_guards.log
+
 endif

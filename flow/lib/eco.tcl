@@ -409,6 +409,9 @@ proc eco_scan_insert {new registers point} {
     set counts [lmap chain $chains { eco_chain_flops $chain }]
     set shortest [tcl::mathfunc::min {*}$counts]
     set port [eco_ungated_port [eco_pin $new CLK]]
+    if {$port eq ""} {
+        error "eco: [eco_name $new] is not clocked straight from a port"
+    }
     set candidates {}
     set others {}
     foreach chain $chains count $counts {
