@@ -16,6 +16,23 @@ dmap_asap7,setup_slack_ns,0.022041
 dmap_asap7,synth_cells,45857
 dmap_asap7,timed_endpoints,35931
 dmap_asap7,wire_length_um,191356
+dmap_asap7_eco,bench_cycles_per_symbol_16apsk,2
+dmap_asap7_eco,bench_cycles_per_symbol_32apsk,4
+dmap_asap7_eco,bench_latency_cycles_16apsk,30
+dmap_asap7_eco,bench_latency_cycles_32apsk,32
+dmap_asap7_eco,cell_area_um2,7459.43
+dmap_asap7_eco,core_area_um2,10534
+dmap_asap7_eco,die_area_um2,11548.8
+dmap_asap7_eco,excepted_endpoints,19688
+dmap_asap7_eco,exceptions,17
+dmap_asap7_eco,hold_slack_ns,0.003964
+dmap_asap7_eco,max_delays_ns,15.8888
+dmap_asap7_eco,period_ns,0.8888
+dmap_asap7_eco,power_mw,28.2558
+dmap_asap7_eco,setup_slack_ns,0.022041
+dmap_asap7_eco,synth_cells,45769
+dmap_asap7_eco,timed_endpoints,35939
+dmap_asap7_eco,wire_length_um,191850
 dmap_ihp,bench_cycles_per_symbol_16apsk,2
 dmap_ihp,bench_cycles_per_symbol_32apsk,4
 dmap_ihp,bench_latency_cycles_16apsk,22
@@ -33,3 +50,20 @@ dmap_ihp,setup_slack_ns,0.088193
 dmap_ihp,synth_cells,63128
 dmap_ihp,timed_endpoints,27611
 dmap_ihp,wire_length_um,2.60968e+06
+dmap_ihp_eco,bench_cycles_per_symbol_16apsk,2
+dmap_ihp_eco,bench_cycles_per_symbol_32apsk,4
+dmap_ihp_eco,bench_latency_cycles_16apsk,22
+dmap_ihp_eco,bench_latency_cycles_32apsk,24
+dmap_ihp_eco,cell_area_um2,1.03469e+06
+dmap_ihp_eco,core_area_um2,1.41024e+06
+dmap_ihp_eco,die_area_um2,1.49659e+06
+dmap_ihp_eco,excepted_endpoints,15540
+dmap_ihp_eco,exceptions,17
+dmap_ihp_eco,hold_slack_ns,0.031141
+dmap_ihp_eco,max_delays_ns,65.464
+dmap_ihp_eco,period_ns,5.464
+dmap_ihp_eco,power_mw,107.315
+dmap_ihp_eco,setup_slack_ns,0.088296
+dmap_ihp_eco,synth_cells,62824
+dmap_ihp_eco,timed_endpoints,27619
+dmap_ihp_eco,wire_length_um,2.61494e+06
