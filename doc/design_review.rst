@@ -213,3 +213,59 @@ Table 6 gives the result of each test or run of Table 5.
    C11    gatesim passes on both levels                                           sign-off, 3807990
    C12    A trial stopped on 1 track of final overflow                            global route, cf61297
    =====  ======================================================================  ========================================
+
+Release 1.1 review
+==================
+
+The plan of the release 1.1 ECO (plan, section 9) was reviewed against the specification, the
+released design and the plan, across ordinary operation, limits, errors and mode changes, and
+budgets. The commit timing of the active copy in both pipeline profiles, the exact negation (zero,
+saturated, LLR 4 of 16APSK), the lock of an ECO configuration and the frozen comparison's treatment
+of fill were worked through and found sound. Table 7 lists the findings in the same form as
+Table 1.
+
+.. table:: Table 7. Findings of the release 1.1 review.
+
+   =====  ============================================  =========  ======================================  ============================================
+   Item   Failing case                                  Severity   Fix                                     Covered by
+   =====  ============================================  =========  ======================================  ============================================
+   E1     On ASAP7 the active copy hooked to the        high       Each new flop is clocked from the leaf  Sign-off equiv and rtl of the ECO netlists;
+          nearest clock leaf lies under the LLR                    of an ungated register of its role      gate-level runs commit (NEGATE set at a
+          stage's second clock gate, which ticks one               (active scale, LLR_SCALE shadow); the   flagged symbol) and reset_core (rst_n with
+          cycle after the flagged symbol's load term,              ECO stops on a gated leaf.              NEGATE set) on the ECO netlists; make
+          so a commit with NEGATE set never loads it;                                                      eco_guards.
+          under the first gate, rst_n without a valid
+          symbol never clears it.
+   E2     The shadow copy spliced next to               high       Each new flop joins a chain next to a   Scan shift simulation of every chain of the
+          hold_wdata[0] gives pclk, clk, pclk with no              clk flop; the ECO stops where a         ECO netlists; shift-mode hold in the ECO
+          lockup latch, and the SDC false-paths that               neighbour is on another clock.          sign-off; make eco_guards.
+          hold, so a shift edge can take the
+          neighbour's new value unseen.
+   E3     On IHP a ninth load on a clock leaf, a scan   medium     Taps only where a copy has room, a      Electrical check of dmap_ihp_eco; its
+          enable leaf or a tapped net at 8 breaks the              buffer beside the new cell where none   cells_added goal.
+          fanout limit, and the buffers it needs are               has, twins of the full clock leaves'
+          not in the estimate.                                     buffers, a scan enable leaf with room;
+                                                                   all counted in cells_added.
+   E4     The release 1.0 bench expects 0x018 to be     low        The bench patch maps LLR_FORMAT, takes  Bench runs registers, commit and workload on
+          refused, and its random register writes                  0x018 out of the refused list and       the patched RTL and on the ECO netlists.
+          under traffic would now set NEGATE.                      keeps random writes from setting
+                                                                   NEGATE unless a check expects it.
+   =====  ============================================  =========  ======================================  ============================================
+
+Table 8 gives the result of each test or run of Table 7.
+
+.. table:: Table 8. Results of the release 1.1 review.
+
+   =====  ======================================================================  ========================================
+   Item   Result                                                                  Run
+   =====  ======================================================================  ========================================
+   E1     Both ECO netlists prove equal to the patched RTL (equiv, rtl); the      sign-off --record, 2f18c4e; eco_guards
+          commit and reset_core runs pass on them; the ECO stops on a gated
+          leaf on both levels
+   E2     Every chain shifts on both ECO netlists; shift hold passes; the ECO     scan_shift and sign-off, 2f18c4e;
+          stops on a pclk neighbour on both levels                                eco_guards
+   E3     dmap_ihp_eco passes the electrical check with 29 cells added, two of    sign-off --record, 2f18c4e
+          them clock leaf buffers and one an inverter
+   E4     All ten runs pass on the patched RTL and on both ECO netlists; the      sign-off --record, 2f18c4e
+          release 1.0 bench fails registers on the patched RTL
+   =====  ======================================================================  ========================================

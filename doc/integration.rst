@@ -369,3 +369,33 @@ Table 11 lists what a chip must allow for, with the figure and the run that show
    routed in a chip.                           size, pins and layers (make own_checks).
    ==========================================  ==================================================
 
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the register LLR_FORMAT at 0x018 (interface document, section 3.2), whose NEGATE
+bit selects the sign convention of the LLRs. It is the same macro as release 1.0, changed by an ECO
+on each routed layout: the die, the pins and their order, the supply pins and every release 1.0
+cell are where they were, so a chip floorplanned with release 1.0 takes release 1.1 in its place.
+Its views are built by ``make views ECO=1 LEVEL=...`` into ``build/LEVEL_eco/views/`` and
+committed in ``views/LEVEL_eco/`` under the same file and cell names (dmap_asap7, dmap_ihp) as
+release 1.0's. The layout check holds each release 1.1 abstract to the size and pins of release
+1.0's and fails on any difference.
+
+Software must not write 0x018 on a release 1.0 macro, where the write ends with PSLVERR. With
+LLR_FORMAT left at its reset value, release 1.1 gives exactly the words of release 1.0.
+
+Table 12 gives the model check of the release 1.1 views, on the ECO layouts of the release notes.
+
+.. table:: Table 12. Model check of the release 1.1 views.
+
+   ==============  ======  ==================  =========  ==========  ======
+   Level           Corner  Largest difference  Tolerance  clk margin  Result
+   ==============  ======  ==================  =========  ==========  ======
+   dmap_asap7_eco  SS      1.1 ps              5 ps       21.9 ps     pass
+   dmap_asap7_eco  TT      1.3 ps              5 ps       265.8 ps    pass
+   dmap_asap7_eco  FF      1.4 ps              5 ps       392.4 ps    pass
+   dmap_ihp_eco    slow    6.9 ps              30 ps      87.6 ps     pass
+   dmap_ihp_eco    typ     5.7 ps              30 ps      2071.7 ps   pass
+   dmap_ihp_eco    fast    4.8 ps              30 ps      3196.1 ps   pass
+   ==============  ======  ==================  =========  ==========  ======

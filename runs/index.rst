@@ -43,6 +43,14 @@ the stage does not give yet.
    2026-12-25  fc2c6ad  dmap_ihp        routed       +0.177 ns  0          +0.066 ns  0         0    \-               closure.rst
    2026-12-25  3807990  dmap_asap7      sign-off     +22.0 ps   0          +4.0 ps    \-        0    7,456 um2        signoff.rst
    2026-12-25  3807990  dmap_ihp        sign-off     +0.088 ns  0          +0.031 ns  \-        0    1,034,235 um2    signoff.rst
+   2026-12-25  \-       dmap_asap7 ECO  trial        -181.9 ps  -6,651 ps  -3.9 ps    \-        0    \-               eco.rst
+                                        stopped
+   2026-12-25  \-       dmap_asap7 ECO  equiv trial  \-         \-         \-         \-        \-   \-               eco.rst
+                                        failed
+   2026-12-25  9c98ce5  dmap_asap7 ECO  sign-off     +22.0 ps   0          +4.0 ps    \-        0    \-               eco.rst
+                                        slew failed
+   2026-12-25  2f18c4e  dmap_asap7 ECO  sign-off     +22.0 ps   0          +4.0 ps    \-        0    7,459 um2        eco.rst
+   2026-12-25  2f18c4e  dmap_ihp ECO    sign-off     +0.088 ns  0          +0.031 ns  \-        0    1,034,690 um2    eco.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
@@ -51,4 +59,5 @@ figures are the flow's own, after the final stage. The overflow is the
 global router's last figure, and detailed routing ended with no violation.
 From fc2c6ad on it is the total of the final congestion report of the full
 route after repair; the rows before read the last intermediate line of the
-first route (runs/closure.rst, section 6).
+first route (runs/closure.rst, section 6). The ECO rows are release 1.1;
+the first two ran before the stage was first committed.
