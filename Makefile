@@ -150,10 +150,13 @@ ci-level:
 	$(MAKE) ECO=1 ci-eco
 
 # The patched copy's synthesized netlist is proved against the patched RTL.
-# The ECO layout is left to make signoff.
+# Then release 1.0 is routed, the ECO stage runs on it, and its netlist is
+# proved against the same two; the GDS and sign-off are left to make signoff.
 ci-eco: eco_sources
 	signoff run signoff/$(CONFIG).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(CONFIG).bench
 	$(MAKE) ECO=1 equiv EQUIV_NETLIST=$(SYNTH_DIR)/netlist.v
+	$(MAKE) LEVEL=$(LEVEL) ECO= final
+	$(MAKE) ECO=1 final equiv
 
 # ----------------------------------------------------------------------------
 # Generated tables and cases
@@ -187,7 +190,9 @@ signoff:
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 
-signoff-level: gds
+# An ECO's layout does not read the patched synthesis, which sign-off
+# compares it with, so that is made here.
+signoff-level: gds $(if $(ECO),synth)
 	@status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

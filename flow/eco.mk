@@ -36,7 +36,7 @@ $(filter $(ECO_SOURCE)/%,$(RTL_FILES)): $(ECO_SOURCE)/patched.txt ;
 # The ECO stage runs on the routed release 1.0 database, which the frozen
 # flow builds first.
 eco:
-	$(MAKE) LEVEL=$(LEVEL) final
+	$(MAKE) LEVEL=$(LEVEL) ECO= final
 	$(MAKE) LEVEL=$(LEVEL) ECO=1 gds
 
 ifneq ($(ECO),)
