@@ -267,5 +267,7 @@ Table 8 gives the result of each test or run of Table 7.
    E3     dmap_ihp_eco passes the electrical check with 29 cells added, two of    sign-off --record, 2f18c4e
           them clock leaf buffers and one an inverter
    E4     All ten runs pass on the patched RTL and on both ECO netlists; the      sign-off --record, 2f18c4e
-          release 1.0 bench fails registers on the patched RTL
+          release 1.0 bench fails registers on the patched RTL. Its random
+          register writes never drew 0x018; only registers and apb_fast wrote
+          there
    =====  ======================================================================  ========================================

@@ -52,17 +52,28 @@ sign-off configurations are signoff/dmap_asap7_eco.toml and signoff/dmap_ihp_eco
 1.3 Sign-off
 ------------
 
-Table 2 gives the sign-off runs of release 1.1, each one whole ``signoff run`` of an ECO
-configuration, recorded in runs/eco.rst (section 8). Both passed with nothing pending.
+Table 2 gives the sign-off runs of release 1.1, each one whole ``signoff run``, recorded in
+runs/eco.rst (sections 8 and 10). The release run signed release 1.0 off again beside release 1.1.
 
-.. table:: Table 2. Sign-off runs of release 1.1.
+.. table:: Table 2. Sign-off runs of release 1.1 and its release run.
 
    ==============  ===============  ==================  ===============  =============  ===============
    Configuration   Run              Commit              Verdict          Setup, slow    Hold, fast
    ==============  ===============  ==================  ===============  =============  ===============
    dmap_asap7_eco  --record         2f18c4e             SIGNOFF PASS     +22.0 ps       +4.0 ps
    dmap_ihp_eco    --record         2f18c4e             SIGNOFF PASS     +0.088 ns      +0.031 ns
+   dmap_asap7      --release        6a3eef5             SIGNOFF PASS     +22.0 ps       +4.0 ps
+   dmap_asap7_eco  --release        6a3eef5             SIGNOFF PASS     +22.0 ps       +4.0 ps
+   dmap_ihp        --release        6a3eef5             SIGNOFF PASS     +0.088 ns      +0.031 ns
+   dmap_ihp_eco    --release        6a3eef5             SIGNOFF PASS     +0.088 ns      +0.031 ns
    ==============  ===============  ==================  ===============  =============  ===============
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 6a3eef5 with
+an empty build folder and eight threads, rebuilt release 1.0 and the ECO of both levels to GDS,
+built the views, ran the four configurations, every own check, the ECO guards and the model checks,
+and passed in 67 min 30 s of wall time, all four with the lock and the record compared and nothing
+pending. Its four final DEF files were equal byte for byte to those of the record runs. The commits
+after 6a3eef5 change only documents.
 
 1.4 Open items
 --------------

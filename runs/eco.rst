@@ -273,3 +273,25 @@ via, so the release 1.0 DRC coverage (36 of 130 windows on ASAP7) applies
 as it did. Hold of the scan hops into and out of the new flops is judged
 by sign-off's shift mode; the ECO stage's own path report does not list
 them, since it follows only the new gates.
+
+10 Release run
+==============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+6a3eef5 with an empty build folder and eight threads. It rebuilt both
+release 1.0 layouts and both ECOs to GDS, built the views, ran the four
+sign-off configurations with the release bars and every own check, and
+passed in 67 min 30 s of wall time (make ci ran beside it for its first
+16 minutes)::
+
+   SIGNOFF PASS dmap_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS dmap_asap7_eco: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS dmap_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS dmap_ihp_eco: 31 passed; not applicable: macros, levels, faults
+   dmap_asap7: 0 guard cases failed
+   dmap_ihp: 0 guard cases failed
+
+The lock and the record (19 of 19 figures) passed in each. The four final
+DEF files were equal byte for byte to those of the record runs
+(ce1af379, 0a93553d, b0a2fb5d and d6bbf56a by sha256), and no own check
+failed.

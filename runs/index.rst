@@ -51,6 +51,7 @@ the stage does not give yet.
                                         slew failed
    2026-12-25  2f18c4e  dmap_asap7 ECO  sign-off     +22.0 ps   0          +4.0 ps    \-        0    7,459 um2        eco.rst
    2026-12-25  2f18c4e  dmap_ihp ECO    sign-off     +0.088 ns  0          +0.031 ns  \-        0    1,034,690 um2    eco.rst
+   2026-12-25  6a3eef5  all four        release      as above   0          as above   \-        0    as above         eco.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
