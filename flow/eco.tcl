@@ -39,12 +39,22 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 
 set eco_cells {}
-set nets_before [lmap net [$block getNets] { $net getName }]
 set pins_before {}
 foreach net [$block getNets] {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    dict set pins_before [$net getName] [eco_net_pins $net]
 }
+
+# Registers of the change and the places of its logic, which both levels'
+# files use
+set shadow_scale [eco_register {u_core/u_config/shadow_llr_scale[0]}]
+set active_scale [eco_register {u_core/u_llr/active_scale[0]}]
+set read_data    [eco_register {u_core/u_apb/read_data[0]}]
+set read_error   [eco_register u_core/u_apb/read_error]
+set decode_at    [inst_centre [eco_register {u_core/u_apb/hold_address[2]}]]
+set shadow_at    [inst_centre $shadow_scale]
+set active_at    [inst_centre $active_scale]
+set shadow_bits  [lmap bit {0 1 2 3 4 5 6 7} { eco_register "u_core/u_config/shadow_llr_scale\[$bit\]" }]
+set active_bits  [lmap bit {0 1 2 3 4 5 6 7} { eco_register "u_core/u_llr/active_scale\[$bit\]" }]
 
 source $level/eco.tcl
 eco_report_chains $reports/3_scan_chains.txt
@@ -53,8 +63,7 @@ eco_report_chains $reports/3_scan_chains.txt
 set touched {}
 foreach net [$block getNets] {
     set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
         lappend touched $net
     }
 }

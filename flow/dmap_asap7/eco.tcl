@@ -26,20 +26,6 @@ proc tap {register point {inverted 1}} {
 }
 
 # ----------------------------------------------------------------------------
-# Anchors
-# ----------------------------------------------------------------------------
-
-set shadow_scale [eco_register {u_core/u_config/shadow_llr_scale[0]}]
-set active_scale [eco_register {u_core/u_llr/active_scale[0]}]
-set read_data    [eco_register {u_core/u_apb/read_data[0]}]
-set read_error   [eco_register u_core/u_apb/read_error]
-set decode_at    [inst_centre [eco_register {u_core/u_apb/hold_address[2]}]]
-set shadow_at    [inst_centre $shadow_scale]
-set active_at    [inst_centre $active_scale]
-set shadow_bits  [lmap bit {0 1 2 3 4 5 6 7} { eco_register "u_core/u_config/shadow_llr_scale\[$bit\]" }]
-set active_bits  [lmap bit {0 1 2 3 4 5 6 7} { eco_register "u_core/u_llr/active_scale\[$bit\]" }]
-
-# ----------------------------------------------------------------------------
 # Word decode of 0x018: address bits 4 and 3 set, all others clear
 # ----------------------------------------------------------------------------
 

@@ -61,6 +61,33 @@ proc eco_distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# The nearest to a point of {object location} entries, as {object distance},
+# the first of equals, or an empty string
+proc eco_nearest {entries point} {
+    set best ""
+    foreach entry $entries {
+        lassign $entry object where
+        set distance [eco_distance $where $point]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $object $distance]
+        }
+    }
+    return $best
+}
+
+# The signal input of a single-input cell
+proc eco_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    return $input
+}
+
+# Instance and master pin of each pin of a net, to compare connections
+proc eco_net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
 # Single-input cells that pass a signal, with 1 for an inversion
 proc eco_repeater {inst} {
     set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
@@ -103,17 +130,14 @@ proc eco_copies {net} {
 # inverted against the wanted one. Nets that the flow keeps untouched (the
 # scan enable tree) are skipped, since their loads are balanced.
 proc eco_tap {net inverted point limit} {
-    set best ""
+    set entries {}
     foreach entry [eco_copies $net] {
         lassign $entry copy polarity
         if {($polarity ^ $inverted) || [eco_loads $copy] >= $limit || [$copy isDoNotTouch]} continue
         set driver [eco_driver $copy]
-        set where [expr {$driver eq "" ? $point : [inst_centre [$driver getInst]]}]
-        set distance [eco_distance $where $point]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $copy $distance]
-        }
+        lappend entries [list $copy [expr {$driver eq "" ? $point : [inst_centre [$driver getInst]]}]]
     }
+    set best [eco_nearest $entries $point]
     if {$best ne ""} {
         return [lindex $best 0]
     }
@@ -143,17 +167,15 @@ proc eco_invert {net inverted point limit} {
 # its count, and drives that load and the new one. A scan input is taken
 # first, since only the slow shift mode times it, else the nearest load.
 proc eco_split {net inverted point} {
-    set best ""
+    set entries {}
     foreach entry [eco_copies $net] {
         lassign $entry copy polarity
         if {($polarity ^ $inverted) || [$copy isDoNotTouch]} continue
         set driver [eco_driver $copy]
         if {$driver eq ""} continue
-        set distance [eco_distance [inst_centre [$driver getInst]] $point]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $copy $distance]
-        }
+        lappend entries [list $copy [inst_centre [$driver getInst]]]
     }
+    set best [eco_nearest $entries $point]
     if {$best eq ""} {
         error "eco: no copy of [eco_name $net] to split"
     }
@@ -251,11 +273,7 @@ proc eco_ungated_port {iterm} {
         if {$driver eq "" || [eco_repeater [$driver getInst]] ne "0"} {
             return ""
         }
-        set input ""
-        foreach pin [[$driver getInst] getITerms] {
-            if {[$pin isInputSignal]} { set input $pin }
-        }
-        set net [$input getNet]
+        set net [[eco_input [$driver getInst]] getNet]
     }
     return ""
 }
@@ -269,11 +287,7 @@ proc eco_clock_leaf {register point limit name} {
         return $leaf
     }
     set buffer [[eco_driver $leaf] getInst]
-    set input ""
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} { set input $pin }
-    }
-    set parent [$input getNet]
+    set parent [[eco_input $buffer] getNet]
     if {[eco_loads $parent] >= $limit} {
         error "eco: clock leaf [eco_name $leaf] and its parent [eco_name $parent] are full"
     }
@@ -430,13 +444,7 @@ proc eco_scan_insert {new registers point} {
     if {![llength $candidates]} {
         set candidates $others
     }
-    set best ""
-    foreach inst $candidates {
-        set distance [eco_distance [inst_centre $inst] $point]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $inst $distance]
-        }
-    }
+    set best [eco_nearest [lmap inst $candidates { list $inst [inst_centre $inst] }] $point]
     if {$best eq ""} {
         error "eco: no flop of $port in a shortest chain to splice [eco_name $new] after"
     }
@@ -448,7 +456,7 @@ proc eco_scan_insert {new registers point} {
 
 # The leaf of the scan enable tree with room for a load, nearest to a point
 proc eco_enable_leaf {point limit} {
-    set best ""
+    set entries {}
     foreach net [[ord::get_db_block] getNets] {
         if {![string match scan_en_tree_* [$net getName]]} continue
         set leaf 0
@@ -456,11 +464,9 @@ proc eco_enable_leaf {point limit} {
             if {[[$iterm getMTerm] getName] eq $::scan(enable)} { set leaf 1 }
         }
         if {!$leaf || [eco_loads $net] >= $limit} continue
-        set distance [eco_distance [inst_centre [[eco_driver $net] getInst]] $point]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance]
-        }
+        lappend entries [list $net [inst_centre [[eco_driver $net] getInst]]]
     }
+    set best [eco_nearest $entries $point]
     if {$best eq ""} {
         error "eco: no scan enable leaf with room for a load"
     }
@@ -507,7 +513,7 @@ proc eco_report_paths {file} {
 # a point, or else a new tie cell there
 proc eco_tie {pin point limit name} {
     lassign $::scan(lockup_tie) pin_name tie_master tie_output
-    set best ""
+    set entries {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isSequential]} continue
         set iterm [$inst findITerm $pin]
@@ -516,11 +522,9 @@ proc eco_tie {pin point limit name} {
         if {[eco_loads $net] >= $limit} continue
         set driver [eco_driver $net]
         if {$driver eq ""} continue
-        set distance [eco_distance [inst_centre [$driver getInst]] $point]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance]
-        }
+        lappend entries [list $net [inst_centre [$driver getInst]]]
     }
+    set best [eco_nearest $entries $point]
     if {$best ne "" && [lindex $best 1] < 50 * [[ord::get_db_block] getDbUnitsPerMicron]} {
         return [lindex $best 0]
     }
