@@ -340,7 +340,7 @@ def check_abstract(design, verdict, config, level, lef_path, def_path):
     that it closes or leaves open."""
     if not os.path.exists(lef_path):
         verdict(False, "input", f"{lef_path} is missing")
-        return
+        return None
     units = design["units"]
     dx0, dy0, dx1, dy1 = design["die"]
     width, height = dx1 - dx0, dy1 - dy0
@@ -447,6 +447,7 @@ def check_abstract(design, verdict, config, level, lef_path, def_path):
     # Open layer
     if config["free_layer"]:
         check_open_layer(design, verdict, config["free_layer"], abstract, outline)
+    return abstract
 
 
 def check_open_layer(design, verdict, layer, abstract, outline):
@@ -478,16 +479,16 @@ def check_open_layer(design, verdict, layer, abstract, outline):
 # Main
 # ----------------------------------------------------------------------------
 
-def check_release(design, verdict, lef_path, release_path):
-    """The abstract's size and pins against those of the release that it
-    changes, which a chip built with that release keeps."""
+def check_release(design, verdict, abstract, release_path):
+    """The abstract's size and pins, as check_abstract read them, against
+    those of the release that it changes, which a chip built with that
+    release keeps."""
     if not os.path.exists(release_path):
         verdict(False, "release pins", f"{release_path} is missing")
         return
-    if not os.path.exists(lef_path):
-        verdict(False, "release pins", f"{lef_path} is missing")
+    if abstract is None:
+        verdict(False, "release pins", "no abstract was read")
         return
-    abstract = Abstract(lef_path, design["units"])
     release = Abstract(release_path, design["units"])
     differences = []
     if abstract.size != release.size or abstract.size is None:
@@ -541,9 +542,9 @@ def main():
         check_free_layer(design, verdict, config)
     else:
         check_topmetal2(gds, args.level, verdict)
-    check_abstract(design, verdict, config, args.level, lef, def_file)
+    abstract = check_abstract(design, verdict, config, args.level, lef, def_file)
     if args.release_lef:
-        check_release(design, verdict, lef, args.release_lef)
+        check_release(design, verdict, abstract, args.release_lef)
 
     print(f"{args.level}: {verdict.failed} checks failed")
     return 1 if verdict.failed else 0
