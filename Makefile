@@ -149,12 +149,12 @@ ci-level:
 	signoff run signoff/$(LEVEL).toml -j 4 --early $(BUILD)/$(LEVEL)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
 	$(MAKE) ECO=1 ci-eco
 
-# The patched copy's synthesized netlist is proved against the patched RTL.
-# Then release 1.0 is routed, the ECO stage runs on it, and its netlist is
-# proved against the same two; the GDS and sign-off are left to make signoff.
+# Release 1.0 is routed and the ECO stage runs on it. The equivalence check
+# then proves the patched copy's synthesized netlist against the patched
+# RTL, and the ECO netlist against that netlist; the GDS and sign-off are
+# left to make signoff.
 ci-eco: eco_sources
 	signoff run signoff/$(CONFIG).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(CONFIG).bench
-	$(MAKE) ECO=1 equiv EQUIV_NETLIST=$(SYNTH_DIR)/netlist.v
 	$(MAKE) LEVEL=$(LEVEL) ECO= final
 	$(MAKE) ECO=1 final equiv
 
