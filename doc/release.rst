@@ -73,7 +73,10 @@ an empty build folder and eight threads, rebuilt release 1.0 and the ECO of both
 built the views, ran the four configurations, every own check, the ECO guards and the model checks,
 and passed in 67 min 30 s of wall time, all four with the lock and the record compared and nothing
 pending. Its four final DEF files were equal byte for byte to those of the record runs. The commits
-after 6a3eef5 change only documents.
+after 6a3eef5 change documents and three refactors that keep behaviour: the ECO procedures share
+one nearest-candidate search and the change's register lookups (both ECO stages rebuild to the same
+final DEFs), the layout check compares release pins on the abstract it has already read (same lines
+on all four layouts), and CI proves the patched synthesis once a level instead of twice.
 
 1.4 Open items
 --------------
