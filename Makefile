@@ -23,9 +23,19 @@ $(error LEVEL must be dmap_asap7 or dmap_ihp)
 endif
 
 # ECO=1 selects release 1.1 of the level: release 1.0 changed by the ECO in
-# eco/, on a patched copy of the sources and the routed release 1.0 layout
+# eco/, on a patched copy of the sources and the routed release 1.0 layout.
+# FILL=1 selects release 1.2 of dmap_ihp: release 1.1 with density fill,
+# on the same sources.
 ECO    ?=
-CONFIG  = $(LEVEL)$(if $(ECO),_eco)
+FILL   ?=
+ifneq ($(FILL),)
+ifneq ($(LEVEL),dmap_ihp)
+$(error FILL=1 is for dmap_ihp only)
+endif
+override ECO := 1
+endif
+CONFIG  = $(LEVEL)$(if $(FILL),_fill,$(if $(ECO),_eco))
+SOURCES = $(LEVEL)$(if $(ECO),_eco)
 
 # ----------------------------------------------------------------------------
 # Kits
@@ -70,12 +80,13 @@ RTL_FILES   = $(PACKAGE) $(filter-out $(PACKAGE) $(GATE_$(LEVEL:dmap_%=%)),$(sor
 FLOW_SDC    = constraints/$(LEVEL).sdc
 SDC_FILES   = $(wildcard constraints/$(LEVEL)*.sdc)
 
-SYNTH_DIR   = $(BUILD)/$(CONFIG)/$(if $(filter 8,$(UNITS)),synth,synth_n$(UNITS))
+SYNTH_DIR   = $(BUILD)/$(SOURCES)/$(if $(filter 8,$(UNITS)),synth,synth_n$(UNITS))
 
 include tools/tools.mk
 -include flow/layout.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/fill.mk
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -148,6 +159,8 @@ ci-level:
 	$(MAKE) place equiv check_floorplan check_reset_paths
 	signoff run signoff/$(LEVEL).toml -j 4 --early $(BUILD)/$(LEVEL)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
 	$(MAKE) ECO=1 ci-eco
+	$(if $(filter $(LEVEL),$(FILL_LEVELS)),signoff run signoff/$(LEVEL)_fill.toml -j 4 --only lock,design \
+	    --out $(BUILD)/signoff/$(LEVEL)_fill.design)
 
 # Release 1.0 is routed and the ECO stage runs on it. The equivalence check
 # then proves the patched copy's synthesized netlist against the patched
@@ -175,7 +188,8 @@ tables:
 # sign-off command, which compares the committed views with them, the
 # project's own checks and the views' model check. Every check runs; any
 # failure fails the target.
-LEVELS ?= dmap_asap7 dmap_ihp
+LEVELS      ?= dmap_asap7 dmap_ihp
+FILL_LEVELS  = dmap_ihp
 
 .PHONY: signoff signoff-level
 
@@ -184,6 +198,9 @@ signoff:
 	for level in $(LEVELS); do \
 	    $(MAKE) LEVEL=$$level signoff-level || status=1; \
 	    $(MAKE) LEVEL=$$level ECO=1 signoff-level || status=1; \
+	    if [[ " $(FILL_LEVELS) " == *" $$level "* ]]; then \
+	        $(MAKE) LEVEL=$$level FILL=1 signoff-level || status=1; \
+	    fi; \
 	done; \
 	exit $$status
 
@@ -191,11 +208,13 @@ signoff:
 SIGNOFF_FLAGS ?=
 
 # An ECO's layout does not read the patched synthesis, which sign-off
-# compares it with, so that is made here.
-signoff-level: gds $(if $(ECO),synth)
+# compares it with, so that is made here. The fill starts from the ECO's
+# layout and extraction.
+signoff-level: $(if $(FILL),fill,gds) $(if $(ECO),synth)
 	@status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check $(if $(ECO),eco_guards) || status=1; \
+	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check \
+	    $(if $(FILL),,$(if $(ECO),eco_guards)) || status=1; \
 	$(MAKE) check_reset_paths RESET_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
 	exit $$status

@@ -36,10 +36,11 @@ $(filter $(ECO_SOURCE)/%,$(RTL_FILES)): $(ECO_SOURCE)/patched.txt ;
 # The ECO stage runs on the routed release 1.0 database, which the frozen
 # flow builds first.
 eco:
-	$(MAKE) LEVEL=$(LEVEL) ECO= final
-	$(MAKE) LEVEL=$(LEVEL) ECO=1 gds
+	$(MAKE) LEVEL=$(LEVEL) FILL= ECO= final
+	$(MAKE) LEVEL=$(LEVEL) FILL= ECO=1 gds
 
 ifneq ($(ECO),)
+ifeq ($(FILL),)
 
 RELEASE_DIR = $(BUILD)/$(LEVEL)
 
@@ -60,5 +61,7 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/eco.sha256
 eco_guards: $(RELEASE_DIR)/6_final.odb
 	@mkdir -p $(LAYOUT_LOGS)
 	$(ECO_ENV) $(LAYOUT_RUN) tests/cases/eco_guards.tcl 2>&1 | tee $(LAYOUT_LOGS)/eco_guards.log
+
+endif
 
 endif

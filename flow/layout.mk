@@ -38,9 +38,9 @@ LAYOUT_ENV = DESIGN_NAME=$(LEVEL) \
 
 TREE_ENV = $(LAYOUT_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC)
 
-# The ECO's procs are defined in every stage but used only by the ECO, so a
-# change to them does not redo the stages of release 1.0.
-LAYOUT_COMMON = $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl)) flow/$(LEVEL)/setup.tcl flow/layout.mk \
+# The ECO's and the fill's procs are defined in every stage but used only by
+# their own stages, so a change to them does not redo the others.
+LAYOUT_COMMON = $(filter-out flow/lib/eco.tcl flow/lib/fill.tcl,$(wildcard flow/lib/*.tcl)) flow/$(LEVEL)/setup.tcl flow/layout.mk \
                 $(sort $(SDC_FILES) $(FLOW_SDC) $(FUNC_SDC)) /opt/signoff/sdc.tcl tools/tools.mk
 
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/netlist.v $(LAYOUT_COMMON) \
@@ -150,7 +150,8 @@ gds: $(LAYOUT_DIR)/6_final.gds
 $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.odb ;
 
 # The cells' layouts are merged into the routed DEF by KLayout, with the
-# kit's layer map and the LEF files given at run time.
+# kit's layer map and the LEF files given at run time. Shapes for the GDS
+# alone, if the level has any, are added in its top cell.
 GDS_TECH_dmap_asap7  = $(PLATFORM_dmap_asap7)/KLayout/asap7.lyt
 GDS_LEF_dmap_asap7   = $(ASAP7_LEF)
 GDS_CELLS_dmap_asap7 = $(foreach vt,L R SL,$(PLATFORM_dmap_asap7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -158,10 +159,10 @@ GDS_TECH_dmap_ihp    = $(PLATFORM_dmap_ihp)/sg13g2.lyt
 GDS_LEF_dmap_ihp     = $(IHP_LEF)
 GDS_CELLS_dmap_ihp   = $(PLATFORM_dmap_ihp)/gds/sg13g2_stdcell.gds
 
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/def2gds.py
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/def2gds.py $(GDS_EXTRA)
 	klayout -zz -r scripts/def2gds.py \
 	    -rd tech=$(GDS_TECH_$(LEVEL)) -rd lefs="$(GDS_LEF_$(LEVEL))" \
-	    -rd cells="$(GDS_CELLS_$(LEVEL))" -rd top=$(LEVEL) \
+	    -rd cells="$(GDS_CELLS_$(LEVEL))" -rd top=$(LEVEL) $(if $(GDS_EXTRA),-rd extra=$(GDS_EXTRA)) \
 	    -rd design=$< -rd out=$@ 2>&1 | tee $(LAYOUT_LOGS)/6_gds.log
 
 # ----------------------------------------------------------------------------
@@ -243,8 +244,10 @@ PYTHON_EXE   ?= python3
 
 # The checks read the final layout and its abstract as they stand, so they
 # never start a stage. An ECO's abstract keeps the pins and size of the
-# release that it changes.
-RELEASE_LEF = $(if $(ECO),--release-lef views/$(LEVEL)/$(LEVEL).lef)
+# release that it changes, and so does the filled layout's, whose fill is
+# checked against it too.
+RELEASE_LEF = $(if $(FILL),--release-lef views/$(LEVEL)_eco/$(LEVEL).lef --fill, \
+                  $(if $(ECO),--release-lef views/$(LEVEL)/$(LEVEL).lef))
 
 own_checks:
 	@mkdir -p $(CHECK_DIR)

@@ -7,6 +7,7 @@ Run inside KLayout:
 
     klayout -zz -r scripts/def2gds.py -rd tech=KIT.lyt -rd lefs="TECH.lef CELLS.lef"
         -rd cells="CELLS.gds" -rd top=TOP -rd design=IN.def -rd out=OUT.gds
+        [-rd extra=SHAPES.txt]
 """
 
 import os
@@ -51,6 +52,20 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cells.split():
     layout.read(path)
+
+# Shapes for the GDS alone go into the top cell: 'NUMBER TYPE x0 y0 x1 y1'
+# a line, in database units.
+if "extra" in globals() and extra:
+    added = 0
+    with open(extra) as lines:
+        for line in lines:
+            words = line.split()
+            if len(words) != 6:
+                fail(f"{extra}: {line.strip()}")
+            number, datatype, x0, y0, x1, y1 = (int(word) for word in words)
+            top_cell.shapes(layout.layer(number, datatype)).insert(pya.Box(x0, y0, x1, y1))
+            added += 1
+    print(f"def2gds: {added} shapes from {extra}")
 
 # Only the design's tree is written, which leaves out the library cells that
 # it does not use.
