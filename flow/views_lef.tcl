@@ -95,6 +95,56 @@ proc die_without {holes} {
 }
 
 # ----------------------------------------------------------------------------
+# Fill bands
+# ----------------------------------------------------------------------------
+
+# Fill on a layer that the abstract leaves open lies in bands along the
+# straps. Each band is obstructed as a whole, grown beyond its fill by the
+# kit's space from metal to filler less the layer's own spacing, so that a
+# chip wire at that spacing from the obstruction keeps the filler space.
+# Pieces closer than the filler space across the layer's direction belong
+# to one band.
+set filler_space [expr {round(3.0 * $micron)}]
+set fill_boxes {}
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    dict lappend fill_boxes [[$fill getTechLayer] getName] \
+        [list [expr {[$rect xMin] - $origin_x}] [expr {[$rect yMin] - $origin_y}] \
+              [expr {[$rect xMax] - $origin_x}] [expr {[$rect yMax] - $origin_y}]]
+}
+set bands {}
+set fill_pieces {}
+dict for {layer boxes} $fill_boxes {
+    if {$layer in $covered} continue
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grow [expr {$filler_space - [$tech_layer getSpacing]}]
+    set across [expr {[$tech_layer getDirection] eq "VERTICAL" ? 0 : 1}]
+    set band {}
+    foreach box [lsort -integer -index $across $boxes] {
+        if {[llength $band] && [lindex $box $across] > [lindex $band [expr {$across + 2}]] + $filler_space} {
+            dict lappend bands $layer $band
+            set band {}
+        }
+        if {![llength $band]} {
+            set band $box
+        } else {
+            set band [list [expr {min([lindex $band 0], [lindex $box 0])}] [expr {min([lindex $band 1], [lindex $box 1])}] \
+                           [expr {max([lindex $band 2], [lindex $box 2])}] [expr {max([lindex $band 3], [lindex $box 3])}]]
+        }
+    }
+    dict lappend bands $layer $band
+    dict set bands $layer [lmap band [dict get $bands $layer] {
+        lassign $band x0 y0 x1 y1
+        list [expr {max(0, $x0 - $grow)}] [expr {max(0, $y0 - $grow)}] \
+             [expr {min($width, $x1 + $grow)}] [expr {min($height, $y1 + $grow)}]
+    }]
+    # the pieces themselves are not written
+    foreach box $boxes {
+        dict set fill_pieces $layer $box 1
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
@@ -155,6 +205,18 @@ while {[gets $in line] >= 0} {
             dict set obs $layer [list [llength $boxes] $share]
             continue
         }
+        if {$in_obs && [dict exists $bands $layer]} {
+            append text $line \n
+            set share 0.0
+            foreach box [dict get $bands $layer] {
+                lassign $box x0 y0 x1 y1
+                append text "     RECT  [join [lmap value $box { microns $value }]] ;\n"
+                set share [expr {$share + double($x1 - $x0) * ($y1 - $y0) / ($width * $height)}]
+            }
+            dict set obs $layer [list [llength [dict get $bands $layer]] $share]
+            dict unset bands $layer
+            continue
+        }
         if {$in_obs} {
             set held "$line\n"
             dict set obs $layer {0 0.0}
@@ -167,6 +229,7 @@ while {[gets $in line] >= 0} {
         set line "[string range $line 0 [string first RECT $line]+3]  [join [lmap value $box { microns $value }]] ;"
         if {$in_obs} {
             if {[dict exists $pin_layers $layer] && $box in [dict get $pin_layers $layer]} continue
+            if {[dict exists $fill_pieces $layer $box]} continue
             lassign [dict get $obs $layer] count share
             lassign $box left bottom right top
             dict set obs $layer [list [incr count] \
@@ -185,6 +248,9 @@ foreach layer $covered {
     if {![dict exists $obs $layer]} {
         error "the abstract has no obstruction on $layer"
     }
+}
+if {[dict size $bands]} {
+    error "the abstract has no obstruction section for the fill bands of [dict keys $bands]"
 }
 
 # ----------------------------------------------------------------------------
