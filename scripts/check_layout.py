@@ -19,11 +19,16 @@ SLVT_SUFFIX = "_SL"
 PHYSICAL = r"^(FILLER|DECAP|TAPCELL)"
 
 TOPMETAL2 = (134, 0)
+TOPMETAL2_FILL = (134, 22)
 WIDE_LINE = 5.0
 WIDE_SPACE = 5.0
 PARALLEL_RUN = 50.0
 
 SUPPLY = {"VDD": "POWER", "VSS": "GROUND"}
+
+FILL_INSET    = 0.42
+FILL_CLEAR    = 0.42
+FILLER_SPACE  = 3.0
 
 LEF_HEADER   = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"}
 LEF_BLOCKS   = {"UNITS", "PROPERTYDEFINITIONS"}
@@ -36,6 +41,9 @@ NUMBER       = re.compile(r"-?(\d+\.?\d*|\.\d+)([eE][-+]?\d+)?")
 DEF_LAYER  = re.compile(r"\+\s+LAYER\s+(\S+)\s+(?:(?:MASK|SPACING|DESIGNRULEWIDTH)\s+\d+\s+)*"
                         r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 DEF_PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+DEF_FILL   = re.compile(r"-\s+LAYER\s+(\S+)(?:\s+\+\s+MASK\s+\d+)?(?:\s+\+\s+OPC)?"
+                        r"((?:\s+RECT\s+\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;")
+DEF_RECT   = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 ORIENT     = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
               "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
               "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
@@ -190,6 +198,31 @@ def read_def_pins(path, origin):
     return pins, unread
 
 
+def read_fills(path, origin):
+    """Fill rectangles of a DEF by layer, as boxes from the die's lower left
+    corner, with the count that the FILLS section declares (None without
+    the section) and its lines that were not read."""
+    with open(path) as handle:
+        text = handle.read()
+    fills, unread = defaultdict(list), []
+    header = re.search(r"^FILLS\s+(\d+)\s*;\s*$(.*?)^END FILLS\b", text, re.S | re.M)
+    if not header:
+        return None, fills, unread
+    for line in header.group(2).splitlines():
+        line = line.strip()
+        if not line:
+            continue
+        match = DEF_FILL.fullmatch(line)
+        if not match:
+            unread.append(line[:60])
+            continue
+        for corners in DEF_RECT.findall(match.group(2)):
+            x0, y0, x1, y1 = map(int, corners)
+            fills[match.group(1)].append((min(x0, x1) - origin[0], min(y0, y1) - origin[1],
+                                          max(x0, x1) - origin[0], max(y0, y1) - origin[1]))
+    return int(header.group(1)), fills, unread
+
+
 def read_spacings(path, layers):
     """Minimum spacing of each layer in um, from SPACING or the first entry
     of SPACINGTABLE in the kit's technology LEF."""
@@ -289,13 +322,15 @@ def check_vt_mix(design, verdict):
             f"{slvt} of {len(cells)} cells, {100 * share:.1f}%, at most {100 * SLVT_SHARE:.0f}%")
 
 
-def check_topmetal2(gds, top_name, verdict):
+def check_topmetal2(gds, top_name, verdict, fill_count=None):
     """TM2.bR: lines wider than 5 um keep 5 um from any TopMetal2 that runs
-    beside them for over 50 um."""
+    beside them for over 50 um. The fill is judged with the drawing, and
+    given a count from the DEF, the GDS must hold as many fill shapes."""
     import klayout.db as db
 
     options = db.LoadLayoutOptions()
     options.layer_map.map(db.LayerInfo(*TOPMETAL2), 0)
+    options.layer_map.map(db.LayerInfo(*TOPMETAL2_FILL), 1)
     options.create_other_layers = False
     layout = db.Layout()
     layout.read(gds, options)
@@ -305,8 +340,13 @@ def check_topmetal2(gds, top_name, verdict):
         verdict(False, "TopMetal2 gaps", f"no cell {top_name} or no layer {TOPMETAL2[0]}/{TOPMETAL2[1]} in {gds}")
         return
 
+    # Drawing and fill
     metal = db.Region(top.begin_shapes_rec(index))
+    fill_index = layout.find_layer(db.LayerInfo(*TOPMETAL2_FILL))
+    fill = db.Region(top.begin_shapes_rec(fill_index)) if fill_index is not None else db.Region()
+    metal += fill
     metal.merge()
+
     half = round(WIDE_LINE / 2 / layout.dbu)
     wide = metal.sized(-half).sized(half)
     # Shielding stays off, because each wide line is in both inputs and its
@@ -317,12 +357,15 @@ def check_topmetal2(gds, top_name, verdict):
                                    shielded=False)
     places = sorted({(pair.bbox().left, pair.bbox().bottom) for pair in pairs.each()})
 
-    text = (f"{metal.count()} shapes, {wide.count()} wider than {WIDE_LINE:g} um, "
+    text = (f"{metal.count()} shapes with {fill.count()} fill shapes of {TOPMETAL2_FILL[0]}/{TOPMETAL2_FILL[1]}"
+            + (f" ({fill_count} in the DEF)" if fill_count is not None else "")
+            + f", {wide.count()} wider than {WIDE_LINE:g} um, "
             f"{len(places)} closer than {WIDE_SPACE:g} um along over {PARALLEL_RUN:g} um")
     if places:
         x, y = places[0]
         text += f", first at ({x * layout.dbu:.2f}, {y * layout.dbu:.2f}) um"
-    verdict(metal.count() > 0 and not places, "TopMetal2 gaps", text)
+    matched = fill_count is None or fill.count() == fill_count
+    verdict(metal.count() > 0 and not places and matched, "TopMetal2 gaps", text)
 
 
 def edge_place(box, width, height):
@@ -475,6 +518,113 @@ def check_open_layer(design, verdict, layer, abstract, outline):
     verdict(not over, f"{layer} open", text)
 
 
+def uncovered_boxes(abstract, layer, boxes, margin):
+    """Boxes that, grown by the margin, do not lie inside the union of the
+    abstract's obstructions on the layer."""
+    import klayout.db as db
+
+    cover = db.Region()
+    for name, box in abstract.obstructions:
+        if name == layer:
+            cover.insert(db.Box(*box))
+    grown = db.Region()
+    grown.merged_semantics = False
+    for x0, y0, x1, y1 in boxes:
+        grown.insert(db.Box(x0 - margin, y0 - margin, x1 + margin, y1 + margin))
+    outside = [polygon.bbox() for polygon in grown.not_inside(cover).each()]
+    return sorted((box.left + margin, box.bottom + margin, box.right - margin, box.top - margin) for box in outside)
+
+
+def fill_place(layer, box, units):
+    return (f"{layer} from ({box[0] / units:.3f}, {box[1] / units:.3f}) "
+            f"to ({box[2] / units:.3f}, {box[3] / units:.3f}) um")
+
+
+def check_fill_read(verdict, config, fills):
+    declared, shapes, unread = fills
+    count = sum(len(boxes) for boxes in shapes.values())
+    unknown = sorted(set(shapes) - set(config["layers"]))
+    if declared is None:
+        verdict(False, "fill read", "no FILLS section in the DEF")
+        return
+    text = f"{count} of {declared} rectangles, " + ", ".join(
+        f"{layer} {len(shapes[layer])}" for layer in config["layers"] if layer in shapes)
+    if unread:
+        text += f", {len(unread)} lines not read, first: {unread[0]}"
+    if unknown:
+        text += f", on layers outside the stack: {unknown}"
+    verdict(count > 0 and count == declared and not unread and not unknown, "fill read", text)
+
+
+def check_fill_closed(design, verdict, config, fills, abstract):
+    """Fill of the closed layers keeps its distance from the die edge and,
+    grown by that distance, stays under the abstract's obstructions, which
+    leave open only the pins and their spacing."""
+    units = design["units"]
+    dx0, dy0, dx1, dy1 = design["die"]
+    width, height = dx1 - dx0, dy1 - dy0
+    _, shapes, _ = fills
+    top = config["layers"].index(config["signal_top"])
+    closed = config["layers"][:top + 1]
+    span = f"{closed[0]} to {closed[-1]}"
+    boxes = [(layer, box) for layer in closed for box in shapes.get(layer, [])]
+    if not boxes:
+        verdict(False, "fill inside die", f"no fill on {span}")
+        verdict(False, "fill clear of openings", f"no fill on {span}")
+        return
+
+    # Die edge
+    inset = round(FILL_INSET * units)
+    near = [(layer, box) for layer, box in boxes if min(box[0], box[1], width - box[2], height - box[3]) < inset]
+    text = f"{len(boxes)} rectangles on {span}, {len(near)} closer than {FILL_INSET:g} um to the die edge"
+    if near:
+        text += ", first on " + fill_place(*near[0], units)
+    verdict(not near, "fill inside die", text)
+
+    # Pin openings
+    if abstract is None:
+        verdict(False, "fill clear of openings", "no abstract was read")
+        return
+    clear = round(FILL_CLEAR * units)
+    outside = [(layer, box) for layer in closed for box in uncovered_boxes(abstract, layer, shapes.get(layer, []), clear)]
+    text = f"{len(boxes)} rectangles on {span} grown by {FILL_CLEAR:g} um, {len(outside)} outside the obstructions"
+    if outside:
+        text += ", first on " + fill_place(*outside[0], units)
+    verdict(not outside, "fill clear of openings", text)
+
+
+def check_fill_bands(design, verdict, config, fills, abstract):
+    """TopMetal fill, grown by the kit's space to its filler less the
+    layer's own spacing, stays under the abstract's obstructions."""
+    units = design["units"]
+    _, shapes, _ = fills
+    top = config["layers"].index(config["signal_top"])
+    upper = config["layers"][top + 1:]
+    if abstract is None:
+        verdict(False, "fill bands", "no abstract was read")
+        return
+    spacings = read_spacings(config["lefs"][0], upper)
+    missing = [layer for layer in upper if layer not in spacings]
+    if missing:
+        verdict(False, "fill bands", f"no minimum spacing of {', '.join(missing)} read from "
+                f"{os.path.basename(config['lefs'][0])}")
+        return
+    if not any(shapes.get(layer) for layer in upper):
+        verdict(False, "fill bands", f"no fill on {', '.join(upper)}")
+        return
+
+    parts, outside = [], []
+    for layer in upper:
+        margin = FILLER_SPACE - spacings[layer]
+        boxes = shapes.get(layer, [])
+        parts.append(f"{layer} {len(boxes)} rectangles grown by {margin:.2f} um")
+        outside += [(layer, box) for box in uncovered_boxes(abstract, layer, boxes, round(margin * units))]
+    text = f"{', '.join(parts)}, {len(outside)} outside the obstructions"
+    if outside:
+        text += ", first on " + fill_place(*outside[0], units)
+    verdict(not outside, "fill bands", text)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -515,6 +665,7 @@ def main():
     parser.add_argument("--gds", help="final GDS, default build/LEVEL/6_final.gds")
     parser.add_argument("--lef", help="LEF abstract, default build/LEVEL/views/LEVEL.lef")
     parser.add_argument("--release-lef", help="abstract of the release that an ECO changes, whose size and pins it keeps")
+    parser.add_argument("--fill", action="store_true", help="the layout carries density fill in the DEF's FILLS")
     args = parser.parse_args()
 
     config = LEVELS[args.level]
@@ -534,6 +685,7 @@ def main():
         return 1
 
     design = read_def(def_file)
+    fills = read_fills(def_file, design["die"][:2]) if args.fill else None
     check_outline(design, verdict, read_lef_sizes(config["lefs"]), netlist, config["fill"])
     if config["free_layer"]:
         check_vt_mix(design, verdict)
@@ -541,10 +693,14 @@ def main():
     if config["free_layer"]:
         check_free_layer(design, verdict, config)
     else:
-        check_topmetal2(gds, args.level, verdict)
+        check_topmetal2(gds, args.level, verdict, len(fills[1].get("TopMetal2", [])) if fills else None)
     abstract = check_abstract(design, verdict, config, args.level, lef, def_file)
     if args.release_lef:
         check_release(design, verdict, abstract, args.release_lef)
+    if fills:
+        check_fill_read(verdict, config, fills)
+        check_fill_closed(design, verdict, config, fills, abstract)
+        check_fill_bands(design, verdict, config, fills, abstract)
 
     print(f"{args.level}: {verdict.failed} checks failed")
     return 1 if verdict.failed else 0

@@ -90,6 +90,20 @@ def open_top(text, layer):
     return text[:match.start()] + lowered + text[match.end():]
 
 
+def shrink_obs(text, layer, step):
+    match = obs_layer(text, layer)
+    lines = []
+    for line in match.group(0).splitlines(keepends=True):
+        rect = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+        if rect:
+            x0, y0, x1, y1 = (float(v) for v in rect.groups())
+            if x1 - x0 <= 2 * step or y1 - y0 <= 2 * step:
+                continue
+            line = move_rects(line, lambda x0, y0, x1, y1: (x0 + step, y0 + step, x1 - step, y1 - step))
+        lines.append(line)
+    return text[:match.start()] + "".join(lines) + text[match.end():]
+
+
 def add_obs(text, layer, line):
     match = obs_layer(text, layer)
     return text[:match.end()] + f"     {line} ;\n" + text[match.end():]
@@ -115,12 +129,17 @@ def cut_around(text, name, margin):
     return text[:match.start()] + f"    LAYER {layer} ;\n" + rects + text[match.end():]
 
 
-def cases(config):
-    """Name, edit and expected line of every case. The clk pin is on the
-    south edge and on a closed layer in both levels."""
+def cases(config, fill):
+    """Name, edit and expected line of every case, and the lines of other
+    checks that may fail with it. The clk pin is on the south edge and on a
+    closed layer in both levels."""
     layers = config["layers"]
     closed = layers[:layers.index(config["signal_top"]) + 1]
+    banded = layers[len(closed)]
     free = config["free_layer"]
+
+    # An obstruction that a case opens can uncover fill as well
+    uncovers = [r"^FAIL  fill clear of openings "] if fill else []
     yield "size", resize, r"^FAIL  LEF size "
     yield ("pin_layer", lambda text: relayer(text, "clk", closed[0]),
            rf"^FAIL  LEF pin layers .*first clk: \['\w+'\] in the DEF, \['{closed[0]}'\] in the LEF")
@@ -133,15 +152,20 @@ def cases(config):
     yield ("supply_use", lambda text: edit_pin(text, "VSS", lambda block: block.replace("USE GROUND", "USE POWER")),
            r"^FAIL  LEF supply .*VSS USE POWER")
     yield ("obs_removed", lambda text: remove_obs(text, closed[2]),
-           rf"^FAIL  {closed[2]} closed +0.00% of the macro under 0 rectangles")
-    yield "obs_gap", lambda text: open_top(text, closed[1]), rf"^FAIL  {closed[1]} closed .*um2 open"
+           rf"^FAIL  {closed[2]} closed +0.00% of the macro under 0 rectangles", *uncovers)
+    yield "obs_gap", lambda text: open_top(text, closed[1]), rf"^FAIL  {closed[1]} closed .*um2 open", *uncovers
     yield ("cutout", lambda text: cut_around(text, "clk", 1.0),
-           r"^FAIL  \S+ +closed .*um2 away from pins, first from")
+           r"^FAIL  \S+ +closed .*um2 away from pins, first from", *uncovers)
     if free:
         yield "blanket", lambda text: blanket(text, free), rf"^FAIL  {free} open .*\(100\.00% of the macro\)"
     yield ("unread", lambda text: add_obs(text, closed[0], "POLYGON  0 0 1 0 1 1 0 1"),
            r"^FAIL  LEF parse .*not read: 1 statements, first at line \d+: POLYGON")
-    yield "missing", None, r"^FAIL  input .*is missing"
+    yield "missing", None, r"^FAIL  input .*is missing", *([r"^FAIL  fill "] if fill else [])
+    if fill:
+        yield ("fill_bands", lambda text: shrink_obs(text, banded, 1.0),
+               rf"^FAIL  fill bands .*outside the obstructions, first on {banded} ")
+        yield ("fill_opening", lambda text: cut_around(text, "clk", 5.0),
+               r"^FAIL  fill clear of openings .*first on \S+ from", r"^FAIL  \S+ +closed ")
 
 
 # ----------------------------------------------------------------------------
@@ -161,6 +185,7 @@ def main():
     parser.add_argument("--gds", help="final GDS, default build/LEVEL/6_final.gds")
     parser.add_argument("--out", help="folder of the cases, default build/LEVEL/checks/lef_cases")
     parser.add_argument("--release-lef", help="abstract of the release that an ECO changes")
+    parser.add_argument("--fill", action="store_true", help="the layout carries density fill")
     args = parser.parse_args()
 
     build = os.path.join("build", args.level)
@@ -168,7 +193,7 @@ def main():
     out = args.out or os.path.join(build, "checks", "lef_cases")
     inputs = ["--def", args.def_file or os.path.join(build, "6_final.def"),
               "--netlist", args.netlist or os.path.join(build, "synth", "netlist.v"),
-              "--gds", args.gds or os.path.join(build, "6_final.gds")]
+              "--gds", args.gds or os.path.join(build, "6_final.gds")] + ["--fill"] * args.fill
     verdict = Verdict()
     if not os.path.exists(lef):
         verdict(False, "input", f"{lef} is missing")
@@ -178,8 +203,8 @@ def main():
     with open(lef) as handle:
         text = handle.read()
     os.makedirs(out, exist_ok=True)
-    runs = [("base", lef, None, [])]
-    for name, edit, expected in cases(LEVELS[args.level]):
+    runs = [("base", lef, None, [], [])]
+    for name, edit, expected, *allowed in cases(LEVELS[args.level], args.fill):
         path = os.path.join(out, f"{name}.lef")
         if os.path.exists(path):
             os.remove(path)
@@ -191,7 +216,7 @@ def main():
                 continue
             with open(path, "w") as handle:
                 handle.write(edited)
-        runs.append((name, path, expected, []))
+        runs.append((name, path, expected, allowed, []))
 
     # An ECO's abstract against a release abstract with one pin moved
     if args.release_lef:
@@ -202,12 +227,12 @@ def main():
             with open(path, "w") as handle:
                 handle.write(shift(release, "s_axis_tdata[0]", 0.096))
             runs.append(("release_moved", lef, r"^FAIL  release pins .*s_axis_tdata\[0\] drawn otherwise",
-                         ["--release-lef", path]))
+                         [], ["--release-lef", path]))
         except ValueError as error:
             verdict(False, "case release_moved", f"not made: {error}")
 
     def run(case):
-        name, path, _, extra = case
+        name, path, _, _, extra = case
         result = subprocess.run([sys.executable, CHECK, args.level, *inputs, "--lef", path, *extra],
                                 capture_output=True, text=True)
         with open(os.path.join(out, f"{name}.log"), "w") as log:
@@ -223,10 +248,11 @@ def main():
     _, base_lines = results[0]
     failing = [check_name(line) for line in base_lines if line.startswith("FAIL")]
     print(f"base  {os.path.basename(lef)} fails {', '.join(failing) or 'nothing'}")
-    for (name, _, expected, _), (code, lines) in zip(runs[1:], results[1:]):
+    for (name, _, expected, allowed, _), (code, lines) in zip(runs[1:], results[1:]):
         found = [line for line in lines if re.search(expected, line) and line not in base_lines]
         others = {check_name(line) for line in lines if line.startswith("FAIL")} - set(failing) \
-            - {check_name(line) for line in found}
+            - {check_name(line) for line in found} \
+            - {check_name(line) for line in lines if any(re.search(pattern, line) for pattern in allowed)}
         text = found[0] if found else f"no line like '{expected}', exit {code}"
         if others:
             text += f", and other checks failed: {sorted(others)}"
