@@ -50,7 +50,13 @@ set fill_layers {
     Metal5    {67 0 plain die 1.0  0.42 {5 5 1.0} {0.545 3.31}}
     TopMetal1 {126 0 band die 3.0 3.0 {10 10 5.0} {}}
     TopMetal2 {134 0 band die 3.0 3.0 {10 10 5.0} {}}
-    Activ     {1 0 plain {ring 1.1} 0.42 0.42 {5 5 1.0} {0.545 3.31}}
+    Activ     {1 0 plain {ring 0} 0.42 0.42 {5 5 1.0} {0.545 3.31}}
+}
+
+# Layers that a layer's fill keeps clear of, by GDS number and type, and
+# space. The rows' gates, contacts and wells reach past the core's edge.
+set fill_clear {
+    Activ     {5 0 1.1  6 0 1.1  31 0 1.0  32 0 1.0}
 }
 
 # TopMetal bands: fill this wide on each side of a strap pair, straps at
@@ -106,6 +112,9 @@ dict for {layer figures} $fill_layers {
     puts $out "spacing $layer $spacing"
     puts $out "gap $layer $gap"
     puts $out "tiles $layer $tile"
+    if {[dict exists $fill_clear $layer]} {
+        puts $out "clear $layer [dict get $fill_clear $layer]"
+    }
     if {$kind eq "band"} {
         puts $out "bands $layer [dict get $fill_bands $layer]"
     } else {

@@ -42,7 +42,7 @@ with open(arguments.settings) as lines:
         if not words or words[0].startswith("#"):
             continue
         key = words[0]
-        if key in ("layer", "spacing", "tiles", "origin", "gap", "area", "bands"):
+        if key in ("layer", "spacing", "tiles", "origin", "gap", "area", "bands", "clear"):
             if len(words) < 3:
                 fail(f"{arguments.settings}:{number}: {line.strip()}")
             if key == "layer":
@@ -132,6 +132,22 @@ def pieces_in(free, grid, minimum):
     """Rectangles of the free area in each tile, none narrower than the
     minimum width. The rectangles of one tile touch and form one piece."""
     shapes = (free & grid).sized(-minimum // 2).sized(minimum // 2) & free & grid
+    shapes.merge()
+
+    # The width filter works along x and y, so a piece can keep a diagonal
+    # neck under the minimum width, and it can split a tile's free area
+    # into parts closer than the gap or leave a notch narrower than it.
+    # The smaller half of such pieces goes first, then any that still
+    # break either rule.
+    for largest in (False, True):
+        faults = shapes.width_check(minimum).polygons(1) + shapes.space_check(gap).polygons(1)
+        if faults.is_empty():
+            break
+        offenders = shapes.interacting(faults)
+        if not largest:
+            sizes = sorted(polygon.area() for polygon in offenders.each())
+            offenders = offenders.with_area(0, sizes[len(sizes) // 2] + 1, False)
+        shapes -= offenders
     boxes = []
     for polygon in shapes.each_merged():
         if polygon.is_box():
@@ -214,6 +230,13 @@ for layer in layers:
         fail(f"kind {kind} of {layer}")
 
     blocked = drawn.sized(spacing) + blocked_by_critical(layer)
+
+    # Other layers to keep clear of, as number, type and space
+    if ("clear", layer) in settings:
+        values = setting("clear", layer)
+        for position in range(0, len(values), 3):
+            number, datatype, space = values[position:position + 3]
+            blocked += shapes_of(int(number), (int(datatype),)).sized(units(space))
     if layer in openings:
         blocked += openings[layer].sized(gap)
     width, height, minimum = [units(value) for value in setting("tiles", layer)]
