@@ -215,6 +215,6 @@ signoff-level: $(if $(FILL),fill,gds) $(if $(ECO),synth)
 	$(MAKE) views || status=1; \
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check \
-	    $(if $(FILL),,$(if $(ECO),eco_guards)) || status=1; \
+	    $(if $(FILL),check_timing,$(if $(ECO),eco_guards)) || status=1; \
 	$(MAKE) check_reset_paths RESET_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
 	exit $$status

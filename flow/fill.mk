@@ -33,6 +33,45 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/fill.sha256
 # Activ fill goes into the GDS alone
 GDS_EXTRA = $(LAYOUT_DIR)/fill_gds.txt
 
-$(GDS_EXTRA): $(LAYOUT_DIR)/6_final.odb ;
+$(GDS_EXTRA) $(LAYOUT_REPORTS)/6_fill_capacitance.txt: $(LAYOUT_DIR)/6_final.odb ;
+
+# The open extraction of the filled DEF, with each net's ground capacitance
+# raised by what the fill adds in the router's extraction
+$(VIEW_CORNER_PARASITICS): $(VIEW_PARASITICS) $(LAYOUT_REPORTS)/6_fill_capacitance.txt flow/views_fill.py
+	$(PYTHON_EXE) flow/views_fill.py --spef $(VIEW_PARASITICS) \
+	    --capacitance $(LAYOUT_REPORTS)/6_fill_capacitance.txt --out $@
+
+# The clock check reads that file in place of its own extraction.
+own_checks: CHECK_ENV += CHECK_PARASITICS=$(VIEW_CORNER_PARASITICS)
+own_checks: $(VIEW_CORNER_PARASITICS)
 
 endif
+
+# ----------------------------------------------------------------------------
+# Timing from the views' parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction reads no fill, so the filled layout is also timed
+# here, at the slow and fast corners in both modes, from its views'
+# parasitics, which carry the fill. Run on release 1.1 it gives the figures
+# before the fill.
+.PHONY: check_timing
+
+TIMING_CORNERS = slow fast
+TIMING_ENV     = DESIGN_NAME=$(LEVEL) \
+                 CORNERS="$(TIMING_CORNERS)" \
+                 NETLIST=$(LAYOUT_DIR)/6_final.v \
+                 NUM_CORES=$(THREADS) \
+                 $(foreach corner,$(TIMING_CORNERS),LIBERTY_$(corner)="$(call corner_liberty,$(corner))" \
+                     SPEF_$(corner)=$(VIEWS_DIR)/$(LEVEL)_$(corner).spef)
+
+check_timing: $(foreach corner,$(TIMING_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).spef)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	    log=$(CHECK_DIR)/timing_$$mode.log; \
+	    $(TIMING_ENV) CHECK_MODE=$$mode SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
+	        $(LAYOUT_RUN) scripts/check_timing.tcl >$$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) |checks failed' $$log || { tail -5 $$log; status=1; }; \
+	done; \
+	exit $$status

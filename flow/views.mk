@@ -110,6 +110,10 @@ $(VIEW_SDC): $(FUNC_SDC) $(FLOW_SDC) flow/views_sdc.tcl
 # extraction read 8 to 11% more capacitance from the same rules on both
 # levels, and so a slow IHP view that missed the period which sign-off met.
 VIEW_PARASITICS = $(VIEWS_DIR)/extraction/$(LEVEL).spef
+
+# The open extractor reads no fill, so the filled layout's corners take its
+# extraction with the fill's capacitance added (fill.mk).
+VIEW_CORNER_PARASITICS = $(if $(FILL),$(VIEWS_DIR)/extraction/$(LEVEL)_fill.spef,$(VIEW_PARASITICS))
 OPENROAD_VERSION = $(shell $(OPENROAD) -version)
 
 SPEF_ENV = RESULTS_DIR=$(LAYOUT_DIR) \
@@ -135,12 +139,12 @@ view_env = DESIGN_NAME=$(LEVEL) \
            NUM_CORES=$(THREADS) \
            VIEW_CORNER=$(1) \
            VIEW_LIBERTY="$(call corner_liberty,$(1))" \
-           VIEW_PARASITICS=$(VIEW_PARASITICS) \
+           VIEW_PARASITICS=$(VIEW_CORNER_PARASITICS) \
            VIEW_CAP_SCALE=$(call cap_scale,$(1)) \
            VIEW_SDC=$(VIEW_SDC)
 
-$(VIEWS_DIR)/stamps/%.sha256: $(FINAL_ODB) $(VIEW_PARASITICS) $(VIEW_SDC) FORCE
-	$(call stamp,$@,$(FINAL_ODB) $(VIEW_PARASITICS) $(VIEW_SDC) flow/views.tcl /opt/signoff/sdc.tcl \
+$(VIEWS_DIR)/stamps/%.sha256: $(FINAL_ODB) $(VIEW_CORNER_PARASITICS) $(VIEW_SDC) FORCE
+	$(call stamp,$@,$(FINAL_ODB) $(VIEW_CORNER_PARASITICS) $(VIEW_SDC) flow/views.tcl /opt/signoff/sdc.tcl \
 	    $(call corner_liberty,$*),$(LAYOUT_VERSION) $(LAYOUT_RUN) $(call view_env,$*))
 
 $(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_DIR)/stamps/%.sha256

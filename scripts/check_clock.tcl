@@ -57,6 +57,9 @@ if {$level eq "dmap_asap7"} {
 # ----------------------------------------------------------------------------
 
 set inputs [concat $def $sdc $lefs {*}[lmap corner $corners { set libraries($corner) }]]
+if {[info exists ::env(CHECK_PARASITICS)]} {
+    lappend inputs $::env(CHECK_PARASITICS)
+}
 set missing {}
 foreach file $inputs {
     if {![file exists $file]} {
@@ -87,8 +90,14 @@ foreach {name ohms} $::env(CUT_OHMS) {
 }
 
 # Extracted parasitics are written out and read back into each corner, so
-# that every corner is known to carry them.
-if {[file exists $rules]} {
+# that every corner is known to carry them. A layout whose fill the
+# extractor does not read gives its own file, with the fill's capacitance.
+if {[info exists ::env(CHECK_PARASITICS)]} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(CHECK_PARASITICS)
+    }
+    set parasitics "from [file tail $::env(CHECK_PARASITICS)]"
+} elseif {[file exists $rules]} {
     extract_parasitics -ext_model_file $rules
     set spef [file join $::env(CHECK_DIR) ${level}_$mode.spef]
     file mkdir $::env(CHECK_DIR)
