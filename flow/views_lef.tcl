@@ -113,7 +113,6 @@ foreach fill [$block getFills] {
               [expr {[$rect xMax] - $origin_x}] [expr {[$rect yMax] - $origin_y}]]
 }
 set bands {}
-set fill_pieces {}
 dict for {layer boxes} $fill_boxes {
     if {$layer in $covered} continue
     set tech_layer [[ord::get_db_tech] findLayer $layer]
@@ -138,10 +137,19 @@ dict for {layer boxes} $fill_boxes {
         list [expr {max(0, $x0 - $grow)}] [expr {max(0, $y0 - $grow)}] \
              [expr {min($width, $x1 + $grow)}] [expr {min($height, $y1 + $grow)}]
     }]
-    # the pieces themselves are not written
-    foreach box $boxes {
-        dict set fill_pieces $layer $box 1
+}
+set band_boxes $bands
+
+# Whether a box lies inside one of the given boxes. The tool may write a
+# fill piece cut into other rectangles than the database holds, so any
+# rectangle inside a band is left to the band.
+proc inside_any {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach outer $boxes {
+        lassign $outer left bottom right top
+        if {$x0 >= $left && $y0 >= $bottom && $x1 <= $right && $y1 <= $top} { return 1 }
     }
+    return 0
 }
 
 # ----------------------------------------------------------------------------
@@ -229,7 +237,7 @@ while {[gets $in line] >= 0} {
         set line "[string range $line 0 [string first RECT $line]+3]  [join [lmap value $box { microns $value }]] ;"
         if {$in_obs} {
             if {[dict exists $pin_layers $layer] && $box in [dict get $pin_layers $layer]} continue
-            if {[dict exists $fill_pieces $layer $box]} continue
+            if {[dict exists $band_boxes $layer] && [inside_any $box [dict get $band_boxes $layer]]} continue
             lassign [dict get $obs $layer] count share
             lassign $box left bottom right top
             dict set obs $layer [list [incr count] \
