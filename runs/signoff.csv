@@ -67,3 +67,20 @@ dmap_ihp_eco,setup_slack_ns,0.088296
 dmap_ihp_eco,synth_cells,62824
 dmap_ihp_eco,timed_endpoints,27619
 dmap_ihp_eco,wire_length_um,2.61494e+06
+dmap_ihp_fill,bench_cycles_per_symbol_16apsk,2
+dmap_ihp_fill,bench_cycles_per_symbol_32apsk,4
+dmap_ihp_fill,bench_latency_cycles_16apsk,22
+dmap_ihp_fill,bench_latency_cycles_32apsk,24
+dmap_ihp_fill,cell_area_um2,1.03469e+06
+dmap_ihp_fill,core_area_um2,1.41024e+06
+dmap_ihp_fill,die_area_um2,1.49659e+06
+dmap_ihp_fill,excepted_endpoints,15540
+dmap_ihp_fill,exceptions,17
+dmap_ihp_fill,hold_slack_ns,0.031141
+dmap_ihp_fill,max_delays_ns,65.464
+dmap_ihp_fill,period_ns,5.464
+dmap_ihp_fill,power_mw,107.315
+dmap_ihp_fill,setup_slack_ns,0.088296
+dmap_ihp_fill,synth_cells,62824
+dmap_ihp_fill,timed_endpoints,27619
+dmap_ihp_fill,wire_length_um,2.61494e+06
