@@ -271,3 +271,65 @@ Table 8 gives the result of each test or run of Table 7.
           register writes never drew 0x018; only registers and apb_fast wrote
           there
    =====  ======================================================================  ========================================
+
+Release 1.2 review
+==================
+
+The plan of the release 1.2 fill (plan, section 10) was reviewed against the specification, the
+released design and the plan, across ordinary operation, limits and mode changes, and budgets. The
+TopMetal density was found reachable with about two columns of 10 um pieces beside each strap pair,
+and 10 um pieces never run side by side for 50 um, so the spacing rule for wide TopMetal2 holds for
+them. Table 9 lists the findings in the same form as Table 1.
+
+.. table:: Table 9. Findings of the release 1.2 review.
+
+   =====  ============================================  =========  ======================================  ============================================
+   Item   Failing case                                  Severity   Fix                                     Covered by
+   =====  ============================================  =========  ======================================  ============================================
+   F1     The frozen comparison reads the DEF's fill    medium     The goal is one rerouted net at most,   The frozen check and goals of the
+          as one net named fill, which release 1.1                 with that reason; the fill stage        dmap_ihp_fill sign-off; the fill stage's
+          lacks, so a goal of no rerouted net can                  compares every net's wires and vias     comparison of every net, cell and pin.
+          never pass.                                              with release 1.1's.
+   F2     The flow's Metal1 piece (2 x 5 um, 1 um from  high       A Metal1 pattern of the project's own:  The density check of the dmap_ihp_fill
+          other metal) fits in no row, whose rails                 pieces up to 2.5 um tall, 0.42 um from  sign-off; the expected figure in the plan
+          leave 3.34 um; the ring alone takes Metal1               the rails, in filler cells 1 um from    against the measured one in runs/fill.rst.
+          from 31.4% to about 34.3%, under 35%.                    every transistor, and packed pieces in
+                                                                   the ring.
+   F3     The setup slack (+0.088 ns) absorbs about 8%  medium     A capacitance budget per class of net;  Setup and hold in both modes at the slow
+          more capacitance, and fill above and below               the nets of the worst paths keep 1 um   and fast corners of the dmap_ihp_fill
+          a wire adds capacitance that a keep-out on               on their own layer and those beside     sign-off and of make check_timing; the
+          its own layer does not limit.                            it; the first fill run timed with the   before-and-after tables of runs/fill.rst.
+                                                                   router's extraction.
+   F4     A chip route at minimum spacing from an       medium     The abstract obstructs the TopMetal     The layout check of the filled layout and
+          obstruction drawn at the fill's edge breaks              bands grown by 1.36 and 1.0 um; Metal1  its two lef_cases.
+          TM1Fil.c or TM2Fil.c, and fill at the die                to Metal5 fill keeps 0.42 um inside
+          edge is under the fill spaces of a chip                  the die and from the pin openings.
+          wire or an abutted copy.
+   F5     Activ at 36.6% is 1.6 points over its         low        Activ fill in the ring, in the GDS      The density check of the dmap_ihp_fill
+          minimum, under the plan's 3-point margin.                alone, in the top cell, outside every   sign-off (AFil.g, AFil.g2).
+                                                                   cell outline.
+   =====  ============================================  =========  ======================================  ============================================
+
+Table 10 gives the result of each test or run of Table 9.
+
+.. table:: Table 10. Results of the release 1.2 review.
+
+   =====  ======================================================================  ========================================
+   Item   Result                                                                  Run
+   =====  ======================================================================  ========================================
+   F1     Frozen check passes with 0 cells added, removed, moved or resized and   sign-off --record, 197ec21; fill stage
+          1 net rerouted (the fill); the fill stage found all 194,081 nets,
+          cells and pins of release 1.1 unchanged
+   F2     Metal1 46.79% at sign-off (expected 46.8%), from 27,966 pieces in the   sign-off --record, 197ec21
+          rows and the ring; no Metal1 window under its minimum
+   F3     Sign-off reads no fill and gives release 1.1's +0.088 ns and +0.031     sign-off --record and check_timing,
+          ns; with the fill's capacitance check_timing gives +0.057 ns setup at   197ec21; runs/fill.rst, section 4
+          slow and +0.058 ns hold at fast in both modes; kept nets +0.48%, clock
+          nets +8.0%, other nets +3.9%. The extraction item stands in
+          signoff/pending
+   F4     The layout check passes its fill lines (no piece closer than 0.42 um    own_checks and lef_cases, 197ec21
+          to the die edge or an opening, no TopMetal piece outside the grown
+          bands) and fails on the shrunk band and on the widened opening
+   F5     Activ 40.92% at sign-off from 3,129 pieces in the ring; drc 0 once the  sign-off --record, 197ec21;
+          first run's AFil.c and AFil.d markers were cleared                      runs/fill.rst, section 1
+   =====  ======================================================================  ========================================

@@ -399,3 +399,51 @@ Table 12 gives the model check of the release 1.1 views, on the ECO layouts of t
    dmap_ihp_eco    typ     5.7 ps              30 ps      2071.7 ps   pass
    dmap_ihp_eco    fast    4.8 ps              30 ps      3196.1 ps   pass
    ==============  ======  ==================  =========  ==========  ======
+
+12 Release 1.2
+==============
+
+Release 1.2 is release 1.1 of dmap_ihp with density fill, so that the macro meets the kit's density
+rules by itself (plan, section 10). Every cell, wire, pin and the die of release 1.1 are kept, so a
+chip floorplanned with release 1.1 takes release 1.2 in its place. Its views are built by
+``make views FILL=1 LEVEL=dmap_ihp`` into ``build/dmap_ihp_fill/views/`` and committed in
+``views/dmap_ihp_fill/`` under the same file and cell names. The Liberty views are timed with the
+fill's capacitance (runs/fill.rst, section 2). dmap_asap7 has no release 1.2.
+
+The fill is floating metal on Metal1 to Metal5, TopMetal1 and TopMetal2, and Activ in the ring
+between core and die. Metal1 to Metal5 stay closed in the abstract as before, and their fill keeps
+0.42 um inside the die and from the pin openings, so a chip wire at minimum spacing and the fill of
+an abutted copy keep the kit's fill spaces. On TopMetal1 and TopMetal2 the fill lies in bands beside
+the supply strap pairs, which the abstract obstructs, grown beyond the fill by 1.36 um on TopMetal1
+and 1.0 um on TopMetal2. A chip route that keeps the layer's minimum spacing from an obstruction
+then keeps the kit's 3.0 um from the fill. Table 13 gives the channels left open between the bands.
+
+.. table:: Table 13. TopMetal channels over dmap_ihp release 1.2.
+
+   ==========  ==============  ================  ==================  ==================
+   Layer       Strap pairs     Band beside each  Obstruction, each   Open channel
+                               pair, each side   side of a pair      between pairs
+   ==========  ==============  ================  ==================  ==================
+   TopMetal1   17, vertical    19 um at 3 um     from 1.64 to        21.68 um
+                               from the strap    23.36 um
+   TopMetal2   14, horizontal  23 um at 3 um     from 2.0 to 27.0    14.4 um
+                               from the strap    um
+   ==========  ==============  ================  ==================  ==================
+
+The chip's own fill must not be drawn over the macro on any layer. The macro's fill meets every
+density rule over the die with at least 3 points to spare (runs/fill.rst, Table 2), so a density
+window of the chip that overlaps the macro is judged with the macro's fill in it. Fill added over
+the macro would change the parasitics that the macro was signed off with, and on Metal1 to Metal5 it
+would also enter the closed layers. Chip routes may use the TopMetal channels as with release 1.1.
+
+Table 14 gives the model check of the release 1.2 views, on the filled layout of the release notes.
+
+.. table:: Table 14. Model check of the release 1.2 views.
+
+   ==============  ======  ==================  =========  ==========  ======
+   Level           Corner  Largest difference  Tolerance  clk margin  Result
+   ==============  ======  ==================  =========  ==========  ======
+   dmap_ihp_fill   slow    7.2 ps              30 ps      57.0 ps     pass
+   dmap_ihp_fill   typ     5.8 ps              30 ps      2054.0 ps   pass
+   dmap_ihp_fill   fast    4.8 ps              30 ps      3186.1 ps   pass
+   ==============  ======  ==================  =========  ==========  ======

@@ -400,3 +400,145 @@ The ECO has its own sign-off configuration for each level (dmap_asap7_eco, dmap_
 release 1.0 limits, the patched copy as its design, and a frozen comparison with the release 1.0
 final DEF that keeps ports, pins, pin order, outline and placement. Its goals bound the cells
 added, removed, moved and resized and the nets rerouted, from Table 9.
+
+10 Release 1.2: density fill of dmap_ihp
+========================================
+
+10.1 Change
+-----------
+
+The satellite demodulator's DRC allows no waiver, and the kit's density rules judge the macro's
+area with the rest of the chip. The abstract closes Metal1 to Metal5 over the die, so the chip's
+fill cannot reach it there, and fill added by the chip after sign-off would change the parasitics
+that the timing was signed off with. Release 1.2 therefore gives dmap_ihp its own fill and signs
+off its timing with the fill in place. The logic, netlist, clock tree, placement, pins and
+outline of release 1.1 stay as they are. dmap_asap7 is not changed, since the ASAP7 kit has no
+density rules.
+
+Table 10 gives the density of the unfilled layout, as merged shape area over the die area
+(1367.75 x 1094.2 um, 1,496,592 um2) of the release 1.1 GDS, against the kit's rules. The target
+of each layer is its minimum plus 3 points, over the whole die and in every 800 um window.
+
+.. table:: Table 10. Density of the unfilled dmap_ihp and the targets.
+
+   ==========  ========  ==============  =================  ========================
+   Layer       Unfilled  Kit, whole die  Kit, any window    Target, die / window
+   ==========  ========  ==============  =================  ========================
+   Activ       36.6%     35 to 55%       25 to 65%          38% / 28%
+   GatPoly     18.9%     15% at least    \-                 no fill needed
+   Metal1      31.4%     35 to 60%       25 to 75%          38% / 28%
+   Metal2      9.5%      35 to 60%       25 to 75%          38% / 28%
+   Metal3      11.9%     35 to 60%       25 to 75%          38% / 28%
+   Metal4      9.0%      35 to 60%       25 to 75%          38% / 28%
+   Metal5      7.3%      35 to 60%       25 to 75%          38% / 28%
+   TopMetal1   5.6%      25 to 70%       \-                 28%
+   TopMetal2   5.5%      25 to 70%       \-                 28%
+   ==========  ========  ==============  =================  ========================
+
+10.2 Fill pattern
+-----------------
+
+Fill is floating metal drawn to the kit's filler rules: pieces 1 to 5 um wide on Metal1 to Metal5,
+0.42 um apart and at least 0.42 um from drawn metal, and 5 to 10 um wide on TopMetal1 and
+TopMetal2, 3 um apart and 3 um from drawn metal. Each layer is cut into tiles of the largest piece
+with the piece spacing between them, and a piece is the free area of its tile, less any part
+narrower than the smallest width. That filter works along x and y, so it can leave a diagonal neck
+under the minimum width, or two parts of a tile closer than the piece spacing. The smaller half of
+such pieces is dropped, then any that still break either rule. Pieces of Metal1 to Metal5 keep 0.42 um inside the die edge, so
+that a chip wire at minimum spacing outside the die and the fill of an abutted copy keep the fill
+spaces, and 0.42 um from the openings that the abstract leaves around each pin.
+
+- Metal1. Between the rails of a row there are 3.34 um, so the tiles are a row high less the
+  0.42 um gap (5 x 3.36 um) and sit on the rows, and a piece is at most 2.5 um tall at 0.42 um
+  from the rails. Pieces lie only in filler cells, at least 1 um from every transistor (Activ
+  under GatPoly) of the neighbouring cells, and packed in the ring between core and die.
+- Metal2 to Metal5. Fill keeps the default 1 um from signal and clock wires where the density
+  allows it. Metal2 and Metal3 need the kit's 0.42 um and Metal4 0.6 um to reach the target
+  (section 10.3); Metal5 keeps 1 um.
+- Nets of the worst setup paths (the 200 worst endpoints of each path group at the slow corner,
+  ranked on the release 1.1 extraction) keep 1 um from fill on their own layer and on the layers
+  above and below.
+- TopMetal1 and TopMetal2. The chip may route over the macro on these layers, so fill lies only in
+  bands beside the supply strap pairs, 3 um from them, and the channels between the bands stay
+  open. A TopMetal1 band holds a 10 um and a 6 um column of pieces; TopMetal2, whose horizontal
+  straps are fewer (14 pairs against 17), two 10 um columns. No two TopMetal2 shapes wider than
+  5 um run side by side for 50 um, so the spacing rule for wide TopMetal2 holds.
+- Activ. Activ fill is drawn in the GDS alone, in the top cell, in the ring between core and die,
+  outside every cell outline, 1.1 um from the rows' gates and contacts and 1 um from their wells,
+  which reach up to 0.24 um past the core's edge. GatPoly needs none.
+
+10.3 Density
+------------
+
+Before the first fill run the free area of each metal layer was measured on the release 1.1 GDS:
+the die less the drawn metal grown by the spacing, less every part narrower than 1 um. The tiles
+lose their 0.42 um gaps, about 15% of open area, so the expected density is the unfilled density
+plus 0.85 times the free area. Table 11 gives the figures at the kit's spacing and at 1 um, and
+the density that the shape step computes from its own pieces with the keep-outs of section 10.2.
+
+.. table:: Table 11. Free area and expected density of the metal layers.
+
+   =========  ==============  ==============  ==============  ==============  =====================
+   Layer      Free at 0.42    Expected at     Free at 1 um    Expected at     Shape step, spacing
+              um              0.42 um                         1 um            used
+   =========  ==============  ==============  ==============  ==============  =====================
+   Metal1     \-              \-              \-              \-              46.8%, 0.42 um
+   Metal2     41.0%           44.4%           18.7%           25.4%           39.0%, 0.42 um
+   Metal3     38.4%           44.6%           17.7%           27.0%           39.6%, 0.42 um
+   Metal4     50.0%           51.5%           32.6%           36.7%           41.2%, 0.6 um
+   Metal5     62.7%           60.6%           46.2%           46.6%           44.5%, 1 um
+   =========  ==============  ==============  ==============  ==============  =====================
+
+At 1 um only Metal5 reaches 38%, and Metal4 falls short by 1.3 points, so Metal4 takes 0.6 um.
+The keep-outs of the worst paths cost Metal2 and Metal3 1.3 and 1.5 points. Keeping the clock nets
+out as well cost them 3.3 and 5.5 more and left both under 38% (36.5% and 34.6%), so the clock
+trees take no keep-out and their capacitance is budgeted in section 10.4.
+
+Dropping the pieces that break the width or spacing rule (section 10.2) costs Metal2 0.8 and
+Metal3 0.5 points. Metal1 reaches 38% only with the pieces in the rows, since the ring alone adds
+3 to 5 points. The TopMetal bands add about 20 points on TopMetal1 and 17 on TopMetal2 for each
+10 um column on both sides of every strap pair, and Activ gains 4.3 points from 3,129 pieces in the
+ring (about 64,000 um2 of its 86,354 um2).
+
+10.4 Timing
+-----------
+
+Fill adds coupling capacitance to the wires beside, above and below it. The setup slack at the
+slow corner was +0.088 ns in release 1.1, and the router's extraction reads 8 to 11% more
+capacitance than sign-off's, so the fill was planned by class of net before it was drawn and timed
+first with the router's extraction as an upper bound. The paths outside the kept set had at least
+0.376 ns of slack on the release 1.1 extraction (nominal), about 0.27 ns at sign-off's slow corner.
+With wires at about 40% of a 5.2 ns path, a 10% rise in capacitance costs such a path at most about
+0.2 ns. Table 12 gives the budget of each class against the router's extraction.
+
+.. table:: Table 12. Capacitance budget of the fill by class of net.
+
+   ======================================  ======  =============  ================================
+   Class                                   Nets    Budget         Router's extraction
+   ======================================  ======  =============  ================================
+   Nets of the worst paths (kept)          3,089   +1%            +0.48%
+   Clock nets                              1,287   +10%           +8.0%
+   Other signal nets                       65,806  +10% in total  +3.9% in total, median +2.0%,
+                                                                  99th percentile +16.0%
+   ======================================  ======  =============  ================================
+
+Setup at the slow corner and hold at the fast corner are then signed off again on the filled
+layout, in both modes, with the limits of dmap_ihp.
+
+10.5 Implementation
+-------------------
+
+Release 1.1 stays as built, and make still rebuilds and signs off releases 1.0 and 1.1. The fill is
+a stage of its own (flow/dmap_ihp/fill.tcl, with shared procedures in flow/lib/fill.tcl and the
+shape step in flow/lib/fill_shapes.py) on the routed release 1.1 database. It ranks the worst
+paths, writes their wires and the pin openings as keep-outs, draws the pieces from the release 1.1
+GDS, adds them to the database as fill, checks that every net's wires and vias, every special wire,
+every cell and every pin of release 1.1 is unchanged, and writes the database, DEF, netlist and
+GDS, with the Activ fill in the GDS alone.
+
+The filled layout has its own sign-off configuration, dmap_ihp_fill, with the limits of dmap_ihp
+and the kit's density rules, the patched sources of release 1.1 as its design and their synthesis
+as its netlist. Its frozen comparison with the release 1.1 final DEF keeps the ports, netlist,
+clock tree, placement, pins, pin order and outline. No cell may be added, removed, moved or
+resized, and one net may count as rerouted: the comparison reads the fill as a net named fill,
+which release 1.1 does not have.

@@ -9,12 +9,121 @@ Hasselt-DMAP: release notes
 Hasselt-DMAP is handed over as a hardened macro at two levels, dmap_asap7 on ASAP7 at 1.125 GHz and
 dmap_ihp on IHP SG13G2 at 183 MHz. Release 1.0 was built from the RTL frozen at commit cbedc71.
 Release 1.1 adds the register LLR_FORMAT by an ECO on both routed release 1.0 layouts, and leaves
-the release 1.0 sources, flow results and views as they were.
+the release 1.0 sources, flow results and views as they were. Release 1.2 adds density fill to the
+routed release 1.1 layout of dmap_ihp, and leaves releases 1.0 and 1.1 as they were.
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Change
+----------
+
+The IHP macro meets the kit's density rules by itself, with fill on Metal1 to Metal5, TopMetal1 and
+TopMetal2 in the database and Activ fill in the GDS alone (plan, section 10). No cell, wire, via or
+pin of release 1.1 changes, and the logic, ports, latency and throughput are those of release 1.1.
+The fill stage is flow/dmap_ihp/fill.tcl; runs/fill.rst records the runs. dmap_asap7 has no release
+1.2, since the ASAP7 kit has no density rules.
+
+Table 1 gives the density of each layer over the die before and after the fill, the release 1.1
+figures measured on its GDS and the release 1.2 ones from the sign-off density check, which marks no
+800 um window. Table 2 gives the size of the change, from the frozen comparison against the release
+1.1 final DEF, and the timing before and after.
+
+.. table:: Table 1. Density of dmap_ihp over the die.
+
+   ==========  ==========  ==========  ==========
+   Layer       Release     Release     Kit's
+               1.1         1.2         minimum
+   ==========  ==========  ==========  ==========
+   Activ       36.6%       40.92%      35%
+   GatPoly     18.9%       18.91%      15%
+   Metal1      31.4%       46.79%      35%
+   Metal2      9.5%        38.99%      35%
+   Metal3      11.9%       39.61%      35%
+   Metal4      9.0%        41.16%      35%
+   Metal5      7.3%        44.53%      35%
+   TopMetal1   5.6%        35.50%      25%
+   TopMetal2   5.5%        39.81%      25%
+   ==========  ==========  ==========  ==========
+
+.. table:: Table 2. Size and timing of the change.
+
+   ==========================================  ======================
+   Figure                                      dmap_ihp
+   ==========================================  ======================
+   Cells added, removed, moved, resized        0, 0, 0, 0
+   Nets rerouted (goal: 1 at most, the fill)   1
+   Setup, slow corner, sign-off, 1.1 / 1.2     +0.088 / +0.088 ns
+   Hold, fast corner, sign-off, 1.1 / 1.2      +0.031 / +0.031 ns
+   Setup, slow corner, with the fill's         +0.088 / +0.057 ns
+   capacitance (check_timing), 1.1 / 1.2
+   Hold, fast corner, with the fill's          +0.059 / +0.058 ns
+   capacitance (check_timing), 1.1 / 1.2
+   ==========================================  ======================
+
+Sign-off's extraction reads no fill, so its timing of release 1.2 is that of release 1.1. The
+project's check_timing, on the views' parasitics with the fill's capacitance added from the router's
+extraction, stands in for it, and the item stands in signoff/pending (runs/fill.rst, section 2).
+
+1.2 Content
+-----------
+
+The release 1.2 views are committed in views/dmap_ihp_fill/, beside those of releases 1.0 and 1.1,
+under the same file and cell names. Their pins and size equal release 1.1's, and the abstract adds
+the TopMetal fill bands as obstructions (integration notes, section 12). The sign-off configuration
+is signoff/dmap_ihp_fill.toml, on the patched sources of release 1.1.
+
+1.3 Sign-off
+------------
+
+Table 3 gives the sign-off runs of release 1.2, each one whole ``signoff run`` recorded in
+runs/fill.rst (section 6).
+
+.. table:: Table 3. Sign-off runs of release 1.2 and its release run.
+
+   ==============  ===============  ==================  ===============  =============  ===============
+   Configuration   Run              Commit              Verdict          Setup, slow    Hold, fast
+   ==============  ===============  ==================  ===============  =============  ===============
+   dmap_ihp_fill   --record         197ec21             SIGNOFF PASS     +0.088 ns      +0.031 ns
+   ==============  ===============  ==================  ===============  =============  ===============
+
+The record run judged the filled layout that commit 197ec21 builds. No release run of the five
+configurations from a fresh clone is recorded here yet.
+
+1.4 Open items
+--------------
+
+Table 4 lists what stays open for release 1.2, besides the open items of releases 1.1 and 1.0
+(sections 2.4 and 3.3), which stand.
+
+.. table:: Table 4. Open items of release 1.2.
+
+   ============================================  ======================================================
+   Item                                          Figure and cause
+   ============================================  ======================================================
+   Sign-off's timing of the fill                 Sign-off's extraction reads no fill, so its +0.088 ns
+                                                 setup and +0.031 ns hold are release 1.1's. The
+                                                 project's check_timing with the fill's capacitance
+                                                 stands in (+0.057 ns, +0.058 ns), and the item is in
+                                                 signoff/pending as dmap_ihp_fill_extraction.
+   Fill capacitance, router's extraction         The router's extraction reads 8 to 11% more than
+                                                 sign-off's; the fill's share is taken from it as a
+                                                 difference and added to the open extraction.
+   Clock nets beside fill                        The clock tree takes no keep-out and gains 8.0%;
+                                                 its slow-corner slew rises to 0.184 ns against the
+                                                 0.2 ns limit.
+   check_timing against sign-off                 It matches sign-off's setup on release 1.1; its hold
+                                                 leaves out the port budgets (0.059 ns against
+                                                 sign-off's 0.031 ns on release 1.1).
+   Metal2 margin                                 38.99%, 0.99 points over the plan's 38% target.
+   TopMetal1 obstruction                         The band obstructions cover 61% of TopMetal1 and 57%
+                                                 of TopMetal2, leaving 21.68 and 14.4 um channels.
+   ============================================  ======================================================
+
+2 Release 1.1
+=============
+
+2.1 Change
 ----------
 
 LLR_FORMAT at 0x018 holds NEGATE, which negates each of the five LLRs of every output word when
@@ -24,10 +133,10 @@ and scales, cleared by rst_n and kept by presetn. With NEGATE at 0 every word is
 1.0 are kept. The plan gives the logic and the ECO method (section 9). The change is made from the
 patches in eco/ and the ECO stage, flow/LEVEL/eco.tcl; runs/eco.rst records the runs.
 
-Table 1 gives what the ECO touched at each level, from the frozen comparison of the sign-off
+Table 5 gives what the ECO touched at each level, from the frozen comparison of the sign-off
 command against the release 1.0 final DEF, and the timing before and after.
 
-.. table:: Table 1. Size and timing of the change.
+.. table:: Table 5. Size and timing of the change.
 
    ==================================  ===============  ===============
    Figure                              dmap_asap7       dmap_ihp
@@ -41,7 +150,7 @@ command against the release 1.0 final DEF, and the timing before and after.
                                                         +0.031 ns
    ==================================  ===============  ===============
 
-1.2 Content
+2.2 Content
 -----------
 
 The release 1.1 views are committed in views/dmap_asap7_eco/ and views/dmap_ihp_eco/, beside those
@@ -49,13 +158,13 @@ of release 1.0, under the same file and cell names. Their pins and size equal re
 patched RTL, model, bench and cases are made by make from eco/ in build/LEVEL_eco/src/, and the
 sign-off configurations are signoff/dmap_asap7_eco.toml and signoff/dmap_ihp_eco.toml.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
-Table 2 gives the sign-off runs of release 1.1, each one whole ``signoff run``, recorded in
+Table 6 gives the sign-off runs of release 1.1, each one whole ``signoff run``, recorded in
 runs/eco.rst (sections 8 and 10). The release run signed release 1.0 off again beside release 1.1.
 
-.. table:: Table 2. Sign-off runs of release 1.1 and its release run.
+.. table:: Table 6. Sign-off runs of release 1.1 and its release run.
 
    ==============  ===============  ==================  ===============  =============  ===============
    Configuration   Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -78,30 +187,30 @@ one nearest-candidate search and the change's register lookups (both ECO stages 
 final DEFs), the layout check compares release pins on the abstract it has already read (same lines
 on all four layouts), and CI proves the patched synthesis once a level instead of twice.
 
-1.4 Open items
+2.4 Open items
 --------------
 
-Nothing is pending in signoff/pending. The open items of release 1.0 (section 2.3) stand for
-release 1.1 too; the same APB control mutants survive on the patched RTL. On dmap_asap7 the two new
-flops join the two shortest chains next to the nearest clk flops, not next to the scale registers
-of their role, because those lie in the longer chains (runs/eco.rst, section 3).
+Nothing was pending in signoff/pending at release 1.1. The open items of release 1.0 (section 3.3)
+stand for release 1.1 too; the same APB control mutants survive on the patched RTL. On dmap_asap7
+the two new flops join the two shortest chains next to the nearest clk flops, not next to the scale
+registers of their role, because those lie in the longer chains (runs/eco.rst, section 3).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 hands over both levels signed off at the specification's targets, with the model check
 of a four-instance column passing at all six corners.
 
-2.1 Content
+3.1 Content
 -----------
 
 
-Table 3 lists what release 1.0 holds and where it comes from. The committed views were generated by
-``make views`` from the layouts of fc2c6ad, which the sign-off runs of section 2.2 judged, and copied by
+Table 7 lists what release 1.0 holds and where it comes from. The committed views were generated by
+``make views`` from the layouts of fc2c6ad, which the sign-off runs of section 3.2 judged, and copied by
 ``make handoff`` (commits b73c33e and 847e63e). The sign-off command holds them equal to the views
 rebuilt from each layout (``[[rebuilt]]``), and did so in the release runs.
 
-.. table:: Table 3. Release 1.0 content.
+.. table:: Table 7. Release 1.0 content.
 
    ==================================  ==================================  ==========================
    Item                                Files                               Source
@@ -117,15 +226,15 @@ rebuilt from each layout (``[[rebuilt]]``), and did so in the release runs.
    Integration notes                   doc/integration.rst                 committed
    ==================================  ==================================  ==========================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
-Table 4 gives the sign-off runs of release 1.0. Each is one whole ``signoff run`` of a level,
+Table 8 gives the sign-off runs of release 1.0. Each is one whole ``signoff run`` of a level,
 recorded in runs/signoff.rst (sections 7 and 8) with its lines. The record runs judged the layouts
 of fc2c6ad on commit 3807990. The release runs rebuilt both levels from a fresh clone of commit
 a174654 and judged them with the release bars, under which nothing may be open.
 
-.. table:: Table 4. Sign-off runs of release 1.0.
+.. table:: Table 8. Sign-off runs of release 1.0.
 
    ==========  ===============  ==================  ===============  =============  ===============
    Level       Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -145,13 +254,13 @@ bench's register walk and presetn cut became shared tasks (the bench check passe
 levels), and the layout checks share one placement of the grid's via pads (same lines on both
 levels).
 
-2.3 Open items
+3.3 Open items
 --------------
 
-Nothing is pending in signoff/pending. Table 5 lists what stays open, each with its figure and
-cause. None of them fails a sign-off bar.
+Nothing was pending in signoff/pending at release 1.0. Table 9 lists what stays open, each with its
+figure and cause. None of them fails a sign-off bar.
 
-.. table:: Table 5. Open items.
+.. table:: Table 9. Open items.
 
    ============================================  ======================================================
    Item                                          Figure and cause

@@ -12,47 +12,50 @@ the stage does not give yet.
 
 .. table:: Table 1. Runs.
 
-   ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
-   Date        Commit   Level           Stage        WNS        TNS        Hold       Overflow  DRC  Cell area        Record
-   ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
-   2026-12-25  732a954  dmap_asap7 N8   synthesis    +8.7 ps    0          \-         \-        \-   6,435 um2        synthesis.rst
-   2026-12-25  732a954  dmap_asap7 N11  synthesis    +3.9 ps    0          \-         \-        \-   8,087 um2        synthesis.rst
-   2026-12-25  732a954  dmap_ihp N8     synthesis    +0.130 ns  0          \-         \-        \-   860,483 um2      synthesis.rst
-   2026-12-25  732a954  dmap_ihp N11    synthesis    +0.054 ns  0          \-         \-        \-   1,073,854 um2    synthesis.rst
-   2026-12-25  9329657  dmap_asap7      placement    -255 ps    \-         \-         \-        \-   \-               placement.rst
+   ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
+   Date        Commit   Level           Stage        WNS        TNS        Hold       Overflow  DRC     Cell area        Record
+   ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
+   2026-12-25  732a954  dmap_asap7 N8   synthesis    +8.7 ps    0          \-         \-        \-      6,435 um2        synthesis.rst
+   2026-12-25  732a954  dmap_asap7 N11  synthesis    +3.9 ps    0          \-         \-        \-      8,087 um2        synthesis.rst
+   2026-12-25  732a954  dmap_ihp N8     synthesis    +0.130 ns  0          \-         \-        \-      860,483 um2      synthesis.rst
+   2026-12-25  732a954  dmap_ihp N11    synthesis    +0.054 ns  0          \-         \-        \-      1,073,854 um2    synthesis.rst
+   2026-12-25  9329657  dmap_asap7      placement    -255 ps    \-         \-         \-        \-      \-               placement.rst
                                         no repair
-   2026-12-25  9329657  dmap_ihp        placement    -0.35 ns   \-         \-         \-        \-   \-               placement.rst
+   2026-12-25  9329657  dmap_ihp        placement    -0.35 ns   \-         \-         \-        \-      \-               placement.rst
                                         no repair
-   2026-12-25  9329657  dmap_asap7      placement    +10.9 ps   0          \-         \-        \-   7,248 um2        placement.rst
-   2026-12-25  9329657  dmap_ihp        placement    +0.194 ns  0          \-         \-        \-   996,606 um2      placement.rst
-   2026-12-25  991ab56  dmap_asap7      routed       +27.3 ps   0          +5.5 ps    0         0    7,442 um2        routing.rst
-   2026-12-25  991ab56  dmap_ihp        routed       +0.109 ns  0          +0.068 ns  0         0    1,027,047 um2    routing.rst
-   2026-12-25  e1e7361  dmap_asap7      sign-off     +29.3 ps   0          +4.3 ps    0         0    7,443 um2        signoff.rst
-   2026-12-25  360c106  dmap_ihp        sign-off     +0.047 ns  0          +0.068 ns  0         0    1,027,056 um2    signoff.rst
-   2026-12-25  cbedc71  dmap_asap7      synthesis    +3.1 ps    0          \-         \-        \-   6,465 um2        resets.rst
-   2026-12-25  cbedc71  dmap_ihp        synthesis    +0.113 ns  0          \-         \-        \-   861,193 um2      resets.rst
-   2026-12-25  c411271  dmap_asap7      routed       +15.8 ps   0          +3.9 ps    1 track   0    \-               resets.rst
-   2026-12-25  c411271  dmap_ihp        routed       +0.052 ns  0          +0.068 ns  1 track   0    \-               resets.rst
-   2026-12-25  05e56ec  dmap_asap7      sign-off     +20.1 ps   0          +3.5 ps    \-        0    7,437 um2        signoff.rst
-   2026-12-25  05e56ec  dmap_ihp        sign-off     +0.035 ns  0          +0.066 ns  \-        0    1,033,700 um2    signoff.rst
-   2026-12-25  eaf8e7b  dmap_ihp        grt trial    \-         \-         \-         3 tracks  \-   \-               closure.rst
+   2026-12-25  9329657  dmap_asap7      placement    +10.9 ps   0          \-         \-        \-      7,248 um2        placement.rst
+   2026-12-25  9329657  dmap_ihp        placement    +0.194 ns  0          \-         \-        \-      996,606 um2      placement.rst
+   2026-12-25  991ab56  dmap_asap7      routed       +27.3 ps   0          +5.5 ps    0         0       7,442 um2        routing.rst
+   2026-12-25  991ab56  dmap_ihp        routed       +0.109 ns  0          +0.068 ns  0         0       1,027,047 um2    routing.rst
+   2026-12-25  e1e7361  dmap_asap7      sign-off     +29.3 ps   0          +4.3 ps    0         0       7,443 um2        signoff.rst
+   2026-12-25  360c106  dmap_ihp        sign-off     +0.047 ns  0          +0.068 ns  0         0       1,027,056 um2    signoff.rst
+   2026-12-25  cbedc71  dmap_asap7      synthesis    +3.1 ps    0          \-         \-        \-      6,465 um2        resets.rst
+   2026-12-25  cbedc71  dmap_ihp        synthesis    +0.113 ns  0          \-         \-        \-      861,193 um2      resets.rst
+   2026-12-25  c411271  dmap_asap7      routed       +15.8 ps   0          +3.9 ps    1 track   0       \-               resets.rst
+   2026-12-25  c411271  dmap_ihp        routed       +0.052 ns  0          +0.068 ns  1 track   0       \-               resets.rst
+   2026-12-25  05e56ec  dmap_asap7      sign-off     +20.1 ps   0          +3.5 ps    \-        0       7,437 um2        signoff.rst
+   2026-12-25  05e56ec  dmap_ihp        sign-off     +0.035 ns  0          +0.066 ns  \-        0       1,033,700 um2    signoff.rst
+   2026-12-25  eaf8e7b  dmap_ihp        grt trial    \-         \-         \-         3 tracks  \-      \-               closure.rst
                                         stopped
-   2026-12-25  cf61297  dmap_ihp        grt trial    \-         \-         \-         1 track   \-   \-               closure.rst
+   2026-12-25  cf61297  dmap_ihp        grt trial    \-         \-         \-         1 track   \-      \-               closure.rst
                                         stopped
-   2026-12-25  fc2c6ad  dmap_asap7      routed       +17.1 ps   0          +5.2 ps    0         0    \-               closure.rst
-   2026-12-25  fc2c6ad  dmap_ihp        routed       +0.177 ns  0          +0.066 ns  0         0    \-               closure.rst
-   2026-12-25  3807990  dmap_asap7      sign-off     +22.0 ps   0          +4.0 ps    \-        0    7,456 um2        signoff.rst
-   2026-12-25  3807990  dmap_ihp        sign-off     +0.088 ns  0          +0.031 ns  \-        0    1,034,235 um2    signoff.rst
-   2026-12-25  \-       dmap_asap7 ECO  trial        -181.9 ps  -6,651 ps  -3.9 ps    \-        0    \-               eco.rst
+   2026-12-25  fc2c6ad  dmap_asap7      routed       +17.1 ps   0          +5.2 ps    0         0       \-               closure.rst
+   2026-12-25  fc2c6ad  dmap_ihp        routed       +0.177 ns  0          +0.066 ns  0         0       \-               closure.rst
+   2026-12-25  3807990  dmap_asap7      sign-off     +22.0 ps   0          +4.0 ps    \-        0       7,456 um2        signoff.rst
+   2026-12-25  3807990  dmap_ihp        sign-off     +0.088 ns  0          +0.031 ns  \-        0       1,034,235 um2    signoff.rst
+   2026-12-25  \-       dmap_asap7 ECO  trial        -181.9 ps  -6,651 ps  -3.9 ps    \-        0       \-               eco.rst
                                         stopped
-   2026-12-25  \-       dmap_asap7 ECO  equiv trial  \-         \-         \-         \-        \-   \-               eco.rst
+   2026-12-25  \-       dmap_asap7 ECO  equiv trial  \-         \-         \-         \-        \-      \-               eco.rst
                                         failed
-   2026-12-25  9c98ce5  dmap_asap7 ECO  sign-off     +22.0 ps   0          +4.0 ps    \-        0    \-               eco.rst
+   2026-12-25  9c98ce5  dmap_asap7 ECO  sign-off     +22.0 ps   0          +4.0 ps    \-        0       \-               eco.rst
                                         slew failed
-   2026-12-25  2f18c4e  dmap_asap7 ECO  sign-off     +22.0 ps   0          +4.0 ps    \-        0    7,459 um2        eco.rst
-   2026-12-25  2f18c4e  dmap_ihp ECO    sign-off     +0.088 ns  0          +0.031 ns  \-        0    1,034,690 um2    eco.rst
-   2026-12-25  6a3eef5  all four        release      as above   0          as above   \-        0    as above         eco.rst
-   ==========  =======  ==============  ===========  =========  =========  =========  ========  ===  ===============  ====================
+   2026-12-25  2f18c4e  dmap_asap7 ECO  sign-off     +22.0 ps   0          +4.0 ps    \-        0       7,459 um2        eco.rst
+   2026-12-25  2f18c4e  dmap_ihp ECO    sign-off     +0.088 ns  0          +0.031 ns  \-        0       1,034,690 um2    eco.rst
+   2026-12-25  6a3eef5  all four        release      as above   0          as above   \-        0       as above         eco.rst
+   2026-12-26  401467a  dmap_ihp fill   fill stage   +0.141 ns  0          +0.064 ns  \-        \-      \-               fill.rst
+   2026-12-26  401467a  dmap_ihp fill   sign-off     +0.088 ns  0          +0.031 ns  \-        12,522  1,034,690 um2    fill.rst
+   2026-12-26  197ec21  dmap_ihp fill   sign-off     +0.088 ns  0          +0.031 ns  \-        0       1,034,690 um2    fill.rst
+   ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
 runs/synthesis.rst gives the slack of the netlists as written too. Routed
@@ -61,4 +64,6 @@ global router's last figure, and detailed routing ended with no violation.
 From fc2c6ad on it is the total of the final congestion report of the full
 route after repair; the rows before read the last intermediate line of the
 first route (runs/closure.rst, section 6). The ECO rows are release 1.1;
-the first two ran before the stage was first committed.
+the first two ran before the stage was first committed. The fill rows are
+release 1.2: the fill stage's slack is from the router's extraction with the
+fill, and sign-off's does not read the fill (runs/fill.rst, section 2).
