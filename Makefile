@@ -146,6 +146,11 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
 # release 1.1 sources; 'make ci' runs both levels side by side.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
+# The filled layout is built only by make signoff; CI checks its
+# configuration and design. A comma inside $(if) would split it, hence the
+# variable.
+FILL_CI_CHECKS = lock,design
+
 .PHONY: ci ci-level ci-eco ci-dmap_asap7 ci-dmap_ihp
 
 ci:
@@ -159,7 +164,7 @@ ci-level:
 	$(MAKE) place equiv check_floorplan check_reset_paths
 	signoff run signoff/$(LEVEL).toml -j 4 --early $(BUILD)/$(LEVEL)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
 	$(MAKE) ECO=1 ci-eco
-	$(if $(filter $(LEVEL),$(FILL_LEVELS)),signoff run signoff/$(LEVEL)_fill.toml -j 4 --only lock,design \
+	$(if $(filter $(LEVEL),$(FILL_LEVELS)),signoff run signoff/$(LEVEL)_fill.toml -j 4 --only $(FILL_CI_CHECKS) \
 	    --out $(BUILD)/signoff/$(LEVEL)_fill.design)
 
 # Release 1.0 is routed and the ECO stage runs on it. The equivalence check
