@@ -85,10 +85,23 @@ runs/fill.rst (section 6).
    Configuration   Run              Commit              Verdict          Setup, slow    Hold, fast
    ==============  ===============  ==================  ===============  =============  ===============
    dmap_ihp_fill   --record         197ec21             SIGNOFF PASS     +0.088 ns      +0.031 ns
+   dmap_asap7      --release        197ec21             SIGNOFF PASS     +22.0 ps       +4.0 ps
+   dmap_asap7_eco  --release        197ec21             SIGNOFF PASS     +22.0 ps       +4.0 ps
+   dmap_ihp        --release        197ec21             SIGNOFF PASS     +0.088 ns      +0.031 ns
+   dmap_ihp_eco    --release        197ec21             SIGNOFF PASS     +0.088 ns      +0.031 ns
+   dmap_ihp_fill   --release        197ec21             SIGNOFF PASS     +0.088 ns      +0.031 ns
    ==============  ===============  ==================  ===============  =============  ===============
 
-The record run judged the filled layout that commit 197ec21 builds. No release run of the five
-configurations from a fresh clone is recorded here yet.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 197ec21 with
+an empty build folder and eight threads, rebuilt releases 1.0, 1.1 and 1.2 to GDS, built the views,
+ran the five configurations, every own check (check_timing of the filled layout among them), the
+ECO guards and the model checks, and passed in 96 min 7 s of wall time. Each configuration passed
+with the lock and the record compared; the only pending row is the project's own extraction item,
+which the sign-off command does not judge. Its five final DEF files were equal byte for byte to
+those of the record runs (sha256 ce1af379, 0a93553d, b0a2fb5d, d6bbf56a and, for the filled layout,
+ca275b2f), and check_timing and the model check gave the figures of Table 2 and the integration
+notes. The commits after 197ec21 change documents and the CI recipe, which had split the release
+1.2 CI checks at their comma; CI passed on the mended recipe (a04bac6) in 16 min 53 s.
 
 1.4 Open items
 --------------

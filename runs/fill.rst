@@ -222,3 +222,9 @@ clock check, the layout check with its fill lines and lef_cases,
 check_timing, and the model check at the three IHP corners (7.2, 5.8 and
 4.8 ps, clk margin 57.0 ps at slow).
 
+The release run of commit 197ec21 (``make signoff SIGNOFF_FLAGS=--release``
+from a fresh clone, 96 min 7 s) gave SIGNOFF PASS on all five
+configurations with the lock and record compared, every own check passing,
+and the filled layout's final DEF equal to the record run's (sha256
+ca275b2f).
+

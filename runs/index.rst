@@ -55,6 +55,7 @@ the stage does not give yet.
    2026-12-26  401467a  dmap_ihp fill   fill stage   +0.141 ns  0          +0.064 ns  \-        \-      \-               fill.rst
    2026-12-26  401467a  dmap_ihp fill   sign-off     +0.088 ns  0          +0.031 ns  \-        12,522  1,034,690 um2    fill.rst
    2026-12-26  197ec21  dmap_ihp fill   sign-off     +0.088 ns  0          +0.031 ns  \-        0       1,034,690 um2    fill.rst
+   2026-12-26  197ec21  all five        release      as above   0          as above   \-        0       as above         fill.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
