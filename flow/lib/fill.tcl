@@ -2,25 +2,33 @@
 # fill.tcl    Density fill on a routed database
 # ----------------------------------------------------------------------------
 
-# Wires and vias of a net, as one line of text
-proc fill_wire_text {net} {
+# A wire shape or special wire box as text: its via's name or its layer's,
+# and its box. The block via comes by a method that differs between the two.
+proc fill_shape_text {shape block_via} {
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape $block_via] }
+        set name [$via getName]
+    } else {
+        set name [[$shape getTechLayer] getName]
+    }
+    return "$name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+}
+
+# Wires of a net as text, one a shape, with its vias unless told otherwise
+proc fill_wire_shapes {net {vias 1}} {
     set wire [$net getWire]
-    if {$wire eq "NULL"} { return "" }
+    if {$wire eq "NULL"} { return {} }
     set shapes {}
     set shape [odb::dbShape]
     set walk [odb::dbWireShapeItr]
     $walk begin $wire
     while {[$walk next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            set name [$via getName]
-        } else {
-            set name [[$shape getTechLayer] getName]
+        if {$vias || ![$shape isVia]} {
+            lappend shapes [fill_shape_text $shape getVia]
         }
-        lappend shapes "$name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
     }
-    join $shapes ,
+    return $shapes
 }
 
 # Every net's wires, every special wire, every cell's place and every pin
@@ -29,17 +37,10 @@ proc fill_snapshot {} {
     set block [ord::get_db_block]
     set snapshot {}
     foreach net [$block getNets] {
-        set text [fill_wire_text $net]
+        set text [join [fill_wire_shapes $net] ,]
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                if {[$box isVia]} {
-                    set via [$box getTechVia]
-                    if {$via eq "NULL"} { set via [$box getBlockVia] }
-                    set name [$via getName]
-                } else {
-                    set name [[$box getTechLayer] getName]
-                }
-                append text ";$name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+                append text ";[fill_shape_text $box getBlockVia]"
             }
         }
         dict set snapshot net:[$net getName] $text
@@ -98,15 +99,9 @@ proc fill_critical_nets {count} {
 proc fill_write_keepouts {file nets} {
     set block [ord::get_db_block]
     set out [open $file w]
-    set shape [odb::dbShape]
     foreach net $nets {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set walk [odb::dbWireShapeItr]
-        $walk begin $wire
-        while {[$walk next $shape]} {
-            if {[$shape isVia]} continue
-            puts $out "critical [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        foreach text [fill_wire_shapes $net 0] {
+            puts $out "critical $text"
         }
     }
     foreach bterm [$block getBTerms] {
