@@ -128,7 +128,7 @@ def tiles(box, width, height, gap_x, gap_y, origin_x, origin_y):
     return grid & kdb.Region(box)
 
 
-def pieces_in(free, grid, minimum):
+def pieces_in(free, grid, minimum, gap):
     """Rectangles of the free area in each tile, none narrower than the
     minimum width. The rectangles of one tile touch and form one piece."""
     shapes = (free & grid).sized(-minimum // 2).sized(minimum // 2) & free & grid
@@ -169,7 +169,7 @@ def blocked_by_critical(layer):
     return blocked
 
 
-def strap_bands(drawn, layer, spacing, gap):
+def strap_bands(drawn, layer, spacing):
     """Bands of a given width beside each pair of straps, on both of its
     sides."""
     width, length, pair = setting("bands", layer)
@@ -189,7 +189,7 @@ def strap_bands(drawn, layer, spacing, gap):
 
 
 results = {}
-expected = {}
+merged = {}
 report = []
 
 inset = units(setting("inset")[0])
@@ -224,7 +224,7 @@ for layer in layers:
         fail(f"area {area[0]} of {layer}")
 
     if kind == "band":
-        allowed_bands = strap_bands(drawn, layer, spacing, gap)
+        allowed_bands = strap_bands(drawn, layer, spacing)
         allowed &= allowed_bands
     elif kind != "plain":
         fail(f"kind {kind} of {layer}")
@@ -248,7 +248,7 @@ for layer in layers:
     else:
         x, y = [units(value) for value in setting("origin", layer)]
         grid = tiles(die.bbox(), width, height, gap, gap, x + gap // 2, y + gap // 2)
-    boxes = pieces_in(allowed - blocked, grid, minimum)
+    boxes = pieces_in(allowed - blocked, grid, minimum, gap)
 
     results[layer] = boxes
     filled = kdb.Region()
@@ -257,7 +257,7 @@ for layer in layers:
     total = (drawn + filled).merged()
     before = 100.0 * (drawn & die).area() / die_area
     after = 100.0 * (total & die).area() / die_area
-    expected[layer] = (before, after, total)
+    merged[layer] = total
     report.append(f"{layer:10} {len(boxes):7d} pieces  {before:5.1f}% to {after:5.1f}%")
     print(report[-1], flush=True)
 
@@ -280,7 +280,7 @@ if size:
 
     for layer in layers:
         lowest = 100.0
-        total = expected[layer][2]
+        total = merged[layer]
         for x in starts(box.left, box.right):
             for y in starts(box.bottom, box.top):
                 window = kdb.Region(kdb.Box(x, y, x + size, y + size)) & die
