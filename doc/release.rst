@@ -100,8 +100,10 @@ with the lock and the record compared; the only pending row is the project's own
 which the sign-off command does not judge. Its five final DEF files were equal byte for byte to
 those of the record runs (sha256 ce1af379, 0a93553d, b0a2fb5d, d6bbf56a and, for the filled layout,
 ca275b2f), and check_timing and the model check gave the figures of Table 2 and the integration
-notes. The commits after 197ec21 change documents and the CI recipe, which had split the release
-1.2 CI checks at their comma; CI passed on the mended recipe (a04bac6) in 16 min 53 s.
+notes. The commits after 197ec21 change documents, the CI recipe, which had split the release
+1.2 CI checks at their comma (CI passed on the mended recipe, a04bac6, in 16 min 53 s), and two
+refactors of the fill procedures and the shape step that keep behaviour: the fill stage rebuilds
+to the same database, DEF and keep-outs, and its views to the committed ones.
 
 1.4 Open items
 --------------
