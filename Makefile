@@ -18,8 +18,20 @@ FLOW_HOME ?= /opt/orfs/flow
 
 FORCE:
 
-ifeq ($(filter $(LEVEL),dmap_asap7 dmap_ihp),)
-$(error LEVEL must be dmap_asap7 or dmap_ihp)
+ifeq ($(filter $(LEVEL),dmap_asap7 dmap_asap7_fast dmap_ihp),)
+$(error LEVEL must be dmap_asap7, dmap_asap7_fast or dmap_ihp)
+endif
+
+# dmap_asap7_fast is the 1.25 GHz grade of dmap_asap7: the same top and
+# release 1.1 sources, with constraints and a layout of its own, closed by an
+# ECO stage on its routed database. It selects that closed layout, and with
+# ECO= on the command line the routed one that the stage starts from.
+GRADES = dmap_asap7_fast
+GRADE  = $(filter $(LEVEL),$(GRADES))
+ifneq ($(GRADE),)
+ifeq ($(origin ECO),undefined)
+ECO = 1
+endif
 endif
 
 # ECO=1 selects release 1.1 of the level: release 1.0 changed by the ECO in
@@ -34,8 +46,17 @@ $(error FILL=1 is for dmap_ihp only)
 endif
 override ECO := 1
 endif
+ifneq ($(GRADE),)
+CONFIG  = $(LEVEL)$(if $(ECO),,_routed)
+SOURCES = $(LEVEL)
+else
 CONFIG  = $(LEVEL)$(if $(FILL),_fill,$(if $(ECO),_eco))
 SOURCES = $(LEVEL)$(if $(ECO),_eco)
+endif
+
+# Top module of the level
+TOP_dmap_asap7_fast = dmap_asap7
+TOP = $(or $(TOP_$(LEVEL)),$(LEVEL))
 
 # ----------------------------------------------------------------------------
 # Kits
@@ -59,9 +80,13 @@ IHP_LIBERTY  = $(IHP_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IHP_LEF      = $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef
 IHP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
-KIT_dmap_asap7 = ASAP7
-KIT_dmap_ihp   = IHP
-KIT            = $(KIT_$(LEVEL))
+KIT_dmap_asap7      = ASAP7
+KIT_dmap_asap7_fast = ASAP7
+KIT_dmap_ihp        = IHP
+KIT                 = $(KIT_$(LEVEL))
+KIT_NAME_ASAP7      = asap7
+KIT_NAME_IHP        = ihp
+KIT_NAME            = $(KIT_NAME_$(KIT))
 KIT_LIBERTY    = $($(KIT)_LIBERTY)
 KIT_LEF        = $($(KIT)_LEF)
 KIT_DONT_USE   = $($(KIT)_DONT_USE)
@@ -71,14 +96,21 @@ KIT_DONT_USE   = $($(KIT)_DONT_USE)
 # ----------------------------------------------------------------------------
 
 # Every rtl/*.sv, the package first, with the clock gate of this level's kit
-GATE_asap7  = rtl/dmap_clock_gate_ihp.sv
-GATE_ihp    = rtl/dmap_clock_gate_asap7.sv
-PACKAGE     = rtl/dmap_tables_pkg.sv
-RTL_FILES   = $(PACKAGE) $(filter-out $(PACKAGE) $(GATE_$(LEVEL:dmap_%=%)),$(sort $(wildcard rtl/*.sv)))
+OTHER_GATE_ASAP7 = rtl/dmap_clock_gate_ihp.sv
+OTHER_GATE_IHP   = rtl/dmap_clock_gate_asap7.sv
+PACKAGE          = rtl/dmap_tables_pkg.sv
+RTL_FILES        = $(PACKAGE) $(filter-out $(PACKAGE) $(OTHER_GATE_$(KIT)),$(sort $(wildcard rtl/*.sv)))
 
-# The flow's constraints leave scan_en and test_mode free
+# The flow's constraints leave scan_en and test_mode free. The files are
+# named in full, since one level's name begins another's.
 FLOW_SDC    = constraints/$(LEVEL).sdc
-SDC_FILES   = $(wildcard constraints/$(LEVEL)*.sdc)
+SDC_FILES   = $(addprefix constraints/$(LEVEL),.sdc _func.sdc _shift.sdc)
+
+# Clock periods of the four-state check, in ns
+XCHECK_PERIODS_dmap_asap7      = clk=0.8888,pclk=10.0
+XCHECK_PERIODS_dmap_asap7_fast = clk=0.8,pclk=10.0
+XCHECK_PERIODS_dmap_ihp        = clk=5.464,pclk=20.0
+XCHECK_PERIODS                 = $(XCHECK_PERIODS_$(LEVEL))
 
 SYNTH_DIR   = $(BUILD)/$(SOURCES)/$(if $(filter 8,$(UNITS)),synth,synth_n$(UNITS))
 
@@ -87,6 +119,7 @@ include tools/tools.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/fill.mk
+include flow/grade.mk
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -123,7 +156,7 @@ $(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha256
 
 # The last netlist of the flow, proved against the RTL with scan_en at 0 and
 # without the scan outputs. The layout include may name a later one.
-EQUIV_NETLIST ?= $(BUILD)/$(LEVEL)/3_place.v
+EQUIV_NETLIST ?= $(BUILD)/$(CONFIG)/3_place.v
 EQUIV_DIR      = $(BUILD)/$(CONFIG)/equiv
 EQUIV_HINTS    = $(SYNTH_DIR)/stages
 EQUIV_INPUTS   = $(RTL_FILES) $(KIT_LIBERTY) $(EQUIV_NETLIST) $(SYNTH_DIR)/netlist.v \
@@ -143,7 +176,7 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
 
 # Bench, flow through placement, equivalence, early sign-off, floorplan check
 # and reset paths of one level, then the bench and the equivalence of its
-# release 1.1 sources; 'make ci' runs both levels side by side.
+# release 1.1 sources; 'make ci' runs both levels and the grade side by side.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # The filled layout is built only by make signoff; CI checks its
@@ -151,13 +184,16 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # variable.
 FILL_CI_CHECKS = lock,design
 
-.PHONY: ci ci-level ci-eco ci-dmap_asap7 ci-dmap_ihp
+.PHONY: ci ci-level ci-eco ci-grade ci-dmap_asap7 ci-dmap_ihp ci-dmap_asap7_fast
 
 ci:
-	$(MAKE) -j2 ci-dmap_asap7 ci-dmap_ihp
+	$(MAKE) -j3 ci-dmap_asap7 ci-dmap_ihp ci-dmap_asap7_fast
 
 ci-dmap_asap7 ci-dmap_ihp:
-	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=7 ci-level 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
+	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=6 ci-level 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
+
+ci-dmap_asap7_fast:
+	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=3 ci-grade 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
 
 ci-level:
 	signoff run signoff/$(LEVEL).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
@@ -166,6 +202,15 @@ ci-level:
 	$(MAKE) ECO=1 ci-eco
 	$(if $(filter $(LEVEL),$(FILL_LEVELS)),signoff run signoff/$(LEVEL)_fill.toml -j 4 --only $(FILL_CI_CHECKS) \
 	    --out $(BUILD)/signoff/$(LEVEL)_fill.design)
+
+# The grade shares the bench and the sources of release 1.1, so its
+# configuration and design are checked, and its flow runs through placement.
+GRADE_CI_CHECKS = lock,design
+
+ci-grade: eco_sources
+	signoff run signoff/$(LEVEL).toml -j 3 --only $(GRADE_CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).design
+	$(MAKE) ECO= place equiv check_floorplan
+	signoff run signoff/$(LEVEL).toml -j 3 --early $(BUILD)/$(LEVEL)_routed/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
 
 # Release 1.0 is routed and the ECO stage runs on it. The equivalence check
 # then proves the patched copy's synthesized netlist against the patched
@@ -203,6 +248,9 @@ signoff:
 	for level in $(LEVELS); do \
 	    $(MAKE) LEVEL=$$level signoff-level || status=1; \
 	    $(MAKE) LEVEL=$$level ECO=1 signoff-level || status=1; \
+	    for grade in $(GRADES); do \
+	        if [[ $$grade == $${level}_* ]]; then $(MAKE) LEVEL=$$grade signoff-level || status=1; fi; \
+	    done; \
 	    if [[ " $(FILL_LEVELS) " == *" $$level "* ]]; then \
 	        $(MAKE) LEVEL=$$level FILL=1 signoff-level || status=1; \
 	    fi; \
@@ -214,12 +262,13 @@ SIGNOFF_FLAGS ?=
 
 # An ECO's layout does not read the patched synthesis, which sign-off
 # compares it with, so that is made here. The fill starts from the ECO's
-# layout and extraction.
-signoff-level: $(if $(FILL),fill,gds) $(if $(ECO),synth)
+# layout and extraction. A grade's ECO stage starts from its routed layout,
+# and its sign-off compares it with release 1.1's.
+signoff-level: $(if $(FILL),fill,$(if $(GRADE),grade_start eco,gds)) $(if $(ECO),synth)
 	@status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check \
-	    $(if $(FILL),check_timing,$(if $(ECO),eco_guards)) || status=1; \
+	    $(if $(FILL),check_timing,$(if $(ECO),$(if $(GRADE),,eco_guards))) || status=1; \
 	$(MAKE) check_reset_paths RESET_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
 	exit $$status

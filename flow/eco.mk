@@ -5,23 +5,27 @@
 .PHONY: eco eco_sources
 
 # The release 1.0 files stay as they are. Each ECO level patches its own
-# copy of them, so that both levels can build side by side.
-ECO_SOURCE    = $(BUILD)/$(LEVEL)_eco/src
-ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
+# copy of them, so that both levels can build side by side. A speed grade
+# takes the release 1.1 patches, then any of its own in eco/LEVEL/, and
+# builds every stage from its copy.
+ECO_SOURCE    = $(BUILD)/$(SOURCES)/src
+ECO_PATCHES   = $(sort $(wildcard eco/*.patch)) $(if $(GRADE),$(sort $(wildcard eco/$(LEVEL)/*.patch)))
 ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/cases/*.hex))
 
-ifneq ($(ECO),)
+ifneq ($(ECO)$(GRADE),)
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-EQUIV_NETLIST ?= $(BUILD)/$(CONFIG)/6_final.v
 $(SYNTH_DIR)/inputs.sha256 $(BUILD)/$(CONFIG)/equiv/inputs.sha256: $(ECO_SOURCE)/patched.txt
+endif
+ifneq ($(ECO),)
+EQUIV_NETLIST ?= $(BUILD)/$(CONFIG)/6_final.v
 endif
 
 eco_sources: $(ECO_SOURCE)/patched.txt
 
-$(BUILD)/$(LEVEL)_eco/sources.sha256: FORCE
+$(BUILD)/$(SOURCES)/sources.sha256: FORCE
 	$(call stamp,$@,$(ECO_ORIGINALS) $(ECO_PATCHES),)
 
-$(ECO_SOURCE)/patched.txt: $(BUILD)/$(LEVEL)_eco/sources.sha256
+$(ECO_SOURCE)/patched.txt: $(BUILD)/$(SOURCES)/sources.sha256
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp --parents $(ECO_ORIGINALS) $(ECO_SOURCE)/
@@ -34,7 +38,7 @@ $(ECO_SOURCE)/patched.txt: $(BUILD)/$(LEVEL)_eco/sources.sha256
 $(filter $(ECO_SOURCE)/%,$(RTL_FILES)): $(ECO_SOURCE)/patched.txt ;
 
 # The ECO stage runs on the routed release 1.0 database, which the frozen
-# flow builds first.
+# flow builds first, or on the grade's routed database.
 eco:
 	$(MAKE) LEVEL=$(LEVEL) FILL= ECO= final
 	$(MAKE) LEVEL=$(LEVEL) FILL= ECO=1 gds
@@ -42,19 +46,22 @@ eco:
 ifneq ($(ECO),)
 ifeq ($(FILL),)
 
-RELEASE_DIR = $(BUILD)/$(LEVEL)
+RELEASE_DIR = $(BUILD)/$(LEVEL)$(if $(GRADE),_routed)
+
+# A grade's ECO stage closes timing, the release's changes function.
+ECO_STAGE = $(if $(GRADE),flow/closure_eco.tcl,flow/eco.tcl)
 
 ECO_ENV = $(TREE_ENV) RELEASE_DIR=$(RELEASE_DIR)
 
 ECO_INPUTS = $(RELEASE_DIR)/6_final.odb $(LAYOUT_COMMON) flow/lib/eco.tcl \
-             flow/eco.tcl flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl
+             $(ECO_STAGE) flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl
 
 $(LAYOUT_DIR)/eco.sha256: $(RELEASE_DIR)/6_final.odb FORCE
 	$(call stamp,$@,$(ECO_INPUTS),$(LAYOUT_VERSION) $(LAYOUT_RUN) $(ECO_ENV))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/eco.sha256
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
-	$(ECO_ENV) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LAYOUT_LOGS)/6_eco.log
+	$(ECO_ENV) $(LAYOUT_RUN) $(ECO_STAGE) 2>&1 | tee $(LAYOUT_LOGS)/6_eco.log
 
 # The ECO procedures refuse a gated clock leaf and a scan hop from pclk.
 .PHONY: eco_guards

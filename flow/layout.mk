@@ -162,7 +162,7 @@ GDS_CELLS_dmap_ihp   = $(PLATFORM_dmap_ihp)/gds/sg13g2_stdcell.gds
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/def2gds.py $(GDS_EXTRA)
 	klayout -zz -r scripts/def2gds.py \
 	    -rd tech=$(GDS_TECH_$(LEVEL)) -rd lefs="$(GDS_LEF_$(LEVEL))" \
-	    -rd cells="$(GDS_CELLS_$(LEVEL))" -rd top=$(LEVEL) $(if $(GDS_EXTRA),-rd extra=$(GDS_EXTRA)) \
+	    -rd cells="$(GDS_CELLS_$(LEVEL))" -rd top=$(TOP) $(if $(GDS_EXTRA),-rd extra=$(GDS_EXTRA)) \
 	    -rd design=$< -rd out=$@ 2>&1 | tee $(LAYOUT_LOGS)/6_gds.log
 
 # ----------------------------------------------------------------------------

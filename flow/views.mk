@@ -11,9 +11,9 @@ MODEL_CHECK_DIR = $(LAYOUT_DIR)/model_check
 # Corners
 # ----------------------------------------------------------------------------
 
-VIEW_CORNERS_dmap_asap7 = SS TT FF
-VIEW_CORNERS_dmap_ihp   = slow typ fast
-VIEW_CORNERS            = $(VIEW_CORNERS_$(LEVEL))
+VIEW_CORNERS_ASAP7 = SS TT FF
+VIEW_CORNERS_IHP   = slow typ fast
+VIEW_CORNERS       = $(VIEW_CORNERS_$(KIT))
 
 # Liberty files of one corner, $(call corner_liberty,CORNER). The ASAP7
 # files are named with their dates, since FF has a second SIMPLE_RVT file
@@ -28,28 +28,29 @@ IHP_CONDITIONS_fast  = 1p32V_m40C
 IHP_CORNER_LIBERTY   = $(IHP_DIR)/lib/sg13g2_stdcell_$(1)_$(IHP_CONDITIONS_$(1)).lib
 corner_liberty       = $(call $(KIT)_CORNER_LIBERTY,$(1))
 
-VIEW_RULES_dmap_asap7 = $(PLATFORM_dmap_asap7)/rcx_patterns.rules
-VIEW_RULES_dmap_ihp   = $(PLATFORM_dmap_ihp)/IHP_rcx_patterns.rules
-VIEW_RULES            = $(VIEW_RULES_$(LEVEL))
+VIEW_RULES_ASAP7 = $(PLATFORM_dmap_asap7)/rcx_patterns.rules
+VIEW_RULES_IHP   = $(PLATFORM_dmap_ihp)/IHP_rcx_patterns.rules
+VIEW_RULES       = $(VIEW_RULES_$(KIT))
 
 # Cut resistances of the kits, in ohms
-VIEW_CUT_OHMS_dmap_asap7 = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
-VIEW_CUT_OHMS_dmap_ihp   = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+VIEW_CUT_OHMS_ASAP7 = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+VIEW_CUT_OHMS_IHP   = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+VIEW_CUT_OHMS       = $(VIEW_CUT_OHMS_$(KIT))
 
 # IHP's extraction rules are nominal. The slow and fast corners take the
 # spread of the kit's other rule sets as a capacitance factor, as sign-off
 # does. ASAP7 has one set.
-VIEW_CAP_SCALE_dmap_ihp_slow = 1.12
-VIEW_CAP_SCALE_dmap_ihp_fast = 0.88
-cap_scale = $(or $(VIEW_CAP_SCALE_$(LEVEL)_$(1)),1)
+VIEW_CAP_SCALE_IHP_slow = 1.12
+VIEW_CAP_SCALE_IHP_fast = 0.88
+cap_scale = $(or $(VIEW_CAP_SCALE_$(KIT)_$(1)),1)
 
 # The block's signal layers, closed over the whole die in the abstract
-VIEW_LEF_COVERED_dmap_asap7 = M1 M2 M3 M4 M5 M6
-VIEW_LEF_COVERED_dmap_ihp   = Metal1 Metal2 Metal3 Metal4 Metal5
+VIEW_LEF_COVERED_ASAP7 = M1 M2 M3 M4 M5 M6
+VIEW_LEF_COVERED_IHP   = Metal1 Metal2 Metal3 Metal4 Metal5
 
 # Largest difference between a port's slack timed with the views and flat
-MODEL_TOLERANCE_PS_dmap_asap7 = 5
-MODEL_TOLERANCE_PS_dmap_ihp   = 30
+MODEL_TOLERANCE_PS_ASAP7 = 5
+MODEL_TOLERANCE_PS_IHP   = 30
 
 # ----------------------------------------------------------------------------
 # Hand-off set
@@ -120,7 +121,7 @@ SPEF_ENV = RESULTS_DIR=$(LAYOUT_DIR) \
            VIEW_PARASITICS=$(VIEW_PARASITICS) \
            VIEW_LEF_FILES="$(KIT_LEF)" \
            VIEW_RULES=$(VIEW_RULES) \
-           VIEW_CUT_OHMS="$(VIEW_CUT_OHMS_$(LEVEL))"
+           VIEW_CUT_OHMS="$(VIEW_CUT_OHMS)"
 
 $(VIEWS_DIR)/stamps/extraction.sha256: $(FINAL_DEF) FORCE
 	$(call stamp,$@,$(FINAL_DEF) $(KIT_LEF) $(VIEW_RULES) flow/views_spef.tcl,$(OPENROAD_VERSION) $(SPEF_ENV))
@@ -161,7 +162,7 @@ LEF_ENV = DESIGN_NAME=$(LEVEL) \
           RESULTS_DIR=$(LAYOUT_DIR) \
           VIEWS_DIR=$(VIEWS_DIR) \
           NUM_CORES=$(THREADS) \
-          VIEW_LEF_COVERED="$(VIEW_LEF_COVERED_$(LEVEL))"
+          VIEW_LEF_COVERED="$(VIEW_LEF_COVERED_$(KIT))"
 
 $(VIEWS_DIR)/stamps/abstract.sha256: $(FINAL_ODB) FORCE
 	$(call stamp,$@,$(FINAL_ODB) flow/views_lef.tcl,$(LAYOUT_VERSION) $(LAYOUT_RUN) $(LEF_ENV))
@@ -209,13 +210,13 @@ MODEL_CHECK_RUNS = $(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK_DIR)/$(corner)
 
 $(MODEL_CHECK_DIR)/stamps/compare.sha256: $(MODEL_CHECK_RUNS) FORCE
 	$(call stamp,$@,$(MODEL_CHECK_RUNS) $(MODEL_CHECK_RUNS:_flat.txt=_views.txt) $(HANDOFF_LIBS) \
-	    $(MODEL_CHECK_DIR)/clocks.txt scripts/model_check.tcl,$(VIEW_CORNERS) $(MODEL_TOLERANCE_PS_$(LEVEL)))
+	    $(MODEL_CHECK_DIR)/clocks.txt scripts/model_check.tcl,$(VIEW_CORNERS) $(MODEL_TOLERANCE_PS_$(KIT)))
 
 # A corner also fails where a minimum period of its view exceeds the clock's
 # period, or where the view has none for a clock.
 $(MODEL_CHECK_DIR)/summary.txt: $(MODEL_CHECK_DIR)/stamps/compare.sha256
 	$(MODEL_ENV) MODEL_CHECK_STEP=compare CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(HANDOFF_DIR) \
-	    MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS_$(LEVEL)) tclsh scripts/model_check.tcl
+	    MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS_$(KIT)) tclsh scripts/model_check.tcl
 
 model_check: $(MODEL_CHECK_DIR)/summary.txt
 	@cat $<
