@@ -20,7 +20,7 @@ EQUIV_VERSION  = $(shell $(EQUIV_TOOL) --version)
 SYNTH_SCRIPT = tools/synth.tcl
 
 SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT) \
-    top      $(LEVEL) \
+    top      $(TOP) \
     units    $(UNITS) \
     sources  "$(RTL_FILES)" \
     liberty  "$(KIT_LIBERTY)" \
@@ -57,7 +57,7 @@ EQUIV_FILES = $(EQUIV_HOOK) $(EQUIV_JOB) tools/eqcheck/strip_ports.py
 
 EQUIV_RUN = $(EQUIV_HOOK) \
     --dir     $(EQUIV_DIR) \
-    --top     $(LEVEL) \
+    --top     $(TOP) \
     --units   $(UNITS) \
     --synth   $(SYNTH_DIR)/netlist.v \
     --netlist $(EQUIV_NETLIST) \
