@@ -52,26 +52,28 @@ endif
 # ----------------------------------------------------------------------------
 
 # Sign-off's extraction reads no fill, so the filled layout is also timed
-# here, at the slow and fast corners in both modes, from its views'
-# parasitics, which carry the fill. Run on release 1.1 it gives the figures
-# before the fill.
+# here, at every corner in both modes, from its views' parasitics, which
+# carry the fill. Run on release 1.1 it gives the figures before the fill.
 .PHONY: check_timing
 
-TIMING_CORNERS = slow fast
+TIMING_CORNERS = slow typ fast
 TIMING_ENV     = DESIGN_NAME=$(LEVEL) \
-                 CORNERS="$(TIMING_CORNERS)" \
                  NETLIST=$(LAYOUT_DIR)/6_final.v \
                  NUM_CORES=$(THREADS) \
                  $(foreach corner,$(TIMING_CORNERS),LIBERTY_$(corner)="$(call corner_liberty,$(corner))" \
                      SPEF_$(corner)=$(VIEWS_DIR)/$(LEVEL)_$(corner).spef)
 
+# Each mode and corner is timed in a session of its own, because the port
+# budgets count from a register that the SDC picks for the corner.
 check_timing: $(foreach corner,$(TIMING_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).spef)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for mode in $(CHECK_MODES); do \
-	    log=$(CHECK_DIR)/timing_$$mode.log; \
-	    $(TIMING_ENV) CHECK_MODE=$$mode SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
-	        $(LAYOUT_RUN) scripts/check_timing.tcl >$$log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL) |checks failed' $$log || { tail -5 $$log; status=1; }; \
+	    for corner in $(TIMING_CORNERS); do \
+	        log=$(CHECK_DIR)/timing_$${mode}_$$corner.log; \
+	        $(TIMING_ENV) CHECK_MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
+	            $(LAYOUT_RUN) scripts/check_timing.tcl >$$log 2>&1 || status=1; \
+	        grep -E '^(PASS|FAIL) |checks failed' $$log || { tail -5 $$log; status=1; }; \
+	    done; \
 	done; \
 	exit $$status
