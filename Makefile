@@ -269,6 +269,6 @@ signoff-level: $(if $(FILL),fill,$(if $(GRADE),grade_start eco,gds)) $(if $(ECO)
 	$(MAKE) views || status=1; \
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check \
-	    $(if $(FILL),check_timing,$(if $(ECO),$(if $(GRADE),,eco_guards))) || status=1; \
+	    $(if $(FILL),check_timing,$(if $(ECO),$(if $(GRADE),equiv,eco_guards))) || status=1; \
 	$(MAKE) check_reset_paths RESET_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
 	exit $$status

@@ -7,7 +7,6 @@ PLATFORM_dmap_asap7_fast  = $(PLATFORM_dmap_asap7)
 GDS_TECH_dmap_asap7_fast  = $(GDS_TECH_dmap_asap7)
 GDS_LEF_dmap_asap7_fast   = $(GDS_LEF_dmap_asap7)
 GDS_CELLS_dmap_asap7_fast = $(GDS_CELLS_dmap_asap7)
-VIEW_CUT_OHMS_dmap_asap7_fast = $(VIEW_CUT_OHMS_ASAP7)
 
 ifneq ($(GRADE),)
 
@@ -21,6 +20,9 @@ GRT_INPUTS       += flow/$(BASE_LEVEL)/route.tcl
 ROUTE_INPUTS     += flow/$(BASE_LEVEL)/route.tcl
 FINAL_INPUTS     += flow/$(BASE_LEVEL)/route.tcl
 ECO_INPUTS       += flow/$(BASE_LEVEL)/route.tcl
+
+# The layout check holds the grade's abstract to release 1.1's
+RELEASE_LEF = --release-lef views/$(BASE_LEVEL)_eco/$(TOP).lef
 
 # The stages up to the routed layout belong to ECO=
 ifneq ($(ECO),)

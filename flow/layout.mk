@@ -173,7 +173,8 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/def2gds.py $(GDS_EX
 FLOORPLAN_STAGE = $(if $(ECO),6_final,3_place)
 
 check_floorplan: $(LAYOUT_DIR)/$(FLOORPLAN_STAGE).odb
-	python3 scripts/check_floorplan.py $(LEVEL) --def $(LAYOUT_DIR)/$(FLOORPLAN_STAGE).def \
+	python3 scripts/check_floorplan.py $(LEVEL) --top $(TOP) --kit $(KIT_NAME) \
+	    --def $(LAYOUT_DIR)/$(FLOORPLAN_STAGE).def \
 	    --netlist $(SYNTH_DIR)/netlist.v --setup flow/$(LEVEL)/setup.tcl
 
 # Asynchronous reset assertion reaches only the synchronizers
@@ -181,7 +182,8 @@ RESET_NETLIST ?= $(SYNTH_DIR)/netlist.v
 
 check_reset_paths: $(RESET_NETLIST)
 	@mkdir -p $(LAYOUT_LOGS)
-	DESIGN_NAME=$(LEVEL) NETLIST=$(RESET_NETLIST) LIBERTY="$(KIT_LIBERTY)" \
+	DESIGN_NAME=$(LEVEL) DESIGN_TOP=$(TOP) DESIGN_KIT=$(KIT_NAME) \
+	    NETLIST=$(RESET_NETLIST) LIBERTY="$(KIT_LIBERTY)" \
 	    $(STA) -no_init -no_splash -exit scripts/check_reset_paths.tcl 2>&1 | tee $(LAYOUT_LOGS)/reset_paths.log; \
 	    exit $${PIPESTATUS[0]}
 
@@ -214,7 +216,7 @@ $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb ;
 # the netlist
 scan_shift: $(GATE_NETLIST)
 	@mkdir -p $(LAYOUT_LOGS)
-	python3 scripts/scan_shift.py $(LEVEL) --netlist $(GATE_NETLIST) \
+	python3 scripts/scan_shift.py $(LEVEL) --top $(TOP) --kit $(KIT_NAME) --netlist $(GATE_NETLIST) \
 	    --liberty "$(KIT_LIBERTY)" --sim "$(SIM_GATE_RUN)" \
 	    --report $(LAYOUT_REPORTS)/3_scan_chains.txt \
 	    --out $(LAYOUT_DIR)/scan_shift 2>&1 | tee $(LAYOUT_LOGS)/scan_shift.log
@@ -222,7 +224,8 @@ scan_shift: $(GATE_NETLIST)
 # Both resets from an unknown start, in the functional mode
 xcheck: $(GATE_NETLIST)
 	@mkdir -p $(LAYOUT_LOGS)
-	python3 -B scripts/xcheck.py $(LEVEL) --netlist $(GATE_NETLIST) --sim "$(SIM_GATE_RUN)" \
+	python3 -B scripts/xcheck.py $(LEVEL) --top $(TOP) --kit $(KIT_NAME) --periods $(XCHECK_PERIODS) \
+	    --netlist $(GATE_NETLIST) --sim "$(SIM_GATE_RUN)" \
 	    --out $(LAYOUT_DIR)/xcheck 2>&1 | tee $(LAYOUT_LOGS)/xcheck.log
 
 # ----------------------------------------------------------------------------
@@ -235,11 +238,13 @@ CHECK_DIR     = $(LAYOUT_DIR)/checks
 CHECK_THREADS = 4
 CHECK_MODES   = func shift
 CHECK_ENV     = DESIGN_NAME=$(LEVEL) \
+                DESIGN_TOP=$(TOP) \
+                DESIGN_KIT=$(KIT_NAME) \
                 PLATFORM_DIR=$(PLATFORM_$(LEVEL)) \
                 RESULTS_DIR=$(LAYOUT_DIR) \
                 NUM_CORES=$(CHECK_THREADS) \
                 CHECK_DIR=$(CHECK_DIR) \
-                CUT_OHMS="$(VIEW_CUT_OHMS_$(LEVEL))"
+                CUT_OHMS="$(VIEW_CUT_OHMS)"
 PYTHON_EXE   ?= python3
 
 # The checks read the final layout and its abstract as they stand, so they
@@ -257,7 +262,7 @@ own_checks:
 	    $(CHECK_ENV) CHECK_MODE=$$mode $(OPENROAD) -no_init -exit scripts/check_clock.tcl >$$log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL) |checks failed' $$log || { tail -5 $$log; status=1; }; \
 	done; \
-	$(PYTHON_EXE) scripts/check_layout.py $(LEVEL) --def $(LAYOUT_DIR)/6_final.def \
+	$(PYTHON_EXE) scripts/check_layout.py $(LEVEL) --top $(TOP) --kit $(KIT_NAME) --def $(LAYOUT_DIR)/6_final.def \
 	    --netlist $(SYNTH_DIR)/netlist.v --gds $(LAYOUT_DIR)/6_final.gds --lef $(VIEW_LEF) $(RELEASE_LEF) 2>&1 \
 	    | tee $(CHECK_DIR)/layout.log || status=1; \
 	exit $$status
@@ -265,5 +270,6 @@ own_checks:
 # Edited copies of the abstract, each of which the layout check must fail
 # with its own line
 lef_cases:
-	$(PYTHON_EXE) tests/cases/lef_cases.py $(LEVEL) --lef $(VIEW_LEF) --def $(LAYOUT_DIR)/6_final.def \
+	$(PYTHON_EXE) tests/cases/lef_cases.py $(LEVEL) --top $(TOP) --kit $(KIT_NAME) \
+	    --lef $(VIEW_LEF) --def $(LAYOUT_DIR)/6_final.def \
 	    --netlist $(SYNTH_DIR)/netlist.v --gds $(LAYOUT_DIR)/6_final.gds --out $(CHECK_DIR)/lef_cases $(RELEASE_LEF)

@@ -135,6 +135,8 @@ $(VIEW_PARASITICS): $(VIEWS_DIR)/stamps/extraction.sha256
 # ----------------------------------------------------------------------------
 
 view_env = DESIGN_NAME=$(LEVEL) \
+           DESIGN_TOP=$(TOP) \
+           DESIGN_KIT=$(KIT_NAME) \
            RESULTS_DIR=$(LAYOUT_DIR) \
            VIEWS_DIR=$(VIEWS_DIR) \
            NUM_CORES=$(THREADS) \
@@ -159,6 +161,8 @@ $(VIEWS_DIR)/$(LEVEL)_%.spef: $(VIEWS_DIR)/$(LEVEL)_%.lib ;
 # ----------------------------------------------------------------------------
 
 LEF_ENV = DESIGN_NAME=$(LEVEL) \
+          DESIGN_TOP=$(TOP) \
+          DESIGN_KIT=$(KIT_NAME) \
           RESULTS_DIR=$(LAYOUT_DIR) \
           VIEWS_DIR=$(VIEWS_DIR) \
           NUM_CORES=$(THREADS) \
@@ -179,6 +183,8 @@ $(VIEW_LEF): $(VIEWS_DIR)/stamps/abstract.sha256
 # flat from the netlist and the corner's SPEF. Any corner whose port slacks
 # differ by more than the tolerance, or that leaves a slack unread, fails.
 MODEL_ENV = DESIGN_NAME=$(LEVEL) \
+            DESIGN_TOP=$(TOP) \
+            DESIGN_KIT=$(KIT_NAME) \
             CHECK_DIR=$(MODEL_CHECK_DIR) \
             NUM_CORES=$(THREADS)
 

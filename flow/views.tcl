@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set level  $::env(DESIGN_NAME)
+set top    $::env(DESIGN_TOP)
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEWS_DIR)
 set name   ${level}_$corner
@@ -75,7 +76,7 @@ report_clock_min_period
 # Timing view
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name $name -cell_name $level $views/$name.lib.tool
+write_timing_model -library_name $name -cell_name $top $views/$name.lib.tool
 
 # The file names its generator in place of the tool's comments.
 set in  [open $views/$name.lib.tool]

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set level   $::env(DESIGN_NAME)
+set top     $::env(DESIGN_TOP)
 set views   $::env(VIEWS_DIR)
 set covered $::env(VIEW_LEF_COVERED)
 set lef     $views/$level.lef
@@ -18,6 +19,11 @@ set origin_x [$die xMin]
 set origin_y [$die yMin]
 set width    [expr {[$die xMax] - $origin_x}]
 set height   [expr {[$die yMax] - $origin_y}]
+
+# The tool names the macro after the block, which must be the top module.
+if {[$block getName] ne $top} {
+    error "the final database holds [$block getName], not $top"
+}
 
 # Microns of a length in database units, without trailing zeros
 proc microns {value} {

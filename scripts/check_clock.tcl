@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set level    $::env(DESIGN_NAME)
+set kit      $::env(DESIGN_KIT)
 set mode     $::env(CHECK_MODE)
 set platform $::env(PLATFORM_DIR)
 set def      $::env(RESULTS_DIR)/6_final.def
@@ -20,7 +21,7 @@ proc verdict {ok name text} {
 # Kits
 # ----------------------------------------------------------------------------
 
-if {$level eq "dmap_asap7"} {
+if {$kit eq "asap7"} {
     set corners   {SS TT FF}
     set unit      ps
     set insertion 350.0
@@ -40,7 +41,7 @@ if {$level eq "dmap_asap7"} {
             }
         }
     }
-} else {
+} elseif {$kit eq "ihp"} {
     set corners   {slow typ fast}
     set unit      ns
     set insertion 2.7
@@ -50,6 +51,8 @@ if {$level eq "dmap_asap7"} {
     set libraries(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     set libraries(typ)  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
     set libraries(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+} else {
+    error "unknown kit $kit, expected asap7 or ihp"
 }
 
 # ----------------------------------------------------------------------------
@@ -108,7 +111,7 @@ if {[info exists ::env(CHECK_PARASITICS)]} {
     set parasitics "extracted"
 } else {
     source $platform/setRC.tcl
-    if {$level eq "dmap_asap7"} {
+    if {$kit eq "asap7"} {
         set_wire_rc -clock -layer M5
     }
     estimate_parasitics -placement

@@ -15,8 +15,8 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 ASAP7 = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
 IHP = os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2", "lef")
 
-LEVELS = {
-    "dmap_asap7": {
+KITS = {
+    "asap7": {
         "lefs": [os.path.join(ASAP7, "asap7_tech_1x_201209.lef")]
         + [os.path.join(ASAP7, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")],
         "layers": ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"],
@@ -31,7 +31,7 @@ LEVELS = {
         "passing": r"^(BUF|HB|INV)",
         "fill": r"^(FILLER|DECAP)",
     },
-    "dmap_ihp": {
+    "ihp": {
         "lefs": [os.path.join(IHP, "sg13g2_tech.lef"), os.path.join(IHP, "sg13g2_stdcell.lef")],
         "layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"],
         "signal_top": "Metal5",
@@ -99,6 +99,7 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     design = {}
+    design["name"] = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M).group(1)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     design["units"] = units
     die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
@@ -509,19 +510,24 @@ def check_scan(design, verdict, config):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("level")
+    parser.add_argument("--top", help="top module, default the level")
+    parser.add_argument("--kit", required=True, choices=sorted(KITS))
     parser.add_argument("--def", dest="def_file", help="placed DEF, default build/LEVEL/3_place.def")
     parser.add_argument("--netlist", help="synthesized netlist, default build/LEVEL/synth/netlist.v")
     parser.add_argument("--setup", help="layout settings, default flow/LEVEL/setup.tcl")
     args = parser.parse_args()
 
-    config = LEVELS[args.level]
+    config = KITS[args.kit]
+    top = args.top or args.level
     def_file = args.def_file or os.path.join("build", args.level, "3_place.def")
     netlist = args.netlist or os.path.join("build", args.level, "synth", "netlist.v")
     setup = args.setup or os.path.join("flow", args.level, "setup.tcl")
 
     sizes = read_lef_sizes(config["lefs"])
     design = read_def(def_file)
+    if design["name"] != top:
+        raise SystemExit(f"{def_file}: design {design['name']}, not {top}")
     verdict = Verdict()
     check_outline(design, verdict, sizes, netlist if os.path.exists(netlist) else None, config["fill"])
     check_pins(design, verdict)

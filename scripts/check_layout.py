@@ -11,7 +11,7 @@ import re
 import sys
 from collections import defaultdict
 
-from check_floorplan import (LANDING_PAD, LEVELS, Verdict, check_free_layer, check_outline, check_pins,
+from check_floorplan import (KITS, LANDING_PAD, Verdict, check_free_layer, check_outline, check_pins,
                              placed_via_pads, read_def, read_lef_sizes, section, statements, unescape)
 
 SLVT_SHARE = 0.35
@@ -378,7 +378,7 @@ def edge_place(box, width, height):
     return side, (y0 + y1 if side in ("west", "east") else x0 + x1)
 
 
-def check_abstract(design, verdict, config, level, lef_path, def_path):
+def check_abstract(design, verdict, config, top, lef_path, def_path):
     """The LEF abstract against the final DEF: size, pins and the layers
     that it closes or leaves open."""
     if not os.path.exists(lef_path):
@@ -399,7 +399,7 @@ def check_abstract(design, verdict, config, level, lef_path, def_path):
         text += f", not read: {len(abstract.unread)} statements, first at line {line}: {words}"
     if def_unread:
         text += f", DEF pins not read: {def_unread[:3]}"
-    verdict(abstract.macros == [level] and not abstract.unread and not def_unread and def_pins,
+    verdict(abstract.macros == [top] and not abstract.unread and not def_unread and def_pins,
             "LEF parse", text)
 
     # Size
@@ -659,7 +659,9 @@ def check_release(design, verdict, abstract, release_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("level")
+    parser.add_argument("--top", help="top module, default the level")
+    parser.add_argument("--kit", required=True, choices=sorted(KITS))
     parser.add_argument("--def", dest="def_file", help="final DEF, default build/LEVEL/6_final.def")
     parser.add_argument("--netlist", help="synthesized netlist, default build/LEVEL/synth/netlist.v")
     parser.add_argument("--gds", help="final GDS, default build/LEVEL/6_final.gds")
@@ -668,7 +670,8 @@ def main():
     parser.add_argument("--fill", action="store_true", help="the layout carries density fill in the DEF's FILLS")
     args = parser.parse_args()
 
-    config = LEVELS[args.level]
+    config = KITS[args.kit]
+    top = args.top or args.level
     build = os.path.join("build", args.level)
     def_file = args.def_file or os.path.join(build, "6_final.def")
     netlist = args.netlist or os.path.join(build, "synth", "netlist.v")
@@ -693,8 +696,8 @@ def main():
     if config["free_layer"]:
         check_free_layer(design, verdict, config)
     else:
-        check_topmetal2(gds, args.level, verdict, len(fills[1].get("TopMetal2", [])) if fills else None)
-    abstract = check_abstract(design, verdict, config, args.level, lef, def_file)
+        check_topmetal2(gds, top, verdict, len(fills[1].get("TopMetal2", [])) if fills else None)
+    abstract = check_abstract(design, verdict, config, top, lef, def_file)
     if args.release_lef:
         check_release(design, verdict, abstract, args.release_lef)
     if fills:

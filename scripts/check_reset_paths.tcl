@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set level     $::env(DESIGN_NAME)
+set top       $::env(DESIGN_TOP)
 set netlist   $::env(NETLIST)
 set libraries $::env(LIBERTY)
 set sdc       constraints/${level}_func.sdc
@@ -26,7 +27,7 @@ foreach library $libraries {
     read_liberty $library
 }
 read_verilog $netlist
-link_design $level
+link_design $top
 read_sdc $sdc
 
 # ----------------------------------------------------------------------------

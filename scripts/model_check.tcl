@@ -6,6 +6,7 @@
 # runs in the layout tool with one corner loaded.
 set step      $::env(MODEL_CHECK_STEP)
 set level     $::env(DESIGN_NAME)
+set top       $::env(DESIGN_TOP)
 set check_dir $::env(CHECK_DIR)
 set rows      {u_row0 u_row1 u_row2 u_row3}
 
@@ -250,7 +251,7 @@ if {$step eq "prepare"} {
             set name [lindex $port 0]
             lappend connections "        .$name\([top_port $row $name]\)"
         }
-        append text "\n    $level $row (\n[join $connections ,\n]\n    );\n"
+        append text "\n    $top $row (\n[join $connections ,\n]\n    );\n"
     }
     append text "endmodule\n"
     write_text $check_dir/column.v $text

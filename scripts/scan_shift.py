@@ -21,15 +21,15 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 ASAP7_MODELS = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
 IHP_MODELS = os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2", "verilog", "sg13g2_stdcell.v")
 
-LEVELS = {
-    "dmap_asap7": {
+KITS = {
+    "asap7": {
         "shift_period": 10.0,
         "scan_flop": r"^SDFH",
         "scan_pins": ("SI", "SE", "QN"),
         "lockup": r"^DLLx",
         "lockup_pins": ("D", "Q"),
     },
-    "dmap_ihp": {
+    "ihp": {
         "shift_period": 40.0,
         "scan_flop": r"^sg13g2_sdfrbp",
         "scan_pins": ("SCD", "SCE", "Q"),
@@ -216,11 +216,11 @@ def read_netlist(path, top):
 # Chain trace
 # ----------------------------------------------------------------------------
 
-def trace_chains(instances, cells, level):
+def trace_chains(instances, cells, kit):
     """Follow each scan_in through buffers, inverters, scan flops and lockup
     latches to its scan_out. Each chain gives its flops, lockup latches and
     inversions, or the reason it could not be followed."""
-    setup = LEVELS[level]
+    setup = KITS[kit]
     scan_in_pin, enable_pin, scan_out_pin = setup["scan_pins"]
     latch_in, latch_out = setup["lockup_pins"]
 
@@ -344,10 +344,12 @@ def asap7_models(folder):
     return [path]
 
 
-def cell_models(level, folder):
-    if level == "dmap_asap7":
+def cell_models(kit, folder):
+    if kit == "asap7":
         return asap7_models(folder)
-    return [IHP_MODELS]
+    if kit == "ihp":
+        return [IHP_MODELS]
+    raise SystemExit(f"no cell models for kit {kit}")
 
 
 # ----------------------------------------------------------------------------
@@ -367,7 +369,7 @@ def make_streams(length, seed):
     return streams
 
 
-def write_bench(folder, level, ports, streams, period):
+def write_bench(folder, top, ports, streams, period):
     cycles = len(streams[0])
     with open(os.path.join(folder, "pattern.mem"), "w") as out:
         for cycle in range(cycles):
@@ -405,7 +407,7 @@ module tb;
     reg [7:0] pattern [0:{cycles - 1}];
     integer cycle;
 
-    {level} dut (
+    {top} dut (
 {("," + chr(10)).join(connections)}
     );
 
@@ -479,9 +481,9 @@ def compare(chains, streams, observed, reported):
 # Main
 # ----------------------------------------------------------------------------
 
-def simulate(folder, level, netlist, simulator):
+def simulate(folder, kit, netlist, simulator):
     """Runs the testbench tb.sv of the folder on the netlist with the kit's cell models."""
-    files = cell_models(level, folder) + [os.path.abspath(netlist), os.path.join(folder, "tb.sv")]
+    files = cell_models(kit, folder) + [os.path.abspath(netlist), os.path.join(folder, "tb.sv")]
     file_list = os.path.join(folder, "files.f")
     with open(file_list, "w") as out:
         out.write("\n".join(files) + "\n")
@@ -496,7 +498,9 @@ def simulate(folder, level, netlist, simulator):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("level")
+    parser.add_argument("--top", help="top module, default the level")
+    parser.add_argument("--kit", required=True, choices=sorted(KITS))
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True, help="Liberty files, space separated")
     parser.add_argument("--sim", required=True,
@@ -508,13 +512,13 @@ def main():
     args = parser.parse_args()
 
     started = time.time()
-    level = args.level
+    top = args.top or args.level
     folder = os.path.abspath(args.out)
     os.makedirs(folder, exist_ok=True)
 
     cells = read_liberty(args.liberty.split())
-    ports, instances = read_netlist(args.netlist, level)
-    chains = trace_chains(instances, cells, level)
+    ports, instances = read_netlist(args.netlist, top)
+    chains = trace_chains(instances, cells, args.kit)
     traced = time.time()
 
     # Chain trace
@@ -539,9 +543,9 @@ def main():
     # Simulation
     longest = max(chain["flops"] for chain in chains)
     streams = make_streams(2 * longest + EXTRA_BITS, args.seed)
-    period = args.period or LEVELS[level]["shift_period"]
-    write_bench(folder, level, ports, streams, period)
-    run = simulate(folder, level, args.netlist, args.sim)
+    period = args.period or KITS[args.kit]["shift_period"]
+    write_bench(folder, top, ports, streams, period)
+    run = simulate(folder, args.kit, args.netlist, args.sim)
     simulated = time.time()
     observed = read_observed(run.stdout)
 

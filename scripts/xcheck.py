@@ -12,14 +12,9 @@ import sys
 import time
 from collections import defaultdict
 
-from scan_shift import read_netlist, simulate
+from scan_shift import KITS, read_netlist, simulate
 
-# Functional clock periods in ns
-LEVELS = {
-    "dmap_asap7": {"clk": 0.8888, "pclk": 10.0},
-    "dmap_ihp": {"clk": 5.464, "pclk": 20.0},
-}
-
+CLOCKS = ("clk", "pclk")
 CONTROL = ("m_axis_tvalid", "pready", "pslverr")
 
 # Data and scan inputs stay unknown, to show that no control output depends
@@ -30,7 +25,21 @@ SETTLE_CYCLES = 4
 CHECK_CYCLES = 32
 
 
-def write_bench(folder, level, ports, periods):
+def read_periods(text):
+    """Clock periods in ns from clk=NS,pclk=NS."""
+    periods = {}
+    for word in text.split(","):
+        name, _, value = word.partition("=")
+        try:
+            periods[name.strip()] = float(value)
+        except ValueError:
+            raise argparse.ArgumentTypeError(f"no period in '{word}'")
+    if sorted(periods) != sorted(CLOCKS) or min(periods.values()) <= 0:
+        raise argparse.ArgumentTypeError(f"'{text}' must give {' and '.join(CLOCKS)} only, each above zero")
+    return periods
+
+
+def write_bench(folder, top, ports, periods):
     widths = defaultdict(int)
     directions = {}
     for direction, bit in ports:
@@ -84,7 +93,7 @@ module tb;
 
     reg checking = 0;
 
-    {level} dut (
+    {top} dut (
 {("," + chr(10)).join(connections)}
     );
 
@@ -120,7 +129,11 @@ endmodule
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("level")
+    parser.add_argument("--top", help="top module, default the level")
+    parser.add_argument("--kit", required=True, choices=sorted(KITS))
+    parser.add_argument("--periods", required=True, type=read_periods,
+                        help="functional clock periods in ns, as clk=NS,pclk=NS")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sim", required=True,
                         help="simulator command, completed by a file list")
@@ -128,13 +141,13 @@ def main():
     args = parser.parse_args()
 
     started = time.time()
-    level = args.level
+    top = args.top or args.level
     folder = os.path.abspath(args.out)
     os.makedirs(folder, exist_ok=True)
 
-    ports, _ = read_netlist(args.netlist, level)
-    write_bench(folder, level, ports, LEVELS[level])
-    run = simulate(folder, level, args.netlist, args.sim)
+    ports, _ = read_netlist(args.netlist, top)
+    write_bench(folder, top, ports, args.periods)
+    run = simulate(folder, args.kit, args.netlist, args.sim)
 
     # Verdict
     failed = 0

@@ -15,7 +15,7 @@ from concurrent.futures import ThreadPoolExecutor
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(REPOSITORY, "scripts"))
 
-from check_floorplan import LEVELS, Verdict  # noqa: E402
+from check_floorplan import KITS, Verdict  # noqa: E402
 
 CHECK = os.path.join(REPOSITORY, "scripts", "check_layout.py")
 WORKERS = 4
@@ -178,7 +178,9 @@ def check_name(line):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("level")
+    parser.add_argument("--top", help="top module, default the level")
+    parser.add_argument("--kit", required=True, choices=sorted(KITS))
     parser.add_argument("--lef", help="built abstract, default build/LEVEL/views/LEVEL.lef")
     parser.add_argument("--def", dest="def_file", help="final DEF, default build/LEVEL/6_final.def")
     parser.add_argument("--netlist", help="synthesized netlist, default build/LEVEL/synth/netlist.v")
@@ -193,7 +195,8 @@ def main():
     out = args.out or os.path.join(build, "checks", "lef_cases")
     inputs = ["--def", args.def_file or os.path.join(build, "6_final.def"),
               "--netlist", args.netlist or os.path.join(build, "synth", "netlist.v"),
-              "--gds", args.gds or os.path.join(build, "6_final.gds")] + ["--fill"] * args.fill
+              "--gds", args.gds or os.path.join(build, "6_final.gds"),
+              "--top", args.top or args.level, "--kit", args.kit] + ["--fill"] * args.fill
     verdict = Verdict()
     if not os.path.exists(lef):
         verdict(False, "input", f"{lef} is missing")
@@ -204,7 +207,7 @@ def main():
         text = handle.read()
     os.makedirs(out, exist_ok=True)
     runs = [("base", lef, None, [], [])]
-    for name, edit, expected, *allowed in cases(LEVELS[args.level], args.fill):
+    for name, edit, expected, *allowed in cases(KITS[args.kit], args.fill):
         path = os.path.join(out, f"{name}.lef")
         if os.path.exists(path):
             os.remove(path)
