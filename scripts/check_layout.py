@@ -629,10 +629,12 @@ def check_fill_bands(design, verdict, config, fills, abstract):
 # Main
 # ----------------------------------------------------------------------------
 
-def check_release(design, verdict, abstract, release_path):
+def check_release(design, verdict, config, abstract, release_path, obstructions):
     """The abstract's size and pins, as check_abstract read them, against
-    those of the release that it changes, which a chip built with that
-    release keeps."""
+    those of the release whose place it takes, which a chip built with that
+    release keeps, and where asked its obstructions on the routing layers.
+    Obstructions on the implant layers follow the cells' places and are not
+    compared."""
     if not os.path.exists(release_path):
         verdict(False, "release pins", f"{release_path} is missing")
         return
@@ -655,6 +657,24 @@ def check_release(design, verdict, abstract, release_path):
     else:
         text += ", all equal"
     verdict(not differences and not abstract.unread and not release.unread and release.pins, "release pins", text)
+    if not obstructions:
+        return
+
+    routing = set(config["layers"])
+    differ = []
+    compared = 0
+    for layer in sorted(routing):
+        ours = sorted(box for name, box in abstract.obstructions if name == layer)
+        theirs = sorted(box for name, box in release.obstructions if name == layer)
+        compared += len(theirs)
+        if ours != theirs:
+            differ.append(f"{layer} {len(ours)} against {len(theirs)} rectangles")
+    others = sorted({name for name, _ in abstract.obstructions + release.obstructions} - routing)
+    text = f"{compared} rectangles on the routing layers of {os.path.basename(release_path)}"
+    text += f", {len(differ)} layers differ: {differ[:4]}" if differ else ", all equal"
+    if others:
+        text += f"; implant layers {', '.join(others)} not compared"
+    verdict(not differ and compared > 0, "release obstructions", text)
 
 
 def main():
@@ -699,7 +719,8 @@ def main():
         check_topmetal2(gds, top, verdict, len(fills[1].get("TopMetal2", [])) if fills else None)
     abstract = check_abstract(design, verdict, config, top, lef, def_file)
     if args.release_lef:
-        check_release(design, verdict, abstract, args.release_lef)
+        # Fill adds obstructions to the release's abstract on purpose
+        check_release(design, verdict, config, abstract, args.release_lef, not args.fill)
     if fills:
         check_fill_read(verdict, config, fills)
         check_fill_closed(design, verdict, config, fills, abstract)

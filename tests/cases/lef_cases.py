@@ -234,6 +234,21 @@ def main():
         except ValueError as error:
             verdict(False, "case release_moved", f"not made: {error}")
 
+        # and with the obstruction of its lowest layer shrunk, where the
+        # obstructions are compared: fill adds some on purpose
+        lowest = KITS[args.kit]["layers"][0]
+        path = os.path.join(out, "release_obstruction.lef")
+        if args.fill:
+            print("case release_obstruction not run: the filled layout's obstructions are not compared")
+        else:
+            try:
+                with open(path, "w") as handle:
+                    handle.write(shrink_obs(release, lowest, 0.5))
+                runs.append(("release_obstruction", lef, rf"^FAIL  release obstructions .*{lowest} ",
+                             [], ["--release-lef", path]))
+            except ValueError as error:
+                verdict(False, "case release_obstruction", f"not made: {error}")
+
     def run(case):
         name, path, _, _, extra = case
         result = subprocess.run([sys.executable, CHECK, args.level, *inputs, "--lef", path, *extra],
