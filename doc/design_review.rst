@@ -333,3 +333,63 @@ Table 10 gives the result of each test or run of Table 9.
    F5     Activ 40.92% at sign-off from 3,129 pieces in the ring; drc 0 once the  sign-off --record, 197ec21;
           first run's AFil.c and AFil.d markers were cleared                      runs/fill.rst, section 1
    =====  ======================================================================  ========================================
+
+Release 1.3 review
+==================
+
+The plan of the 1.25 GHz grade (plan, section 11) was reviewed against the specification, the
+released design and the plan, across ordinary operation, limits and mode changes, and budgets. The
+port budgets at 0.8 ns (320 ps in, 360 ps out), the crossing and reset bounds, the port registers'
+skew bound (40 ps against 18 ps measured in release 1.1), the bench's clock period and fixed
+latency, and the IR drop at the higher clock (about 1.2% against 3%) were found sound. Table 11
+lists the findings in the same form as Table 1.
+
+.. table:: Table 11. Findings of the release 1.3 review.
+
+   =====  ============================================  ==========  ======================================  ============================================
+   Item   Failing case                                  Severity    Fix                                     Covered by
+   =====  ============================================  ==========  ======================================  ============================================
+   S1     Faster adders and multipliers across the      high        The area band is a target of the        make check_floorplan on the grade
+          datapath (23% more area for 8x8 multipliers               grade. Vt choices and the tree's skew,  (utilization and placed-fill lines), in
+          at 800 ps) take the synthesis from 6,458 um2              which keep the footprint, come before   CI too, and the utilization rows of
+          to about 7,950 um2 (75%), over the floorplan              any change of structure, which is       runs/speed_grade.rst.
+          check's 63.5%, and the placed cells to about              limited to the named worst cones; hold
+          87%, over its 80%.                                        buffers count within the 80%.
+   S2     If the locked limits kept 26.7 ps of setup    not a       The grade's locked limits set 24 ps,    The sdc and slack checks of the
+          uncertainty, an SDC with 24.0 ps would fail   fault       3% of 0.8 ns; no change to the          dmap_asap7_fast sign-off.
+          the sdc check.                                            design.
+   S3     constraints/LEVEL*.sdc takes the grade's      medium      The released levels' constraint files   make views LEVEL=dmap_asap7 with the
+          files into dmap_asap7's list, so the 1.125                are named in full; the own checks take  grade's files present; the grade's clock
+          GHz views carry the 0.8 ns SDC and each edit              their libraries and limits from the     check at its own limits; releases 1.0 to
+          of the grade restamps release 1.0; the clock              kit.                                    1.2 rebuilding to the same final DEFs.
+          check sends any other ASAP7 name down the
+          IHP branch (IHP libraries, 2.7 ns).
+   S4     On release 1.1's design description the       medium      The grade has its own design            The power, rtl, bench and equivalence
+          bench runs clk at 0.8888 ns against the                   description, clk at 0.8 ns, naming its  checks of the dmap_asap7_fast sign-off.
+          SDC's 0.8 ns, and the power check fails;                  own patched copy of the sources.
+          with a retiming patch the rtl check, bench,
+          mutants and coverage would judge RTL that is
+          not shipped.
+   =====  ============================================  ==========  ======================================  ============================================
+
+Table 12 gives the result of each test or run of Table 11.
+
+.. table:: Table 12. Results of the release 1.3 review.
+
+   =====  ======================================================================  ========================================
+   Item   Result                                                                  Run
+   =====  ======================================================================  ========================================
+   S1     Synthesis for 0.8 ns took 6,639 um2 (63.0% of the core, band 63.5%)     check_floorplan and sign-off --record,
+          with SLVT at 15.0%, and no structure was chosen by hand; the placed     3921184; runs/speed_grade.rst,
+          cells, taps, tree and 1,905 hold buffers fill 73.4% after routing       sections 2 and 5
+          (at most 80%)
+   S2     The sdc and slack checks pass with 24 ps of setup uncertainty; setup    sign-off --record, 3921184
+          +25.0 ps, hold +4.9 ps
+   S3     make views LEVEL=dmap_asap7 copies only dmap_asap7.sdc,                 make -n views; check_clock, 3921184;
+          dmap_asap7_func.sdc and dmap_asap7_shift.sdc with the grade's files     rebuilds on 6565cb6 and bc1e76f
+          present; the grade's clock check takes the ASAP7 libraries and limits
+          (350 ps, 80 ps, slew 80 ps) and passes; the five released final DEFs
+          rebuild unchanged with the grade's make files in place
+   S4     The power check runs the workload at 0.8 ns and passes (31.5 mW); the   sign-off --record, 3921184
+          bench, rtl and equiv checks pass on the grade's copy of the sources
+   =====  ======================================================================  ========================================

@@ -447,3 +447,65 @@ Table 14 gives the model check of the release 1.2 views, on the filled layout of
    dmap_ihp_fill   typ     5.8 ps              30 ps      2054.0 ps   pass
    dmap_ihp_fill   fast    4.8 ps              30 ps      3186.1 ps   pass
    ==============  ======  ==================  =========  ==========  ======
+
+13 Release 1.3
+==============
+
+Release 1.3 adds a second grade of the ASAP7 macro, dmap_asap7_fast, for a clk of 1.25 GHz
+(plan, section 11). It is laid out anew from the release 1.1 sources, so its cells and wires are its
+own, but its top, die, pins and their order, supply pins and the abstract's obstructions on M1 to M7
+equal release 1.1's, and the layout check holds them so. A chip floorplanned with dmap_asap7
+release 1.1 therefore takes either grade in the same place, and chooses the grade by its views.
+The implant-layer obstructions of the abstract follow each grade's cells and differ; they lie inside
+the die and concern no route. Table 15 gives which views belong to which grade.
+
+.. table:: Table 15. Views of the two ASAP7 grades.
+
+   =================  ==========  ==============================  ======================================
+   Grade              clk         Committed views                 Built by
+   =================  ==========  ==============================  ======================================
+   dmap_asap7,        1.125 GHz   views/dmap_asap7_eco/           ``make views ECO=1 LEVEL=dmap_asap7``
+   release 1.1                    dmap_asap7.lef,
+                                  dmap_asap7_CORNER.lib
+   dmap_asap7_fast    1.25 GHz    views/dmap_asap7_fast/          ``make views LEVEL=dmap_asap7_fast``
+                                  dmap_asap7_fast.lef,
+                                  dmap_asap7_fast_CORNER.lib
+   =================  ==========  ==============================  ======================================
+
+Both grades' LEF macro and Liberty cell are named dmap_asap7, and their Liberty libraries are named
+after the grade (dmap_asap7_fast_SS and so on), so a chip reads one grade's set at a time. The
+grade's hand-off set is written to ``build/dmap_asap7_fast/views/`` with the file names of Table 5,
+the level being dmap_asap7_fast, and its SDC files are the grade's own; ``make views
+LEVEL=dmap_asap7`` still copies only the 1.125 GHz constraints.
+
+A chip that moves to the faster grade changes its own timing as follows. clk becomes 0.8 ns with a
+setup uncertainty of 24 ps (3%), and the hold uncertainty, derates, loads and pclk stay. The budgets
+of Table 4 scale with the period: the input delay of s_axis becomes 320 ps and the output delay of
+m_axis 360 ps, from the mean register arrival in the grade's sign-off. The equalizer's path into the
+column must therefore arrive within 320 ps of the clock, and the decoder's path out of it may take at
+most 360 ps before its capture edge, 36 and 40 ps less than with release 1.1. The insertion delay
+of the views changes little (Table 16), and the registers that exchange data with the macro keep the
+offset of section 8.1. Hold inside the grade is +4.9 ps at FF, against +4.0 ps for release 1.1, so
+the 4 to 6 ps that flat timing across a hierarchy can lose applies to both.
+
+.. table:: Table 16. Insertion delay of the grade's views at zero clock slew, without derates.
+
+   ================  ======  ===================  ===================
+   Level             Corner  clk, min to max      pclk, min to max
+   ================  ======  ===================  ===================
+   dmap_asap7_fast   SS      138.6 to 177.3 ps    50.4 to 57.0 ps
+   dmap_asap7_fast   TT      102.6 to 136.7 ps    38.9 to 43.8 ps
+   dmap_asap7_fast   FF      82.8 to 114.1 ps     32.6 to 36.5 ps
+   ================  ======  ===================  ===================
+
+Table 17 gives the model check of the grade's views, on the layout of the release notes.
+
+.. table:: Table 17. Model check of the release 1.3 views.
+
+   ================  ======  ==================  =========  ==========  ======
+   Level             Corner  Largest difference  Tolerance  clk margin  Result
+   ================  ======  ==================  =========  ==========  ======
+   dmap_asap7_fast   SS      1.1 ps              5 ps       24.9 ps     pass
+   dmap_asap7_fast   TT      1.0 ps              5 ps       239.7 ps    pass
+   dmap_asap7_fast   FF      1.0 ps              5 ps       351.0 ps    pass
+   ================  ======  ==================  =========  ==========  ======

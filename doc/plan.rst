@@ -542,3 +542,119 @@ as its netlist. Its frozen comparison with the release 1.1 final DEF keeps the p
 clock tree, placement, pins, pin order and outline. No cell may be added, removed, moved or
 resized, and one net may count as rerouted: the comparison reads the fill as a net named fill,
 which release 1.1 does not have.
+
+11 Release 1.3: 1.25 GHz grade of dmap_asap7
+==============================================
+
+11.1 Targets
+------------
+
+A faster variant of the backhaul modem clocks the demapper at 1.25 GHz. Release 1.3 adds a second
+speed grade of the ASAP7 hardening, dmap_asap7_fast, which takes the place of dmap_asap7 in the
+same column slot. It hardens the same top (dmap_asap7) with the release 1.1 function, the same
+pipeline profile, die, pins and abstract, and a core clock of 0.8 ns. dmap_asap7 at 1.125 GHz and
+dmap_ihp stay as released. Table 13 gives the targets that change, beside those of release 1.1.
+
+.. table:: Table 13. Targets of the 1.25 GHz grade.
+
+   ====================================  =======================  =======================
+   Target                                dmap_asap7, release 1.1  dmap_asap7_fast
+   ====================================  =======================  =======================
+   clk, functional mode                  0.8888 ns                0.8 ns
+   Setup uncertainty of clk (3%)         26.7 ps                  24.0 ps
+   s_axis input budget (40%)             355.5 ps                 320 ps
+   m_axis output budget (45%)            400.0 ps                 360 ps
+   Latency, 16APSK / 32APSK              30 / 32 cycles           30 / 32 cycles
+   Die, pins and abstract                120.15 x 96.12 um        equal to release 1.1
+   ====================================  =======================  =======================
+
+Every other target holds as section 1 and the specification give it for dmap_asap7: hold at FF
+with 10 ps of uncertainty, pclk and scan shift at 100 MHz, signals on M1 to M6 with M7 free and the
+grid on M8 and M9, SLVT at most 35% of the cells, clock insertion at most 350 ps and skew at most
+80 ps at SS, the clock-path slew limit of the constraints (80 ps), static IR drop at most 3%, and
+the model check of a four-instance column within 5 ps at SS, TT and FF. The latency stays at
+exactly 30 and 32 cycles, since the modem's frame timing and the testbench are built for the
+released profile.
+
+11.2 Stage budget
+-----------------
+
+Table 14 derives the logic that one stage can hold at 0.8 ns, as Table 4 does at 0.8888 ns, with
+the same estimates of the register and skew overheads.
+
+.. table:: Table 14. Logic per stage of dmap_asap7 at the slow corner, both grades.
+
+   ===========================================  ============  ===============
+   Item                                         dmap_asap7    dmap_asap7_fast
+   ===========================================  ============  ===============
+   Period                                       888.8 ps      800.0 ps
+   Setup uncertainty (3%)                       26.7 ps       24.0 ps
+   Clock to output of a scan flop               65 ps         65 ps
+   Scan multiplexer and setup                   50 ps         50 ps
+   Skew allowance                               40 ps         40 ps
+   Left for logic, after the 5% derate          673 ps        591 ps
+   15-bit add-and-select step                   about 280 ps  about 280 ps
+   Steps a stage                                2.4           2.1
+   ===========================================  ============  ===============
+
+The CORDIC and the square root take two steps a stage in the released profile, so the profile
+still fits at 2.1 steps a stage, with little to spare. The release 1.0 layout, timed at 0.8 ns
+from its own extraction, missed by 64.2 ps (runs/speed_grade.rst, section 1). Its worst endpoints
+lie in the ring terms' products, the metric units' multiply, the last square-root step and CORDIC
+stage 7, all carry chains built for 0.8888 ns.
+
+11.3 Area band
+--------------
+
+The die is fixed, and the floorplan check holds the synthesized cells to 62% of the 10,534 um2
+core within 1.5 points. The grade's synthesis may therefore take at most 6,689 um2 (63.5%),
+against 6,458 um2 (61.3%) for release 1.1, or 3.6% more. The placed cells, taps, tree and repair
+buffers, hold buffers included, stay under the check's 80% (release 1.1: 71.2% routed). Faster
+adder and multiplier structures across the whole datapath would not fit. The sign-off command's
+notes on closing (ASAP7 at 20,000 cells and more) give 23% more area for multipliers that met
+800 ps on ASAP7, which on this netlist is about 7,950 um2, 75%. The levers that keep the footprint
+come first.
+
+11.4 Closure plan
+-----------------
+
+The grade is a level of its own in the flow. It is built from the release 1.1 sources as make
+patches them, by the same synthesis script and flow library, with its own constraints and level
+files (flow/dmap_asap7_fast), which source the floorplan, pin plan, power grid and settings of
+dmap_asap7. The levers are taken in this order, each judged at placement or global route from the
+worst paths before the next run.
+
+1. Synthesis for 0.8 ns within the area band: the Vt mix opened on the critical cones within the
+   35% SLVT limit, and faster adder or multiplier structures only in the named worst cones, with
+   their area counted against the band.
+2. Placement as in release 1.0 (front end by the west pins, metric array in the centre, tree and
+   LLR stage by the east pins), timing-driven, at the density that the die allows.
+3. The release's clock tree (one gate for each stage of each pair of metric units), with a skew
+   bound that keeps the 80 ps limit and the port registers' skew.
+4. Repair after the tree and at global route, then an ECO stage on the routed database that mends
+   setup by threshold swaps and sizes of the same footprint, and hold by buffers.
+5. Only where a path still misses, logic moved between existing registers of one unit, with the
+   same latency, ports and model bits, as a patch of its own in eco/dmap_asap7_fast/, applied after
+   the release 1.1 patches to the grade's copy of the sources.
+
+Hold is met at FF with the same 10 ps of uncertainty. SLVT cells and a faster tree shorten the hold
+paths, so hold repair is planned for, and its buffers count in the utilization.
+
+11.5 Implementation
+-------------------
+
+The grade selects its closed layout by default. `make LEVEL=dmap_asap7_fast ECO= place` (and the
+other stages to final) builds the routed layout in build/dmap_asap7_fast_routed, and the ECO stage
+(flow/closure_eco.tcl with flow/dmap_asap7_fast/eco.tcl) writes the final layout to
+build/dmap_asap7_fast. The ECO stage times the routed layout from the router's extraction, mends
+setup with threshold swaps and sizes that keep each cell's footprint and hold with buffers, places
+only new cells, routes the touched nets again, puts the fill back and checks that no cell of the
+routed layout moved.
+
+The constraint files of the released levels are named in full wherever a level's files were taken
+by prefix, so that the 1.125 GHz views carry no 0.8 ns SDC and no edit of the grade restamps a
+released stage. The project's own checks take their libraries and limits from the kit. The grade
+has its own sign-off configuration, dmap_asap7_fast, with its locked limits (dmap_asap7's at
+0.8 ns and 24 ps), its own design description (the grade's copy of the sources, clk at 0.8 ns, so
+that the testbench and the power check run at the grade's clock), and a frozen comparison with the
+release 1.1 final DEF that keeps its ports, pin shapes, pin order and outline.

@@ -10,12 +10,116 @@ Hasselt-DMAP is handed over as a hardened macro at two levels, dmap_asap7 on ASA
 dmap_ihp on IHP SG13G2 at 183 MHz. Release 1.0 was built from the RTL frozen at commit cbedc71.
 Release 1.1 adds the register LLR_FORMAT by an ECO on both routed release 1.0 layouts, and leaves
 the release 1.0 sources, flow results and views as they were. Release 1.2 adds density fill to the
-routed release 1.1 layout of dmap_ihp, and leaves releases 1.0 and 1.1 as they were.
+routed release 1.1 layout of dmap_ihp, and leaves releases 1.0 and 1.1 as they were. Release 1.3
+adds dmap_asap7_fast, a second speed grade of the ASAP7 macro at 1.25 GHz that takes release 1.1's
+place in the column, and leaves releases 1.0 to 1.2 as they were.
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Change
+----------
+
+The faster variant of the backhaul modem clocks the demapper at 1.25 GHz. dmap_asap7_fast hardens
+the same top (dmap_asap7) with the release 1.1 function and pipeline profile (30 and 32 cycles of
+latency), the same die, pins and abstract, and clk at 0.8 ns at SS, 0.63 V, 100 C, with every other
+target of dmap_asap7 (plan, section 11). It is a level of its own in the flow, built from the release
+1.1 sources by the grade's constraints and level files, which source dmap_asap7's floorplan, pin
+plan, power grid and settings, and closed by an ECO stage on its routed layout. Synthesis for the new
+clock closed it, within the area band and without any change of structure by hand or of the RTL;
+the ECO stage found nothing to mend (runs/speed_grade.rst). dmap_asap7 at 1.125 GHz and dmap_ihp stay
+as released, and their final DEFs rebuild unchanged.
+
+Table 1 gives both grades side by side, from the record runs of release 1.1 (commit 2f18c4e) and of
+the grade (commit 3921184) and the project's checks of the same layouts.
+
+.. table:: Table 1. Both grades of the ASAP7 macro.
+
+   ========================================  ==================  ==================
+   Figure                                    dmap_asap7,         dmap_asap7_fast
+                                             release 1.1
+   ========================================  ==================  ==================
+   clk period                                0.8888 ns           0.8 ns
+   Setup, worst, SS                          +22.0 ps            +25.0 ps
+   Hold, worst, FF                           +4.0 ps             +4.9 ps
+   Total negative slack                      0                   0
+   Synthesized cells, share of the core      45,769, 61.3%       47,712, 63.0%
+   Placed and routed cells, taps and hold    71.2%               73.4%
+   buffers, share of the core
+   SLVT share of the cells                   10.6%               12.2%
+   Power, workload at TT                     28.3 mW             31.5 mW
+   Static IR drop                            1.09%               1.30%
+   Clock insertion / skew, SS                217.5 / 61.9 ps     218.8 / 70.2 ps
+   Model check, largest difference,          1.1 / 1.3 / 1.4 ps  1.1 / 1.0 / 1.0 ps
+   SS / TT / FF
+   ========================================  ==================  ==================
+
+1.2 Content
+-----------
+
+The grade's views are committed in views/dmap_asap7_fast/ (dmap_asap7_fast.lef and
+dmap_asap7_fast_SS.lib, _TT.lib and _FF.lib), whose macro and Liberty cell are dmap_asap7 as in
+release 1.1. Its abstract's size, pins and routing-layer obstructions equal release 1.1's
+(integration notes, section 13). Its constraints are constraints/dmap_asap7_fast.sdc with its func and
+shift files, its level files flow/dmap_asap7_fast/, its ECO stage flow/closure_eco.tcl, its design
+description designs/dmap_asap7_fast.json and its sign-off configuration signoff/dmap_asap7_fast.toml,
+with the locked limits of the grade and a frozen comparison that holds its ports, pin shapes, pin
+order and outline to the release 1.1 final DEF. ``make LEVEL=dmap_asap7_fast`` selects the closed
+layout for every target, and ``ECO=`` the routed one that the ECO stage starts from.
+
+The release also mends make check_timing, which stands in for sign-off's timing of release 1.2's
+fill: it now times the port paths as sign-off does, and gives sign-off's +0.031 ns hold on release
+1.1 and +0.031 ns with the fill (runs/fill.rst, section 7).
+
+1.3 Sign-off
+------------
+
+Table 2 gives the record run of the grade and the release run.
+
+.. table:: Table 2. Sign-off runs of release 1.3 and its release run.
+
+   ================  ===============  ==================  ===============  =============  ===============
+   Configuration     Run              Commit              Verdict          Setup, slow    Hold, fast
+   ================  ===============  ==================  ===============  =============  ===============
+   dmap_asap7_fast   --record         3921184             SIGNOFF PASS     +25.0 ps       +4.9 ps
+   ================  ===============  ==================  ===============  =============  ===============
+
+No release run of release 1.3 had been made when this table was written.
+
+1.4 Open items
+--------------
+
+Table 3 lists what stays open for release 1.3, besides the open items of releases 1.2, 1.1 and 1.0
+(sections 2.4, 3.4 and 4.3), which stand. The release 1.2 item on check_timing's hold is closed by
+section 1.2.
+
+.. table:: Table 3. Open items of release 1.3.
+
+   ============================================  ======================================================
+   Item                                          Figure and cause
+   ============================================  ======================================================
+   Hold margin of the grade                      +4.9 ps at FF in the shift mode, +9.7 ps in the
+                                                 functional mode, at the 10 ps uncertainty; a top
+                                                 that times hold flat inside the block reads it 4 to
+                                                 6 ps worse (the sign-off command's notes on
+                                                 closing, ASAP7).
+   Clock skew of the grade                       70.2 ps at SS against the 80 ps limit, 8 ps more than
+                                                 release 1.1, as the tree's repair spent skew on setup.
+   Implant obstructions                          The grade's abstract obstructs the implant layers
+                                                 where its own cells lie, which differ from release
+                                                 1.1's; the routing layers are equal.
+   check_timing on output ports                  51 to 114 ps more pessimistic than sign-off on output
+                                                 ports, from the router's timer (runs/fill.rst,
+                                                 section 7).
+   Later levers untried                          The grade closed at the first lever, so the tree's
+                                                 skew bound, structure changes in the named cones and
+                                                 a retiming patch were not needed or tried.
+   ============================================  ======================================================
+
+2 Release 1.2
+=============
+
+2.1 Change
 ----------
 
 The IHP macro meets the kit's density rules by itself, with fill on Metal1 to Metal5, TopMetal1 and
@@ -24,12 +128,12 @@ pin of release 1.1 changes, and the logic, ports, latency and throughput are tho
 The fill stage is flow/dmap_ihp/fill.tcl; runs/fill.rst records the runs. dmap_asap7 has no release
 1.2, since the ASAP7 kit has no density rules.
 
-Table 1 gives the density of each layer over the die before and after the fill, the release 1.1
+Table 4 gives the density of each layer over the die before and after the fill, the release 1.1
 figures measured on its GDS and the release 1.2 ones from the sign-off density check, which marks no
-800 um window. Table 2 gives the size of the change, from the frozen comparison against the release
+800 um window. Table 5 gives the size of the change, from the frozen comparison against the release
 1.1 final DEF, and the timing before and after.
 
-.. table:: Table 1. Density of dmap_ihp over the die.
+.. table:: Table 4. Density of dmap_ihp over the die.
 
    ==========  ==========  ==========  ==========
    Layer       Release     Release     Kit's
@@ -46,7 +150,7 @@ figures measured on its GDS and the release 1.2 ones from the sign-off density c
    TopMetal2   5.5%        39.81%      25%
    ==========  ==========  ==========  ==========
 
-.. table:: Table 2. Size and timing of the change.
+.. table:: Table 5. Size and timing of the change.
 
    ==========================================  ======================
    Figure                                      dmap_ihp
@@ -65,7 +169,7 @@ Sign-off's extraction reads no fill, so its timing of release 1.2 is that of rel
 project's check_timing, on the views' parasitics with the fill's capacitance added from the router's
 extraction, stands in for it, and the item stands in signoff/pending (runs/fill.rst, section 2).
 
-1.2 Content
+2.2 Content
 -----------
 
 The release 1.2 views are committed in views/dmap_ihp_fill/, beside those of releases 1.0 and 1.1,
@@ -73,13 +177,13 @@ under the same file and cell names. Their pins and size equal release 1.1's, and
 the TopMetal fill bands as obstructions (integration notes, section 12). The sign-off configuration
 is signoff/dmap_ihp_fill.toml, on the patched sources of release 1.1.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
-Table 3 gives the sign-off runs of release 1.2, each one whole ``signoff run`` recorded in
+Table 6 gives the sign-off runs of release 1.2, each one whole ``signoff run`` recorded in
 runs/fill.rst (section 6).
 
-.. table:: Table 3. Sign-off runs of release 1.2 and its release run.
+.. table:: Table 6. Sign-off runs of release 1.2 and its release run.
 
    ==============  ===============  ==================  ===============  =============  ===============
    Configuration   Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -99,19 +203,19 @@ ECO guards and the model checks, and passed in 96 min 7 s of wall time. Each con
 with the lock and the record compared; the only pending row is the project's own extraction item,
 which the sign-off command does not judge. Its five final DEF files were equal byte for byte to
 those of the record runs (sha256 ce1af379, 0a93553d, b0a2fb5d, d6bbf56a and, for the filled layout,
-ca275b2f), and check_timing and the model check gave the figures of Table 2 and the integration
+ca275b2f), and check_timing and the model check gave the figures of Table 5 and the integration
 notes. The commits after 197ec21 change documents, the CI recipe, which had split the release
 1.2 CI checks at their comma (CI passed on the mended recipe, a04bac6, in 16 min 53 s), and two
 refactors of the fill procedures and the shape step that keep behaviour: the fill stage rebuilds
 to the same database, DEF and keep-outs, and its views to the committed ones.
 
-1.4 Open items
+2.4 Open items
 --------------
 
-Table 4 lists what stays open for release 1.2, besides the open items of releases 1.1 and 1.0
-(sections 2.4 and 3.3), which stand.
+Table 7 lists what stays open for release 1.2, besides the open items of releases 1.1 and 1.0
+(sections 3.4 and 4.3), which stand.
 
-.. table:: Table 4. Open items of release 1.2.
+.. table:: Table 7. Open items of release 1.2.
 
    ============================================  ======================================================
    Item                                          Figure and cause
@@ -135,10 +239,10 @@ Table 4 lists what stays open for release 1.2, besides the open items of release
                                                  of TopMetal2, leaving 21.68 and 14.4 um channels.
    ============================================  ======================================================
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 LLR_FORMAT at 0x018 holds NEGATE, which negates each of the five LLRs of every output word when
@@ -148,10 +252,10 @@ and scales, cleared by rst_n and kept by presetn. With NEGATE at 0 every word is
 1.0 are kept. The plan gives the logic and the ECO method (section 9). The change is made from the
 patches in eco/ and the ECO stage, flow/LEVEL/eco.tcl; runs/eco.rst records the runs.
 
-Table 5 gives what the ECO touched at each level, from the frozen comparison of the sign-off
+Table 8 gives what the ECO touched at each level, from the frozen comparison of the sign-off
 command against the release 1.0 final DEF, and the timing before and after.
 
-.. table:: Table 5. Size and timing of the change.
+.. table:: Table 8. Size and timing of the change.
 
    ==================================  ===============  ===============
    Figure                              dmap_asap7       dmap_ihp
@@ -165,7 +269,7 @@ command against the release 1.0 final DEF, and the timing before and after.
                                                         +0.031 ns
    ==================================  ===============  ===============
 
-2.2 Content
+3.2 Content
 -----------
 
 The release 1.1 views are committed in views/dmap_asap7_eco/ and views/dmap_ihp_eco/, beside those
@@ -173,13 +277,13 @@ of release 1.0, under the same file and cell names. Their pins and size equal re
 patched RTL, model, bench and cases are made by make from eco/ in build/LEVEL_eco/src/, and the
 sign-off configurations are signoff/dmap_asap7_eco.toml and signoff/dmap_ihp_eco.toml.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
-Table 6 gives the sign-off runs of release 1.1, each one whole ``signoff run``, recorded in
+Table 9 gives the sign-off runs of release 1.1, each one whole ``signoff run``, recorded in
 runs/eco.rst (sections 8 and 10). The release run signed release 1.0 off again beside release 1.1.
 
-.. table:: Table 6. Sign-off runs of release 1.1 and its release run.
+.. table:: Table 9. Sign-off runs of release 1.1 and its release run.
 
    ==============  ===============  ==================  ===============  =============  ===============
    Configuration   Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -202,30 +306,30 @@ one nearest-candidate search and the change's register lookups (both ECO stages 
 final DEFs), the layout check compares release pins on the abstract it has already read (same lines
 on all four layouts), and CI proves the patched synthesis once a level instead of twice.
 
-2.4 Open items
+3.4 Open items
 --------------
 
-Nothing was pending in signoff/pending at release 1.1. The open items of release 1.0 (section 3.3)
+Nothing was pending in signoff/pending at release 1.1. The open items of release 1.0 (section 4.3)
 stand for release 1.1 too; the same APB control mutants survive on the patched RTL. On dmap_asap7
 the two new flops join the two shortest chains next to the nearest clk flops, not next to the scale
 registers of their role, because those lie in the longer chains (runs/eco.rst, section 3).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 hands over both levels signed off at the specification's targets, with the model check
 of a four-instance column passing at all six corners.
 
-3.1 Content
+4.1 Content
 -----------
 
 
-Table 7 lists what release 1.0 holds and where it comes from. The committed views were generated by
-``make views`` from the layouts of fc2c6ad, which the sign-off runs of section 3.2 judged, and copied by
+Table 10 lists what release 1.0 holds and where it comes from. The committed views were generated by
+``make views`` from the layouts of fc2c6ad, which the sign-off runs of section 4.2 judged, and copied by
 ``make handoff`` (commits b73c33e and 847e63e). The sign-off command holds them equal to the views
 rebuilt from each layout (``[[rebuilt]]``), and did so in the release runs.
 
-.. table:: Table 7. Release 1.0 content.
+.. table:: Table 10. Release 1.0 content.
 
    ==================================  ==================================  ==========================
    Item                                Files                               Source
@@ -241,15 +345,15 @@ rebuilt from each layout (``[[rebuilt]]``), and did so in the release runs.
    Integration notes                   doc/integration.rst                 committed
    ==================================  ==================================  ==========================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
-Table 8 gives the sign-off runs of release 1.0. Each is one whole ``signoff run`` of a level,
+Table 11 gives the sign-off runs of release 1.0. Each is one whole ``signoff run`` of a level,
 recorded in runs/signoff.rst (sections 7 and 8) with its lines. The record runs judged the layouts
 of fc2c6ad on commit 3807990. The release runs rebuilt both levels from a fresh clone of commit
 a174654 and judged them with the release bars, under which nothing may be open.
 
-.. table:: Table 8. Sign-off runs of release 1.0.
+.. table:: Table 11. Sign-off runs of release 1.0.
 
    ==========  ===============  ==================  ===============  =============  ===============
    Level       Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -269,13 +373,13 @@ bench's register walk and presetn cut became shared tasks (the bench check passe
 levels), and the layout checks share one placement of the grid's via pads (same lines on both
 levels).
 
-3.3 Open items
+4.3 Open items
 --------------
 
-Nothing was pending in signoff/pending at release 1.0. Table 9 lists what stays open, each with its
+Nothing was pending in signoff/pending at release 1.0. Table 12 lists what stays open, each with its
 figure and cause. None of them fails a sign-off bar.
 
-.. table:: Table 9. Open items.
+.. table:: Table 12. Open items.
 
    ============================================  ======================================================
    Item                                          Figure and cause

@@ -82,11 +82,12 @@ project's own timing with the fill stands in: the views of the filled
 layout take the open extraction with each net's ground capacitance raised
 by what the fill adds in the router's extraction (flow/views_fill.py,
 38,390 fF over 66,665 nets), and make check_timing times the final netlist
-from those parasitics at the slow and fast corners in both modes, with the
-specification's 5% derates. On release 1.1 it gives the same worst setup
-slack as sign-off (+0.088 ns); its worst hold slack is 0.059 ns against
-sign-off's +0.031 ns, since it leaves out sign-off's port budgets. The
-clock check reads the same parasitics.
+from those parasitics at the slow, typical and fast corners in both modes,
+with the specification's 5% derates, each mode and corner in a session of
+its own. The clock check reads the same parasitics. Section 7 gives how
+check_timing was made to time the port paths as sign-off does; on release
+1.1 it now gives sign-off's worst setup (+0.088 ns) and worst hold
+(+0.031 ns) at the same endpoints.
 
 3 Density
 =========
@@ -130,7 +131,7 @@ and 0.99 over the target.
 Table 3 gives setup at the slow corner and hold at the fast corner before
 and after the fill, from the three sources: the fill stage's router
 extraction (6_nofill and 6_fill closure reports), make check_timing on the
-views' parasitics, and sign-off.
+views' parasitics as section 7 corrected it (commit a4ce984), and sign-off.
 
 .. table:: Table 3. Worst slack before and after the fill, in ns.
 
@@ -140,8 +141,8 @@ views' parasitics, and sign-off.
    ===================================  ============  ============  ============  ============
    Router's extraction, func, clk       +0.177        +0.141        +0.066        +0.064
    Router's extraction, shift, clk      +16.103       +16.083       +0.066        +0.064
-   check_timing, func                   +0.088        +0.057        +0.059        +0.058
-   check_timing, shift                  +16.031       +16.006       +0.059        +0.058
+   check_timing, func                   +0.088        +0.057        +0.031        +0.031
+   check_timing, shift                  +16.098       +16.067       +0.031        +0.031
    Sign-off, both modes                 +0.088        +0.088        +0.031        +0.031
    ===================================  ============  ============  ============  ============
 
@@ -227,4 +228,64 @@ from a fresh clone, 96 min 7 s) gave SIGNOFF PASS on all five
 configurations with the lock and record compared, every own check passing,
 and the filled layout's final DEF equal to the record run's (sha256
 ca275b2f).
+
+7 Port paths of check_timing
+============================
+
+The first check_timing gave a worst hold of +0.059 ns on release 1.1,
+against sign-off's +0.031 ns at the s_axis input registers, so the fill's
+effect on hold at the port registers was not measured. The SDC counts
+every port budget from the register nearest the mean clock arrival, which
+its helper picks when the SDC is read. check_timing read the SDC before the
+parasitics and with both corners loaded, so the register was picked on
+unannotated timing and one register served both corners. At the fast
+corner it arrived at 0.6501 ns against 0.6221 ns for sign-off's, and every
+s_axis hold path gained 28 ps::
+
+   old check   0.6501 v input external delay ...   0.0592 slack (MET)
+   sign-off    0.6221 v input external delay ...   0.0311 slack (MET)
+
+The driving cell, the 20 fF load, the parasitic corners, the derates and
+the case analysis were already sign-off's, and the views' SPEFs equal
+sign-off's parasitics but for their date and version lines. Since commit
+a4ce984 each mode and corner runs in a session of its own, with the
+corner's SPEF read before the SDC, the typical corner is timed too, and
+recovery, removal and gating checks are on. The log names the register
+that each clock's budgets count from, and a clock whose budgets have none
+fails the check. Table 7 compares it with sign-off on release 1.1.
+
+.. table:: Table 7. check_timing against sign-off on release 1.1 (dmap_ihp_eco), in ns.
+
+   =====  ======  =====  ============  ==========  =================================
+   Mode   Corner  Check  check_timing  Sign-off    Worst endpoint, from
+   =====  ======  =====  ============  ==========  =================================
+   func   slow    setup  +0.0876       +0.0883     u_cosine_cut/q[72] of unit 1 of
+                                                   pair 1, from issue_modulation
+   func   slow    hold   +0.1807       +0.1812     u_input/sym_data[40], from
+                                                   s_axis_tdata[40]
+   func   fast    setup  +2.4098       +2.4607     m_axis_tdata[26]
+   func   fast    hold   +0.0312       +0.0311     u_input/sym_data[30], from
+                                                   s_axis_tdata[30]
+   shift  slow    setup  +16.0980      +16.0980    u_output_sync/stage1, from
+                                                   test_mode
+   shift  fast    hold   +0.0312       +0.0311     as func
+   =====  ======  =====  ============  ==========  =================================
+
+The typical corner and the other shift figures agree within 0.7 ps at the
+same endpoints. One setting still differs, on output ports only: the
+router's timer times an output against the opposite edge of the reference
+register's clock and credits the shared clock path, where sign-off's timer
+takes the same edge with no credit. check_timing is therefore 51 ps more
+pessimistic on outputs at the fast corner, 74 ps at typical and 114 ps at
+slow, at setup and hold alike. It is left as it is, since it errs on the
+safe side. Input-port paths come within -4.7 to +1.5 ps of sign-off.
+
+On the filled layout check_timing gives +0.057 ns setup at the slow corner
+(u_cosine_cut/q[72], as before) and +0.031 ns hold at the fast corner
+(u_input/sym_data[22], from s_axis_tdata[22]), in both modes; release 1.1
+gave +0.088 and +0.031 ns. The fill leaves the port registers' hold where
+it was, since it delays the clock of the register that the budgets count
+from about as much as that of the capturing register. The checks were
+seen to fail on a missing fast SPEF, on an s_axis budget raised to 99% of
+the period (setup -1.558 ns) and on budgets counted without a clock tree.
 

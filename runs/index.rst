@@ -56,6 +56,16 @@ the stage does not give yet.
    2026-12-26  401467a  dmap_ihp fill   sign-off     +0.088 ns  0          +0.031 ns  \-        12,522  1,034,690 um2    fill.rst
    2026-12-26  197ec21  dmap_ihp fill   sign-off     +0.088 ns  0          +0.031 ns  \-        0       1,034,690 um2    fill.rst
    2026-12-26  197ec21  all five        release      as above   0          as above   \-        0       as above         fill.rst
+   2026-12-26  fc2c6ad  dmap_asap7      timed at     -64.2 ps   -18,510    \-         \-        \-      \-               speed_grade.rst
+                        release 1.0     0.8 ns                  ps
+   2026-12-26  6565cb6  dmap_asap7      placement    +4.5 ps    0          \-         \-        \-      7,479 um2        speed_grade.rst
+                        fast
+   2026-12-26  6565cb6  dmap_asap7      routed       +21.8 ps   0          +5.1 ps    0         0       7,692 um2        speed_grade.rst
+                        fast
+   2026-12-26  \-       dmap_asap7      ECO trial    +21.8 ps   0          +6.3 ps    \-        \-      \-               speed_grade.rst
+                        fast            reverted
+   2026-12-26  3921184  dmap_asap7      sign-off     +25.0 ps   0          +4.9 ps    \-        0       7,692 um2        speed_grade.rst
+                        fast
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
@@ -67,4 +77,7 @@ route after repair; the rows before read the last intermediate line of the
 first route (runs/closure.rst, section 6). The ECO rows are release 1.1;
 the first two ran before the stage was first committed. The fill rows are
 release 1.2: the fill stage's slack is from the router's extraction with the
-fill, and sign-off's does not read the fill (runs/fill.rst, section 2).
+fill, and sign-off's does not read the fill (runs/fill.rst, section 2). The
+dmap_asap7_fast rows are the 1.25 GHz grade of release 1.3 at 0.8 ns; its
+first row times the release 1.0 layout at that clock, and the ECO trial ran
+before the ECO stage was first committed (runs/speed_grade.rst, section 3).
