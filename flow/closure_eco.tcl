@@ -45,11 +45,17 @@ foreach net [$block getNets] {
 
 # Setup first by the moves that keep each cell's footprint, then hold, whose
 # buffers go where the fill was. Ends that meet the hold margin get no
-# padding here, since the stages before the ECO gave them theirs.
+# padding here, since the stages before the ECO gave them theirs. Hold
+# repair also upsizes cells, which moves them (a BUFx2 hold buffer became a
+# BUFx4 and moved 0.108 um), so the routed layout's cells are held as they
+# are while it runs.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves -match_cell_footprint
+set kept [get_cells *]
+set_dont_touch $kept
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+unset_dont_touch $kept
 
 # Only new cells may move, to the nearest free sites.
 set added {}
