@@ -37,19 +37,19 @@ dmap_asap7_fast,bench_cycles_per_symbol_16apsk,2
 dmap_asap7_fast,bench_cycles_per_symbol_32apsk,4
 dmap_asap7_fast,bench_latency_cycles_16apsk,30
 dmap_asap7_fast,bench_latency_cycles_32apsk,32
-dmap_asap7_fast,cell_area_um2,7692.06
+dmap_asap7_fast,cell_area_um2,7698.18
 dmap_asap7_fast,core_area_um2,10534
 dmap_asap7_fast,die_area_um2,11548.8
 dmap_asap7_fast,excepted_endpoints,19688
 dmap_asap7_fast,exceptions,17
-dmap_asap7_fast,hold_slack_ns,0.004924
+dmap_asap7_fast,hold_slack_ns,0.007231
 dmap_asap7_fast,max_delays_ns,15.8
 dmap_asap7_fast,period_ns,0.8
-dmap_asap7_fast,power_mw,31.4993
+dmap_asap7_fast,power_mw,31.5137
 dmap_asap7_fast,setup_slack_ns,0.024973
 dmap_asap7_fast,synth_cells,47712
 dmap_asap7_fast,timed_endpoints,35939
-dmap_asap7_fast,wire_length_um,196516
+dmap_asap7_fast,wire_length_um,196562
 dmap_ihp,bench_cycles_per_symbol_16apsk,2
 dmap_ihp,bench_cycles_per_symbol_32apsk,4
 dmap_ihp,bench_latency_cycles_16apsk,22
