@@ -380,16 +380,16 @@ Table 12 gives the result of each test or run of Table 11.
    Item   Result                                                                  Run
    =====  ======================================================================  ========================================
    S1     Synthesis for 0.8 ns took 6,639 um2 (63.0% of the core, band 63.5%)     check_floorplan and sign-off --record,
-          with SLVT at 15.0%, and no structure was chosen by hand; the placed     3921184; runs/speed_grade.rst,
-          cells, taps, tree and 1,905 hold buffers fill 73.4% after routing       sections 2 and 5
-          (at most 80%)
-   S2     The sdc and slack checks pass with 24 ps of setup uncertainty; setup    sign-off --record, 3921184
-          +25.0 ps, hold +4.9 ps
-   S3     make views LEVEL=dmap_asap7 copies only dmap_asap7.sdc,                 make -n views; check_clock, 3921184;
+          with SLVT at 15.0%, and no structure was chosen by hand; the placed     be0801e; runs/speed_grade.rst,
+          cells, taps, tree and 1,989 hold buffers fill 73.5% after the ECO       sections 2 and 5
+          stage (at most 80%)
+   S2     The sdc and slack checks pass with 24 ps of setup uncertainty; setup    sign-off --record, be0801e
+          +25.0 ps, hold +7.2 ps
+   S3     make views LEVEL=dmap_asap7 copies only dmap_asap7.sdc,                 make -n views; check_clock, be0801e;
           dmap_asap7_func.sdc and dmap_asap7_shift.sdc with the grade's files     rebuilds on 6565cb6 and bc1e76f
           present; the grade's clock check takes the ASAP7 libraries and limits
           (350 ps, 80 ps, slew 80 ps) and passes; the five released final DEFs
           rebuild unchanged with the grade's make files in place
-   S4     The power check runs the workload at 0.8 ns and passes (31.5 mW); the   sign-off --record, 3921184
+   S4     The power check runs the workload at 0.8 ns and passes (31.5 mW); the   sign-off --record, be0801e
           bench, rtl and equiv checks pass on the grade's copy of the sources
    =====  ======================================================================  ========================================

@@ -485,8 +485,8 @@ m_axis 360 ps, from the mean register arrival in the grade's sign-off. The equal
 column must therefore arrive within 320 ps of the clock, and the decoder's path out of it may take at
 most 360 ps before its capture edge, 36 and 40 ps less than with release 1.1. The insertion delay
 of the views changes little (Table 16), and the registers that exchange data with the macro keep the
-offset of section 8.1. Hold inside the grade is +4.9 ps at FF, against +4.0 ps for release 1.1, so
-the 4 to 6 ps that flat timing across a hierarchy can lose applies to both.
+offset of section 8.1. The grade's ECO stage keeps hold inside it at +7.2 ps at FF (sign-off), for
+the 4 to 6 ps that flat timing across a hierarchy can lose; release 1.1 has +4.0 ps.
 
 .. table:: Table 16. Insertion delay of the grade's views at zero clock slew, without derates.
 

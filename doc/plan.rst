@@ -632,7 +632,8 @@ worst paths before the next run.
 3. The release's clock tree (one gate for each stage of each pair of metric units), with a skew
    bound that keeps the 80 ps limit and the port registers' skew.
 4. Repair after the tree and at global route, then an ECO stage on the routed database that mends
-   setup by threshold swaps and sizes of the same footprint, and hold by buffers.
+   setup by threshold swaps, which keep every cell's footprint, and hold by buffers, with 8 ps of
+   hold kept at FF for the 4 to 6 ps that flat timing at the top can lose.
 5. Only where a path still misses, logic moved between existing registers of one unit, with the
    same latency, ports and model bits, as a patch of its own in eco/dmap_asap7_fast/, applied after
    the release 1.1 patches to the grade's copy of the sources.
@@ -647,9 +648,9 @@ The grade selects its closed layout by default. `make LEVEL=dmap_asap7_fast ECO=
 other stages to final) builds the routed layout in build/dmap_asap7_fast_routed, and the ECO stage
 (flow/closure_eco.tcl with flow/dmap_asap7_fast/eco.tcl) writes the final layout to
 build/dmap_asap7_fast. The ECO stage times the routed layout from the router's extraction, mends
-setup with threshold swaps and sizes that keep each cell's footprint and hold with buffers, places
-only new cells, routes the touched nets again, puts the fill back and checks that no cell of the
-routed layout moved.
+setup with threshold swaps and hold with buffers, holds the routed cells as they are while hold is
+repaired, places only new cells, routes the touched nets again, puts the fill back and checks that
+no cell of the routed layout moved.
 
 The constraint files of the released levels are named in full wherever a level's files were taken
 by prefix, so that the 1.125 GHz views carry no 0.8 ns SDC and no edit of the grade restamps a

@@ -26,12 +26,12 @@ latency), the same die, pins and abstract, and clk at 0.8 ns at SS, 0.63 V, 100 
 target of dmap_asap7 (plan, section 11). It is a level of its own in the flow, built from the release
 1.1 sources by the grade's constraints and level files, which source dmap_asap7's floorplan, pin
 plan, power grid and settings, and closed by an ECO stage on its routed layout. Synthesis for the new
-clock closed it, within the area band and without any change of structure by hand or of the RTL;
-the ECO stage found nothing to mend (runs/speed_grade.rst). dmap_asap7 at 1.125 GHz and dmap_ihp stay
+clock closed it, within the area band and without any change of structure by hand or of the RTL,
+and the ECO stage added 84 hold buffers to keep 8 ps of hold at FF (runs/speed_grade.rst). dmap_asap7 at 1.125 GHz and dmap_ihp stay
 as released, and their final DEFs rebuild unchanged.
 
 Table 1 gives both grades side by side, from the record runs of release 1.1 (commit 2f18c4e) and of
-the grade (commit 3921184) and the project's checks of the same layouts.
+the grade (commit be0801e) and the project's checks of the same layouts.
 
 .. table:: Table 1. Both grades of the ASAP7 macro.
 
@@ -41,10 +41,10 @@ the grade (commit 3921184) and the project's checks of the same layouts.
    ========================================  ==================  ==================
    clk period                                0.8888 ns           0.8 ns
    Setup, worst, SS                          +22.0 ps            +25.0 ps
-   Hold, worst, FF                           +4.0 ps             +4.9 ps
+   Hold, worst, FF                           +4.0 ps             +7.2 ps
    Total negative slack                      0                   0
    Synthesized cells, share of the core      45,769, 61.3%       47,712, 63.0%
-   Placed and routed cells, taps and hold    71.2%               73.4%
+   Placed and routed cells, taps and hold    71.2%               73.5%
    buffers, share of the core
    SLVT share of the cells                   10.6%               12.2%
    Power, workload at TT                     28.3 mW             31.5 mW
@@ -74,7 +74,8 @@ fill: it now times the port paths as sign-off does, and gives sign-off's +0.031 
 1.3 Sign-off
 ------------
 
-Table 2 gives the record run of the grade and the release run.
+Table 2 gives the record runs of the grade and the release run. The first record run judged the
+routed layout before the ECO stage kept 8 ps of hold; the second judged the final layout.
 
 .. table:: Table 2. Sign-off runs of release 1.3 and its release run.
 
@@ -82,6 +83,7 @@ Table 2 gives the record run of the grade and the release run.
    Configuration     Run              Commit              Verdict          Setup, slow    Hold, fast
    ================  ===============  ==================  ===============  =============  ===============
    dmap_asap7_fast   --record         3921184             SIGNOFF PASS     +25.0 ps       +4.9 ps
+   dmap_asap7_fast   --record         be0801e             SIGNOFF PASS     +25.0 ps       +7.2 ps
    ================  ===============  ==================  ===============  =============  ===============
 
 No release run of release 1.3 had been made when this table was written.
@@ -98,11 +100,12 @@ section 1.2.
    ============================================  ======================================================
    Item                                          Figure and cause
    ============================================  ======================================================
-   Hold margin of the grade                      +4.9 ps at FF in the shift mode, +9.7 ps in the
-                                                 functional mode, at the 10 ps uncertainty; a top
-                                                 that times hold flat inside the block reads it 4 to
-                                                 6 ps worse (the sign-off command's notes on
-                                                 closing, ASAP7).
+   Hold margin of the grade                      +7.2 ps at FF in the shift mode, +9.7 ps in the
+                                                 functional mode, at the 10 ps uncertainty, which
+                                                 the ECO stage keeps for the 4 to 6 ps that a top
+                                                 timing the block flat can lose (the sign-off
+                                                 command's notes on closing, ASAP7). Release 1.1
+                                                 keeps +4.0 ps.
    Clock skew of the grade                       70.2 ps at SS against the 80 ps limit, 8 ps more than
                                                  release 1.1, as the tree's repair spent skew on setup.
    Implant obstructions                          The grade's abstract obstructs the implant layers

@@ -66,6 +66,10 @@ the stage does not give yet.
                         fast            reverted
    2026-12-26  3921184  dmap_asap7      sign-off     +25.0 ps   0          +4.9 ps    \-        0       7,692 um2        speed_grade.rst
                         fast
+   2026-12-26  023e893  dmap_asap7      ECO stage    +21.8 ps   0          +8.1 ps    \-        0       \-               speed_grade.rst
+                        fast
+   2026-12-26  be0801e  dmap_asap7      sign-off     +25.0 ps   0          +7.2 ps    \-        0       7,698 um2        speed_grade.rst
+                        fast
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;

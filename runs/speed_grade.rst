@@ -14,7 +14,7 @@ layout (flow/closure_eco.tcl). The released levels keep their files, and
 their five final DEFs rebuild unchanged with the grade's make files in place
 (sha256 ce1af379, 0a93553d, b0a2fb5d, d6bbf56a and ca275b2f, rebuilt on
 commit 6565cb6 with the grade's files present). Unless a section says
-otherwise, the figures are from the layout that commit 3921184 builds and
+otherwise, the figures are from the layout that commit be0801e builds and
 from its sign-off run (section 5).
 
 1 Starting point
@@ -36,7 +36,7 @@ adders and majority gates in LVT::
 
 The failing endpoints lie in the cones that the plan names: the ring terms'
 products, the metric units' multiply (u_product_cut), the last square-root
-step (g_root[12]) and CORDIC stage 7 (Table 3, section 4). The cells on
+step (g_root[12]) and CORDIC stage 7 (Table 4, section 4). The cells on
 these paths were chosen by a synthesis for 0.8888 ns, with SLVT at 10.6% of
 the cells, so the first lever is synthesis for the new clock.
 
@@ -83,39 +83,71 @@ router violation.
    ===========================  ========  ========  ==========  =========  ==========
 
 The release 1.0 flow at 0.8888 ns added 1,368 hold buffers in the same
-stages; the grade's faster cells and tree took 1,905. The placed cells,
-taps, tree and hold buffers fill 73.4% of the core after routing, against
-71.2% for release 1.1 and the check's 80%.
+stages; the grade's faster cells and tree took 1,905, and its ECO stage 84
+more (section 3). The placed cells, taps, tree and hold buffers fill 73.4%
+of the core after routing and 73.5% after the ECO stage, against 71.2% for
+release 1.1 and the check's 80%.
 
 3 ECO stage
 ===========
 
 The ECO stage times the routed layout from the router's extraction, which
-reads more capacitance than sign-off's, and mends what misses its margins
-(5 ps of setup, 3 ps of hold): setup by threshold swaps and sizes of the
-same footprint, hold by buffers in the fill's place. Its first version
-asked for hold repair without limiting it to the ends that miss. The
-router's hold repair then padded 1,177 ends that met the margin narrowly,
-with 606 buffers and 81 resized cells, for no failing end::
+reads more capacitance than sign-off's, and mends what misses its margins:
+setup by threshold swaps, which keep every cell's footprint and wires, and
+hold by buffers in the fill's place. Only new cells may move, and the stage
+stops if any cell of the routed layout moved or went.
+
+Its first version asked for hold repair without limiting it to the ends
+that miss. The router's hold repair then padded 1,177 ends that met the
+margin narrowly, with 606 buffers and 81 resized cells, for no failing
+end::
 
    [INFO RSZ-0033] No hold violations found.
    [INFO RSZ-9495] 1177 endpoints meet hold too narrowly for coupling and variation. ...
    [INFO RSZ-0032] Inserted 606 hold buffers.
 
-The stage now repairs only ends that miss (-hold_missed_only), since the
-stages before it gave every end its padding. On run 1's routed layout it
-found no end under either margin and changed nothing: its final DEF equals
-the routed one. The grade's final layout is therefore run 1's routed
-layout, and the stage stands ready for a layout that misses.
+It now repairs only ends under its margins (-hold_missed_only). To see it
+mend something, it was run on the routed layout with margins of 35 ps for
+setup and 8 ps for hold. The first three tries stopped on the stage's own
+check. Setup repair with sizes allowed changed the size of 36 cells and
+moved 9, and hold repair, with -skip_cell_moves and -match_cell_footprint
+too, upsized the hold buffer hold4406 from BUFx2 to BUFx4 and moved it::
+
+   Error: closure_eco.tcl, 84 eco: 1 cells of the routed layout moved or went, such as {hold4406 moved}
+
+Setup is therefore mended by threshold swaps alone, and the routed cells are
+held as they are during hold repair. The fourth try swapped 200 cells to a
+faster threshold and added 83 buffers: setup +21.8 to +34.2 ps, hold +5.1 to
++8.0 ps, 1,010 nets routed again, no router violation.
+
+The grade's stage keeps 5 ps of setup and 8 ps of hold. The sign-off
+command's notes on closing (ASAP7) give hold inside a block 4 to 6 ps worse
+when a top times it flat than when the block is timed alone, and the routed
+layout had +4.9 ps at sign-off. Table 3 gives the stage on run 1's routed
+layout.
+
+.. table:: Table 3. ECO stage of the grade, router's extraction, in ps.
+
+   ==========================  ============  ============
+   Figure                      Routed        After the
+                                             ECO stage
+   ==========================  ============  ============
+   Setup, SS, clk              +21.8         +21.8
+   Hold, FF, clk               +5.1          +8.1
+   Cells swapped or resized    \-            0
+   Hold buffers added          \-            84
+   Nets routed again           \-            168
+   Router violations           0             0
+   ==========================  ============  ============
 
 4 Cones before and after
 ========================
 
-Table 3 gives the cones of section 1 on the release 1.0 layout and on the
+Table 4 gives the cones of section 1 on the release 1.0 layout and on the
 grade's final layout, both at 0.8 ns at SS from sign-off's extraction with
 the 5% derates.
 
-.. table:: Table 3. Worst slack and failing endpoints of the named cones at 0.8 ns, in ps.
+.. table:: Table 4. Worst slack and failing endpoints of the named cones at 0.8 ns, in ps.
 
    ====================================  ======  ===========  ===========  ===========  ===========
    Cone                                  Ends    Release 1.0  Failing      Grade        Failing
@@ -124,7 +156,7 @@ the 5% derates.
    Ring terms, amplitude_product         51      -56.1        51           +29.8        0
    Ring terms, energy_product            45      -50.2        41           +26.6        0
    Metric units, u_product_cut           840     -62.4        169          +31.9        0
-   Metric units, last root step          256     -62.5        8            +26.0        0
+   Metric units, last root step          256     -62.5        8            +25.8        0
    CORDIC stage 7                        42      -58.0        8            +38.9        0
    ====================================  ======  ===========  ===========  ===========  ===========
 
@@ -136,23 +168,26 @@ launched and captured behind the stage gates of pair 1.
 5 Sign-off
 ==========
 
-The sign-off run of commit 3921184 (``signoff run
-signoff/dmap_asap7_fast.toml --record``, in make signoff-level) gave
-SIGNOFF PASS with 29 checks passed. Table 4 sets its figures beside
-release 1.1's record run (commit 2f18c4e).
+The first sign-off run, of commit 3921184 (``signoff run
+signoff/dmap_asap7_fast.toml --record`` in make signoff-level), judged the
+routed layout before the ECO stage kept its hold margin: SIGNOFF PASS with
+29 checks passed, setup +25.0 ps, hold +4.9 ps. The record run of commit
+be0801e judged the final layout, with the ECO's 84 hold buffers, and gave
+SIGNOFF PASS with 29 checks passed. Table 5 sets its figures beside release
+1.1's record run (commit 2f18c4e).
 
-.. table:: Table 4. Sign-off of the grade and of release 1.1.
+.. table:: Table 5. Sign-off of the grade and of release 1.1.
 
    ===============================  ==============  ==============
    Figure                           Release 1.1     Grade
    ===============================  ==============  ==============
    Period of clk                    0.8888 ns       0.8 ns
    Setup, worst, all corners        +22.0 ps        +25.0 ps
-   Hold, worst, all corners         +4.0 ps         +4.9 ps
+   Hold, worst, all corners         +4.0 ps         +7.2 ps
    Total negative slack             0               0
-   Cell area                        7,459 um2       7,692 um2
+   Cell area                        7,459 um2       7,698 um2
    Synthesized cells                45,769          47,712
-   Wire length                      191,850 um      196,516 um
+   Wire length                      191,850 um      196,560 um
    Power, workload at TT            28.3 mW         31.5 mW
    Static IR drop, VSS              1.09%           1.30%
    Frozen against release 1.1       \-              ports, pins,
@@ -161,7 +196,7 @@ release 1.1's record run (commit 2f18c4e).
                                                     changes
    ===============================  ==============  ==============
 
-The worst hold end is in the shift mode at FF (+4.9 ps); the functional
+The worst hold end is in the shift mode at FF (+7.2 ps); the functional
 mode's is +9.7 ps. The drc check ran the deck on 36 of the die's 130
 windows, with no marker outside the 15 rules that stock blocks break. The
 power check ran the workload at 0.8 ns, as the grade's design description
@@ -169,10 +204,10 @@ gives it.
 
 The project's checks of the same layout all passed: scan shift through
 all eight chains (1,114 flops each), the four-state check at 0.8 ns, the
-reset paths, the floorplan check (synthesized cells 63.0%, placed 73.4%),
+reset paths, the floorplan check (synthesized cells 63.0%, placed 73.5%),
 the clock check at both modes and all three corners (insertion 218.8 ps
 and skew 70.2 ps at SS, worst clock-path slew 68.0 ps of 80), the layout
-check (SLVT 12.2% of 51,879 cells; pins, size and routing-layer
+check (SLVT 12.2% of 51,963 cells; pins, size and routing-layer
 obstructions equal to release 1.1's abstract), lef_cases, the equivalence
 of the final netlist with the grade's RTL, and the model check of a
 four-instance column (1.1, 1.0 and 1.0 ps at SS, TT and FF, clk margin
@@ -184,7 +219,7 @@ four-instance column (1.1, 1.0 and 1.0 ps at SS, TT and FF, clk margin
 The grade was closed by the first lever alone, so the plan's later levers
 (the tree's skew bound, a structure change in the named cones, a retiming
 patch) were not tried, and eco/dmap_asap7_fast holds no patch. The
-router's extraction and sign-off's differ (section 3), and the ECO stage
-judges by the router's. The implant-layer obstructions of the grade's
+router's extraction and sign-off's differ, and the ECO stage judges by the
+router's: its 8 ps of hold read +7.2 ps at sign-off. The implant-layer obstructions of the grade's
 abstract differ from release 1.1's, since they follow the cells' places;
 the layout check compares the routing layers' obstructions only.
