@@ -67,6 +67,13 @@ with the locked limits of the grade and a frozen comparison that holds its ports
 order and outline to the release 1.1 final DEF. ``make LEVEL=dmap_asap7_fast`` selects the closed
 layout for every target, and ``ECO=`` the routed one that the ECO stage starts from.
 
+The released levels' constraint and level files are unchanged. The shared make files, the views'
+scripts and the own checks changed: the released levels' constraint files are named in full, the
+views' tables and the checks' libraries and limits are chosen by kit, and the views, GDS, synthesis
+and checks take the top module beside the level's name. The layout check also compares an ECO's or
+grade's routing-layer obstructions with the release abstract's. These changes restamp the released
+stages, which rebuild to the same final DEFs and views.
+
 The release also mends make check_timing, which stands in for sign-off's timing of release 1.2's
 fill: it now times the port paths as sign-off does, and gives sign-off's +0.031 ns hold on release
 1.1 and +0.031 ns with the fill (runs/fill.rst, section 7).
