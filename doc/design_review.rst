@@ -386,7 +386,7 @@ Table 12 gives the result of each test or run of Table 11.
    S2     The sdc and slack checks pass with 24 ps of setup uncertainty; setup    sign-off --record, be0801e
           +25.0 ps, hold +7.2 ps
    S3     make views LEVEL=dmap_asap7 copies only dmap_asap7.sdc,                 make -n views; check_clock, be0801e;
-          dmap_asap7_func.sdc and dmap_asap7_shift.sdc with the grade's files     rebuilds on 6565cb6 and bc1e76f
+          dmap_asap7_func.sdc and dmap_asap7_shift.sdc with the grade's files     release run, 26f3ae0
           present; the grade's clock check takes the ASAP7 libraries and limits
           (350 ps, 80 ps, slew 80 ps) and passes; the five released final DEFs
           rebuild unchanged with the grade's make files in place

@@ -91,9 +91,26 @@ routed layout before the ECO stage kept 8 ps of hold; the second judged the fina
    ================  ===============  ==================  ===============  =============  ===============
    dmap_asap7_fast   --record         3921184             SIGNOFF PASS     +25.0 ps       +4.9 ps
    dmap_asap7_fast   --record         be0801e             SIGNOFF PASS     +25.0 ps       +7.2 ps
+   dmap_asap7        --release        26f3ae0             SIGNOFF PASS     +22.0 ps       +4.0 ps
+   dmap_asap7_eco    --release        26f3ae0             SIGNOFF PASS     +22.0 ps       +4.0 ps
+   dmap_asap7_fast   --release        26f3ae0             SIGNOFF PASS     +25.0 ps       +7.2 ps
+   dmap_ihp          --release        26f3ae0             SIGNOFF PASS     +0.088 ns      +0.031 ns
+   dmap_ihp_eco      --release        26f3ae0             SIGNOFF PASS     +0.088 ns      +0.031 ns
+   dmap_ihp_fill     --release        26f3ae0             SIGNOFF PASS     +0.088 ns      +0.031 ns
    ================  ===============  ==================  ===============  =============  ===============
 
-No release run of release 1.3 had been made when this table was written.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 26f3ae0 with
+an empty build folder and eight threads, rebuilt releases 1.0 to 1.3 to GDS, built the views, ran the
+six configurations, every own check (the grade's equivalence, the filled layout's check_timing and
+the ECO guards among them) and the model checks, and passed in 122 min 12 s of wall time. Each
+configuration passed with the lock and the record compared. Its six final DEF files were equal byte
+for byte to those of the record runs (sha256 ce1af379, 0a93553d, b0a2fb5d, d6bbf56a, ca275b2f and,
+for the grade, fd115302). The grade's mutant run left the two APB control survivors of release 1.1
+(dmap_apb.sv lines 95 and 61), within the sign-off bars, and its rtl check rests 805 of 28,483
+compare points (multiplier products) on random cycles, as sign-off notes. The commits after 26f3ae0
+change documents only. CI (``.ci/run`` on a fresh clone with an empty HOME), with the grade's jobs
+beside the two levels, passed on commit 4287cec in 18 min 26 s while a sign-off run shared the
+machine; the grade's own jobs ended within 5 minutes of the start.
 
 1.4 Open items
 --------------

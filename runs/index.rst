@@ -70,6 +70,7 @@ the stage does not give yet.
                         fast
    2026-12-26  be0801e  dmap_asap7      sign-off     +25.0 ps   0          +7.2 ps    \-        0       7,698 um2        speed_grade.rst
                         fast
+   2026-12-26  26f3ae0  all six         release      as above   0          as above   \-        0       as above         speed_grade.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;

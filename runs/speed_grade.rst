@@ -213,6 +213,12 @@ of the final netlist with the grade's RTL, and the model check of a
 four-instance column (1.1, 1.0 and 1.0 ps at SS, TT and FF, clk margin
 24.9 ps at SS).
 
+The release run of commit 26f3ae0 (``make signoff SIGNOFF_FLAGS=--release``
+from a fresh clone, 122 min 12 s) gave SIGNOFF PASS on all six
+configurations with the lock and record compared, every own check passing,
+and the grade's final DEF equal to the record run's (sha256 fd115302), as
+were the five released ones.
+
 6 Not checked
 =============
 
