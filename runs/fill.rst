@@ -236,9 +236,9 @@ The first check_timing gave a worst hold of +0.059 ns on release 1.1,
 against sign-off's +0.031 ns at the s_axis input registers, so the fill's
 effect on hold at the port registers was not measured. The SDC counts
 every port budget from the register nearest the mean clock arrival, which
-its helper picks when the SDC is read. check_timing read the SDC before the
-parasitics and with both corners loaded, so the register was picked on
-unannotated timing and one register served both corners. At the fast
+its budget procedure picks when the SDC is read. check_timing read the SDC
+before the parasitics and with both corners loaded, so the register was
+picked on unannotated timing and one register served both corners. At the fast
 corner it arrived at 0.6501 ns against 0.6221 ns for sign-off's, and every
 s_axis hold path gained 28 ps::
 
