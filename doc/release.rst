@@ -109,8 +109,8 @@ for the grade, fd115302). The grade's mutant run left the two APB control surviv
 (dmap_apb.sv lines 95 and 61), within the sign-off bars, and its rtl check rests 805 of 28,483
 compare points (multiplier products) on random cycles, as sign-off notes. The commits after 26f3ae0
 change documents only. CI (``.ci/run`` on a fresh clone with an empty HOME), with the grade's jobs
-beside the two levels, passed on commit 4287cec in 18 min 26 s while a sign-off run shared the
-machine; the grade's own jobs ended within 5 minutes of the start.
+beside the two levels, passed on commit e53b348 in 17 min 43 s, and on 4287cec in 18 min 26 s while
+a sign-off run shared the machine; the grade's own jobs ended within 5 minutes of the start.
 
 1.4 Open items
 --------------
