@@ -18,8 +18,8 @@ FLOW_HOME ?= /opt/orfs/flow
 
 FORCE:
 
-ifeq ($(filter $(LEVEL),dmap_asap7 dmap_asap7_fast dmap_ihp),)
-$(error LEVEL must be dmap_asap7, dmap_asap7_fast or dmap_ihp)
+ifeq ($(filter $(LEVEL),dmap_asap7 dmap_asap7_fast dmap_asap7_spare dmap_asap7_metal dmap_ihp),)
+$(error LEVEL must be dmap_asap7, dmap_asap7_fast, dmap_asap7_spare, dmap_asap7_metal or dmap_ihp)
 endif
 
 # dmap_asap7_fast is the 1.25 GHz grade of dmap_asap7: the same top and
@@ -34,6 +34,17 @@ ECO = 1
 endif
 endif
 
+# dmap_asap7_spare is release 1.1 of dmap_asap7 with spare cells in its free
+# sites, and dmap_asap7_metal a change of function made on it in metal
+# alone. Each is one stage on the final layout before it: release 1.1's for
+# the spares, the spare base's for the change.
+METAL_LEVELS = dmap_asap7_spare dmap_asap7_metal
+METAL        = $(filter $(LEVEL),$(METAL_LEVELS))
+ifneq ($(METAL),)
+override ECO  := 1
+override FILL :=
+endif
+
 # ECO=1 selects release 1.1 of the level: release 1.0 changed by the ECO in
 # eco/, on a patched copy of the sources and the routed release 1.0 layout.
 # FILL=1 selects release 1.2 of dmap_ihp: release 1.1 with density fill,
@@ -46,16 +57,24 @@ $(error FILL=1 is for dmap_ihp only)
 endif
 override ECO := 1
 endif
+SOURCES_dmap_asap7_spare = dmap_asap7_eco
+SOURCES_dmap_asap7_metal = dmap_asap7_metal
+
 ifneq ($(GRADE),)
 CONFIG  = $(LEVEL)$(if $(ECO),,_routed)
 SOURCES = $(LEVEL)
+else ifneq ($(METAL),)
+CONFIG  = $(LEVEL)
+SOURCES = $(SOURCES_$(LEVEL))
 else
 CONFIG  = $(LEVEL)$(if $(FILL),_fill,$(if $(ECO),_eco))
 SOURCES = $(LEVEL)$(if $(ECO),_eco)
 endif
 
 # Top module of the level
-TOP_dmap_asap7_fast = dmap_asap7
+TOP_dmap_asap7_fast  = dmap_asap7
+TOP_dmap_asap7_spare = dmap_asap7
+TOP_dmap_asap7_metal = dmap_asap7
 TOP = $(or $(TOP_$(LEVEL)),$(LEVEL))
 
 # ----------------------------------------------------------------------------
@@ -81,8 +100,10 @@ IHP_LEF      = $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef
 IHP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 KIT_dmap_asap7      = ASAP7
-KIT_dmap_asap7_fast = ASAP7
-KIT_dmap_ihp        = IHP
+KIT_dmap_asap7_fast  = ASAP7
+KIT_dmap_asap7_spare = ASAP7
+KIT_dmap_asap7_metal = ASAP7
+KIT_dmap_ihp         = IHP
 KIT                 = $(KIT_$(LEVEL))
 KIT_NAME_ASAP7      = asap7
 KIT_NAME_IHP        = ihp
@@ -102,13 +123,21 @@ PACKAGE          = rtl/dmap_tables_pkg.sv
 RTL_FILES        = $(PACKAGE) $(filter-out $(PACKAGE) $(OTHER_GATE_$(KIT)),$(sort $(wildcard rtl/*.sv)))
 
 # The flow's constraints leave scan_en and test_mode free. The files are
-# named in full, since one level's name begins another's.
-FLOW_SDC    = constraints/$(LEVEL).sdc
-SDC_FILES   = $(addprefix constraints/$(LEVEL),.sdc _func.sdc _shift.sdc)
+# named in full, since one level's name begins another's. The spare base
+# and the change keep dmap_asap7's.
+SDC_LEVEL_dmap_asap7_spare = dmap_asap7
+SDC_LEVEL_dmap_asap7_metal = dmap_asap7
+SDC_LEVEL   = $(or $(SDC_LEVEL_$(LEVEL)),$(LEVEL))
+FLOW_SDC    = constraints/$(SDC_LEVEL).sdc
+FUNC_SDC    = constraints/$(SDC_LEVEL)_func.sdc
+SHIFT_SDC   = constraints/$(SDC_LEVEL)_shift.sdc
+SDC_FILES   = $(addprefix constraints/$(SDC_LEVEL),.sdc _func.sdc _shift.sdc)
 
 # Clock periods of the four-state check, in ns
 XCHECK_PERIODS_dmap_asap7      = clk=0.8888,pclk=10.0
 XCHECK_PERIODS_dmap_asap7_fast = clk=0.8,pclk=10.0
+XCHECK_PERIODS_dmap_asap7_spare = clk=0.8888,pclk=10.0
+XCHECK_PERIODS_dmap_asap7_metal = clk=0.8888,pclk=10.0
 XCHECK_PERIODS_dmap_ihp        = clk=5.464,pclk=20.0
 XCHECK_PERIODS                 = $(XCHECK_PERIODS_$(LEVEL))
 
@@ -120,6 +149,7 @@ include flow/views.mk
 include flow/eco.mk
 include flow/fill.mk
 include flow/grade.mk
+include flow/metal.mk
 
 # ----------------------------------------------------------------------------
 # Stamps

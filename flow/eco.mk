@@ -6,10 +6,10 @@
 
 # The release 1.0 files stay as they are. Each ECO level patches its own
 # copy of them, so that both levels can build side by side. A speed grade
-# takes the release 1.1 patches, then any of its own in eco/LEVEL/, and
-# builds every stage from its copy.
+# or the metal-only change takes the release 1.1 patches, then any of its
+# own in eco/LEVEL/.
 ECO_SOURCE    = $(BUILD)/$(SOURCES)/src
-ECO_PATCHES   = $(sort $(wildcard eco/*.patch)) $(if $(GRADE),$(sort $(wildcard eco/$(LEVEL)/*.patch)))
+ECO_PATCHES   = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/$(SOURCES)/*.patch))
 ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/cases/*.hex))
 
 ifneq ($(ECO)$(GRADE),)
@@ -44,7 +44,7 @@ eco:
 	$(MAKE) LEVEL=$(LEVEL) FILL= ECO=1 gds
 
 ifneq ($(ECO),)
-ifeq ($(FILL),)
+ifeq ($(FILL)$(METAL),)
 
 RELEASE_DIR = $(BUILD)/$(LEVEL)$(if $(GRADE),_routed)
 
