@@ -63,6 +63,7 @@
       "+test=reset_request +cases=build/dmap_asap7_metal/src/tests/cases",
       "+test=reset_wait +cases=build/dmap_asap7_metal/src/tests/cases",
       "+test=extreme +cases=build/dmap_asap7_metal/src/tests/cases",
+      "+test=limit +cases=build/dmap_asap7_metal/src/tests/cases",
       "+test=registers +cases=build/dmap_asap7_metal/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
