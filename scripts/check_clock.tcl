@@ -9,6 +9,11 @@ set platform $::env(PLATFORM_DIR)
 set def      $::env(RESULTS_DIR)/6_final.def
 set sdc      constraints/${level}_${mode}.sdc
 
+# The spare base and the change keep their top's constraints
+if {![file exists $sdc]} {
+    set sdc constraints/$::env(DESIGN_TOP)_${mode}.sdc
+}
+
 set failed 0
 proc verdict {ok name text} {
     puts [format "%-4s  %-26s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]

@@ -490,10 +490,26 @@ def trace_chains(design, config):
     return chains
 
 
+SPARE_FLOP = re.compile(r"^spare_g\d+_dff_\d+$")
+SPARE_TIE = re.compile(r"^spare_g\d+_tie$")
+
+
+def spare_flops(design):
+    """Spare flip-flops, whose every input is on their group's tie net."""
+    inputs = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if SPARE_FLOP.match(inst):
+                inputs.setdefault(inst, []).append(bool(SPARE_TIE.match(net)))
+    return {inst for inst, tied in inputs.items() if all(tied)}
+
+
 def check_scan(design, verdict, config):
     chains = trace_chains(design, config)
     scan_flop = re.compile(config["scan_flop"])
-    total = sum(1 for master, _ in design["components"].values() if scan_flop.search(master))
+    spares = spare_flops(design)
+    total = sum(1 for name, (master, _) in design["components"].items()
+                if scan_flop.search(master) and name not in spares)
     for index, (flops, lockups, last, broken, _) in enumerate(chains):
         verdict(broken is None, f"chain {index}",
                 f"{flops} flops, {lockups} lockups, last {last}" + (f", {broken}" if broken else ""))
@@ -502,7 +518,8 @@ def check_scan(design, verdict, config):
     spread = (longest - min(lengths)) / longest if longest else 1.0
     verdict(spread <= BALANCE, "chain balance",
             f"lengths {min(lengths)} to {longest}, {100 * spread:.1f}% apart, at most {100 * BALANCE:.0f}%")
-    verdict(sum(lengths) == total, "chain cover", f"{sum(lengths)} of {total} scan flops in the chains")
+    verdict(sum(lengths) == total, "chain cover", f"{sum(lengths)} of {total} scan flops in the chains"
+            + (f", {len(spares)} spare flip-flops with tied inputs left out" if spares else ""))
     ends = [name for chain in chains for name in [chain[2], *chain[4]] if name and re.search(SYNC_FIRST, name)]
     verdict(not ends, "chain ends",
             "no chain or clock group ends on a synchronizer's first stage" if not ends else f"{ends}")

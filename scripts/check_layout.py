@@ -11,6 +11,8 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy
+
 from check_floorplan import (KITS, LANDING_PAD, Verdict, check_free_layer, check_outline, check_pins,
                              placed_via_pads, read_def, read_lef_sizes, section, statements, unescape)
 
@@ -25,6 +27,11 @@ WIDE_SPACE = 5.0
 PARALLEL_RUN = 50.0
 
 SUPPLY = {"VDD": "POWER", "VSS": "GROUND"}
+
+SPARE         = re.compile(r"^spare_g(\d+)_(\w+)_\d+$")
+SPARE_REACH   = 15.0
+SPARE_GRID    = 0.5
+SPARE_TIES    = {"tielo"}
 
 FILL_INSET    = 0.42
 FILL_CLEAR    = 0.42
@@ -320,6 +327,90 @@ def check_vt_mix(design, verdict):
     share = slvt / len(cells) if cells else 1.0
     verdict(bool(cells) and share <= SLVT_SHARE, "SLVT share",
             f"{slvt} of {len(cells)} cells, {100 * share:.1f}%, at most {100 * SLVT_SHARE:.0f}%")
+
+
+def core_points(design, sizes):
+    """Points of the rows on a grid no coarser than SPARE_GRID, in database
+    units, and the grid's pitch in um."""
+    units = design["units"]
+    rects = []
+    for site, x, y, count, step in design["rows"]:
+        rects.append((x, y, x + count * step, y + round(sizes[site][1] * units)))
+    rects = numpy.array(rects, dtype=float)
+    x0, y0 = rects[:, 0].min(), rects[:, 1].min()
+    x1, y1 = rects[:, 2].max(), rects[:, 3].max()
+    columns = max(1, math.ceil((x1 - x0) / units / SPARE_GRID))
+    lines = max(1, math.ceil((y1 - y0) / units / SPARE_GRID))
+    xs, ys = numpy.meshgrid(numpy.linspace(x0, x1, columns + 1), numpy.linspace(y0, y1, lines + 1))
+    points = numpy.column_stack([xs.ravel(), ys.ravel()])
+    inside = numpy.zeros(len(points), dtype=bool)
+    for rx0, ry0, rx1, ry1 in rects:
+        inside |= (points[:, 0] >= rx0) & (points[:, 0] <= rx1) & (points[:, 1] >= ry0) & (points[:, 1] <= ry1)
+    pitch = max((x1 - x0) / columns, (y1 - y0) / lines) / units
+    return points[inside], pitch
+
+
+def farthest(points, centres):
+    """The point farthest from its nearest centre, and that distance."""
+    best, where = -1.0, None
+    chunk = max(1, 4_000_000 // len(centres))
+    for start in range(0, len(points), chunk):
+        block = points[start:start + chunk]
+        nearest = ((block[:, None, :] - centres[None, :, :]) ** 2).sum(axis=2).min(axis=1)
+        index = int(nearest.argmax())
+        if nearest[index] > best:
+            best, where = float(nearest[index]), block[index]
+    return math.sqrt(best), where
+
+
+def check_spares(design, verdict, sizes, expected, reach):
+    """Spare cells by type and group, and how far any point of the core
+    lies from the nearest spare of each type."""
+    units = design["units"]
+    counts, centres, groups, unplaced, unsized = defaultdict(int), defaultdict(list), set(), [], set()
+    for name, (master, placed) in design["components"].items():
+        match = SPARE.match(name)
+        if not match:
+            continue
+        groups.add(match.group(1))
+        counts[match.group(2)] += 1
+        if placed is None:
+            unplaced.append(name)
+        elif master not in sizes:
+            unsized.add(master)
+        else:
+            # Cells in rows are never turned by a quarter, so the box is the
+            # master's size from the placed corner
+            width, height = sizes[master]
+            centres[match.group(2)].append((placed[0] + width * units / 2, placed[1] + height * units / 2))
+    if not groups and expected is None:
+        return
+
+    # Count
+    total = sum(counts.values())
+    text = f"{total} in {len(groups)} groups" + "".join(f", {kind} {counts[kind]}" for kind in sorted(counts))
+    text += f", {expected} expected" if expected is not None else ", no expected count given (--spares)"
+    if unplaced:
+        text += f", {len(unplaced)} unplaced, first {unplaced[0]}"
+    if unsized:
+        text += f", masters without a LEF size: {sorted(unsized)}"
+    verdict(total == expected and not unplaced and not unsized, "spare cells", text)
+    if not centres:
+        return
+
+    # Distance from the core
+    missing = sorted({row[0] for row in design["rows"]} - set(sizes))
+    if not design["rows"] or missing:
+        verdict(False, "spare reach", f"no rows, or sites without a LEF size: {missing}")
+        return
+    points, pitch = core_points(design, sizes)
+    for kind in sorted(set(centres) - SPARE_TIES):
+        distance, (x, y) = farthest(points, numpy.array(centres[kind]))
+        distance /= units
+        verdict(distance <= reach, f"spare {kind}",
+                f"{len(centres[kind])} cells, core within {distance:.2f} um of one, at most {reach:g} um, "
+                f"farthest point ({x / units:.2f}, {y / units:.2f}) um, sampled every {pitch:.2f} um "
+                f"so to within {pitch / math.sqrt(2):.2f} um")
 
 
 def check_topmetal2(gds, top_name, verdict, fill_count=None):
@@ -688,6 +779,9 @@ def main():
     parser.add_argument("--lef", help="LEF abstract, default build/LEVEL/views/LEVEL.lef")
     parser.add_argument("--release-lef", help="abstract of the release that an ECO changes, whose size and pins it keeps")
     parser.add_argument("--fill", action="store_true", help="the layout carries density fill in the DEF's FILLS")
+    parser.add_argument("--spares", type=int, help="spare cells that the layout must hold")
+    parser.add_argument("--spare-distance", type=float, default=SPARE_REACH,
+                        help=f"largest distance in um from the core to a spare of each type, default {SPARE_REACH:g}")
     args = parser.parse_args()
 
     config = KITS[args.kit]
@@ -709,10 +803,12 @@ def main():
 
     design = read_def(def_file)
     fills = read_fills(def_file, design["die"][:2]) if args.fill else None
-    check_outline(design, verdict, read_lef_sizes(config["lefs"]), netlist, config["fill"])
+    sizes = read_lef_sizes(config["lefs"])
+    check_outline(design, verdict, sizes, netlist, config["fill"])
     if config["free_layer"]:
         check_vt_mix(design, verdict)
     check_pins(design, verdict)
+    check_spares(design, verdict, sizes, args.spares, args.spare_distance)
     if config["free_layer"]:
         check_free_layer(design, verdict, config)
     else:

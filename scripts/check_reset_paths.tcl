@@ -8,6 +8,11 @@ set netlist   $::env(NETLIST)
 set libraries $::env(LIBERTY)
 set sdc       constraints/${level}_func.sdc
 
+# The spare base and the change keep their top's constraints
+if {![file exists $sdc]} {
+    set sdc constraints/${top}_func.sdc
+}
+
 set failed 0
 proc verdict {ok name text} {
     puts [format "%-4s  %-26s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]

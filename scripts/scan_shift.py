@@ -540,6 +540,14 @@ def main():
         if chain["problem"]:
             print(f"       broken: {chain['problem']}")
 
+    # Spare flip-flops have their inputs tied low and are in no chain
+    scan_flop = re.compile(KITS[args.kit]["scan_flop"])
+    flops = [name for cell, name, _ in instances if scan_flop.match(cell)]
+    spares = [name for name in flops if re.match(r"\\?spare_g\d+_dff_\d+$", name)]
+    outside = len(flops) - sum(chain["flops"] for chain in chains)
+    print(f"{len(flops)} scan flops, {outside} outside the chains, of which "
+          f"{len(spares)} are spares and left out of the shift")
+
     # Simulation
     longest = max(chain["flops"] for chain in chains)
     streams = make_streams(2 * longest + EXTRA_BITS, args.seed)

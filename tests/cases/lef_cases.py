@@ -188,6 +188,7 @@ def main():
     parser.add_argument("--out", help="folder of the cases, default build/LEVEL/checks/lef_cases")
     parser.add_argument("--release-lef", help="abstract of the release that an ECO changes")
     parser.add_argument("--fill", action="store_true", help="the layout carries density fill")
+    parser.add_argument("--spares", help="spare cells that the layout holds, passed to the check")
     args = parser.parse_args()
 
     build = os.path.join("build", args.level)
@@ -196,7 +197,8 @@ def main():
     inputs = ["--def", args.def_file or os.path.join(build, "6_final.def"),
               "--netlist", args.netlist or os.path.join(build, "synth", "netlist.v"),
               "--gds", args.gds or os.path.join(build, "6_final.gds"),
-              "--top", args.top or args.level, "--kit", args.kit] + ["--fill"] * args.fill
+              "--top", args.top or args.level, "--kit", args.kit] + ["--fill"] * args.fill \
+        + (["--spares", args.spares] if args.spares else [])
     verdict = Verdict()
     if not os.path.exists(lef):
         verdict(False, "input", f"{lef} is missing")
