@@ -214,16 +214,22 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # variable.
 FILL_CI_CHECKS = lock,design
 
-.PHONY: ci ci-level ci-eco ci-grade ci-dmap_asap7 ci-dmap_ihp ci-dmap_asap7_fast
+.PHONY: ci ci-level ci-eco ci-grade ci-metal ci-dmap_asap7 ci-dmap_ihp ci-dmap_asap7_fast ci-dmap_asap7_metal
 
+# Release 1.1's copy of the sources, which the spare base shares with
+# dmap_asap7's ECO, is made once before the jobs start.
 ci:
-	$(MAKE) -j3 ci-dmap_asap7 ci-dmap_ihp ci-dmap_asap7_fast
+	$(MAKE) LEVEL=dmap_asap7 ECO=1 eco_sources
+	$(MAKE) -j4 ci-dmap_asap7 ci-dmap_ihp ci-dmap_asap7_fast ci-dmap_asap7_metal
 
 ci-dmap_asap7 ci-dmap_ihp:
 	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=6 ci-level 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
 
 ci-dmap_asap7_fast:
-	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=3 ci-grade 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
+	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=2 ci-grade 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
+
+ci-dmap_asap7_metal:
+	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=3 ci-metal 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
 
 ci-level:
 	signoff run signoff/$(LEVEL).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
@@ -241,6 +247,19 @@ ci-grade: eco_sources
 	signoff run signoff/$(LEVEL).toml -j 3 --only $(GRADE_CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).design
 	$(MAKE) ECO= place equiv check_floorplan
 	signoff run signoff/$(LEVEL).toml -j 3 --early $(BUILD)/$(LEVEL)_routed/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
+
+# The change's bench and mutants run on its patched copy, beside the design
+# check of the spare base. The change's synthesis is then proved against
+# its RTL; the layouts are left to make signoff, since both start from
+# release 1.1's routed layout.
+METAL_CI_CHECKS = lock,design,bench,mutants
+SPARE_CI_CHECKS = lock,design
+
+ci-metal: eco_sources
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only $(METAL_CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
+	signoff run signoff/dmap_asap7_spare.toml -j $(THREADS) --only $(SPARE_CI_CHECKS) \
+	    --out $(BUILD)/signoff/dmap_asap7_spare.design
+	$(MAKE) synth equiv EQUIV_NETLIST=$(SYNTH_DIR)/netlist.v EQUIV_DIR=$(BUILD)/$(LEVEL)/equiv_synth
 
 # Release 1.0 is routed and the ECO stage runs on it. The equivalence check
 # then proves the patched copy's synthesized netlist against the patched
@@ -278,8 +297,8 @@ signoff:
 	for level in $(LEVELS); do \
 	    $(MAKE) LEVEL=$$level signoff-level || status=1; \
 	    $(MAKE) LEVEL=$$level ECO=1 signoff-level || status=1; \
-	    for grade in $(GRADES); do \
-	        if [[ $$grade == $${level}_* ]]; then $(MAKE) LEVEL=$$grade signoff-level || status=1; fi; \
+	    for derived in $(GRADES) $(METAL_LEVELS); do \
+	        if [[ $$derived == $${level}_* ]]; then $(MAKE) LEVEL=$$derived signoff-level || status=1; fi; \
 	    done; \
 	    if [[ " $(FILL_LEVELS) " == *" $$level "* ]]; then \
 	        $(MAKE) LEVEL=$$level FILL=1 signoff-level || status=1; \
@@ -293,12 +312,15 @@ SIGNOFF_FLAGS ?=
 # An ECO's layout does not read the patched synthesis, which sign-off
 # compares it with, so that is made here. The fill starts from the ECO's
 # layout and extraction. A grade's ECO stage starts from its routed layout,
-# and its sign-off compares it with release 1.1's.
-signoff-level: $(if $(FILL),fill,$(if $(GRADE),grade_start eco,gds)) $(if $(ECO),synth)
+# and its sign-off compares it with release 1.1's. The spare base starts
+# from release 1.1's final layout and the change from the spare base's.
+SIGNOFF_START = $(if $(FILL),fill,$(if $(GRADE),grade_start eco,$(if $(METAL),metal_start gds,gds)))
+SIGNOFF_OWN   = $(if $(FILL),check_timing,$(if $(METAL),equiv $(METAL_CHECKS),$(if $(ECO),$(if $(GRADE),equiv,eco_guards))))
+
+signoff-level: $(SIGNOFF_START) $(if $(ECO),synth)
 	@status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check \
-	    $(if $(FILL),check_timing,$(if $(ECO),$(if $(GRADE),equiv,eco_guards))) || status=1; \
+	$(MAKE) -k scan_shift xcheck own_checks lef_cases check_floorplan model_check $(SIGNOFF_OWN) || status=1; \
 	$(MAKE) check_reset_paths RESET_NETLIST=$(LAYOUT_DIR)/6_final.v || status=1; \
 	exit $$status

@@ -19,8 +19,10 @@ BASE_LEVEL = dmap_asap7
 
 LAYOUT_COMMON += flow/$(BASE_LEVEL)/setup.tcl
 
-# Both abstracts keep release 1.1's pins, size and routing obstructions
-RELEASE_LEF = --release-lef views/$(BASE_LEVEL)_eco/$(TOP).lef
+# Both abstracts keep release 1.1's pins, size and routing obstructions,
+# and both layouts hold the plan's 880 spare cells.
+SPARE_COUNT = 880
+RELEASE_LEF = --release-lef views/$(BASE_LEVEL)_eco/$(TOP).lef --spares $(SPARE_COUNT)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -87,5 +89,31 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/final.sha256
 	    --nets $(LAYOUT_DIR)/6_1_nets.txt --out $(LAYOUT_DIR)/6_3_spliced.def
 	$(TREE_ENV) SPLICED_DEF=$(LAYOUT_DIR)/6_3_spliced.def $(LAYOUT_RUN) flow/metal_final.tcl 2>&1 \
 	    | tee $(LAYOUT_LOGS)/6_final.log
+
+# ----------------------------------------------------------------------------
+# GDS comparison
+# ----------------------------------------------------------------------------
+
+# The change may alter M1 to M6 and V1 to V5 alone. The spare base's own
+# run shows the comparison failing on base layers, against release 1.1,
+# and the comparison's cases on edited copies of the spare base's GDS.
+.PHONY: compare_gds gds_cases
+
+METAL_ALLOWED = M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+METAL_CHECKS  = $(if $(filter dmap_asap7_metal,$(LEVEL)),compare_gds,gds_cases)
+
+compare_gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/compare_gds.py --kit $(KIT_NAME) --top $(TOP) --base $(START_DIR)/6_final.gds \
+	    --changed $< --allowed $(METAL_ALLOWED) 2>&1 | tee $(CHECK_DIR)/compare_gds.log
+
+gds_cases: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(CHECK_DIR)
+	@if $(PYTHON_EXE) scripts/compare_gds.py --kit $(KIT_NAME) --top $(TOP) --base $(START_DIR)/6_final.gds \
+	        --changed $< --allowed $(METAL_ALLOWED) >$(CHECK_DIR)/compare_release.log 2>&1; then \
+	    echo "FAIL  the spare base compares equal outside M1 to M6 with release 1.1"; exit 1; \
+	fi; \
+	grep -E '^FAIL  gds layers' $(CHECK_DIR)/compare_release.log || { tail -5 $(CHECK_DIR)/compare_release.log; exit 1; }
+	$(PYTHON_EXE) tests/cases/gds_cases.py --kit $(KIT_NAME) --gds $< --top $(TOP) --out $(CHECK_DIR)/gds_cases
 
 endif
