@@ -393,3 +393,80 @@ Table 12 gives the result of each test or run of Table 11.
    S4     The power check runs the workload at 0.8 ns and passes (31.5 mW); the   sign-off --record, be0801e
           bench, rtl and equiv checks pass on the grade's copy of the sources
    =====  ======================================================================  ========================================
+
+Release 1.4 review
+==================
+
+The plan of the spare base and the metal-only change (plan, section 12) was reviewed against the
+specification, the released design and the plan, across ordinary operation, limits and mode
+changes, and budgets. The function of the change (rounded magnitudes of 30, 31 and more all give
+30, exact negation under either NEGATE setting, LLR 4 of a 16APSK word still 0), the spare area
+(about 1% of the core, placed cells about 72% against 80%), the grid's largest distance (about
+11 um), the free area after routing (28.8% of the core), the frozen keep lists and the count of
+configurations were found sound. ASAP7's technology LEF has no antenna rules. Table 13 lists the
+findings in the same form as Table 1.
+
+.. table:: Table 13. Findings of the release 1.4 review.
+
+   =====  ============================================  ==========  ======================================  ============================================
+   Item   Failing case                                  Severity    Fix                                     Covered by
+   =====  ============================================  ==========  ======================================  ============================================
+   M1     The negation reads the limited magnitude's    high        Search release 1.1's netlist for the    The plan's table of the LLR groups
+          lowest bit for every higher output bit, so                bit's net before the base is fixed;     against the larger form, and the metal
+          synthesis can fold that bit away. At the                  size the LLR groups for the larger      stage's setup and equivalence on the
+          output register +31 becomes +30 in bit 0,                 form (about 60 cells, 20 XOR2, within   final layout.
+          but -31 becomes -30 in bits 0 and 1: about                about 10 um of the output registers).
+          12 spares an LLR, 60 in all, 20 of them
+          XOR2, where a 15 um grid gives 4 or 5 XOR2
+          near the east pins.
+   M2     The router moves neighbouring wires and       high        Route the tie nets and the changed      The hold goal and slack check of the
+          clock trunks when it routes new nets into a               nets with every other net held, or      dmap_asap7_spare sign-off, and the
+          routed block, and slack moved by up to 7 ps               repair hold in the spare stage back to  change's hold at FF against the spare
+          there. Release 1.1 holds at +3.96 ps at FF,               release 1.1's margin; a goal holds the  base's.
+          and the metal change can add no buffer.                   spare base's hold; the groups carry a
+                                                                    delay cell.
+   M3     V6 carries only the grid's via stacks from    medium      M1 to M6 and V1 to V5 may differ; V6,   The GDS comparison of the change against
+          the M6 straps to M8, yet the plan let V1 to               M7, V7, M8, V8 and M9 are held by the   the spare base (seen failing on the spare
+          V6 change, so a dropped V6 cut under an M8                frozen layers and the GDS comparison;   base against release 1.1), and the frozen
+          strap would pass. The flow routes signals on              the change routes on M2 to M6.          check.
+          M2 to M6.
+   M4     Release 1.1's SDFHx1 for active_negate        medium      The LLR and APB groups take SDFHx4.     The plan's group table; no change of this
+          drove five sign gates and a 63 um scan hop                                                        release uses a flip-flop.
+          and failed the slew limit; a metal change
+          cannot resize a spare, so a spare SDFHx1
+          for a new format bit would fail the same
+          way.
+   M5     A third bench and mutant run, a third         low         Run them beside the grade's jobs and    .ci/run on a fresh clone, timed.
+          patched synthesis with its proof and a                    give the CI time in the release notes.
+          design run of the spare base added to
+          dmap_asap7's CI job would push CI past 20
+          minutes.
+   =====  ============================================  ==========  ======================================  ============================================
+
+Table 14 gives the result of each test or run of Table 13.
+
+.. table:: Table 14. Results of the release 1.4 review.
+
+   =====  ======================================================================  ========================================
+   Item   Result                                                                  Run
+   =====  ======================================================================  ========================================
+   M1     Release 1.1's netlist keeps a net for the lowest bit of the limit in    runs/spares.rst, section 2; sign-off
+          every LLR, read only by the negation's carry and bit 0, so the change   --record, cda711b
+          cuts there with four spares an LLR (20 in all). The four LLR groups
+          hold 72 spares within 6.4 um of the output registers, 20 of them
+          XOR2 within 5.1 um, for the larger form. The change's final netlist
+          is equivalent to the patched RTL, and its paths have +93.5 ps of
+          setup at SS
+   M2     The tie nets and the change's nets were routed with every other net     sign-off --record, cda711b;
+          held: hold at FF stays +3.96 ps on both levels (goal of the spare       runs/spares.rst, sections 3 and 4
+          base met), setup +22.0 ps, and the change's own paths have +65.0 ps
+          of hold
+   M3     The change's GDS differs from the spare base's on M1 to M5 and V1 to    compare_gds and gds_cases, cda711b;
+          V4 alone; the comparison fails on the spare base against release 1.1    sign-off frozen, cda711b
+          (18 base layers) and on edited copies with a shape on the fin layer,
+          M7 or V6; the frozen check holds base layers and V6 to M9
+   M4     The LLR and register groups hold SDFHx4, the others SDFHx1              plan, Table 17; check_layout, cda711b
+   M5     CI with the change's bench and mutants, the spare base's design check   .ci/run, cda711b
+          and the proof of the change's synthesis as a fourth job passed in
+          17 min 39 s; that job ended 6 min after the start
+   =====  ======================================================================  ========================================

@@ -509,3 +509,54 @@ Table 17 gives the model check of the grade's views, on the layout of the releas
    dmap_asap7_fast   TT      1.0 ps              5 ps       239.7 ps    pass
    dmap_asap7_fast   FF      1.0 ps              5 ps       351.0 ps    pass
    ================  ======  ==================  =========  ==========  ======
+
+14 Release 1.4
+==============
+
+Release 1.4 gives the backhaul die a base of the 1.125 GHz macro with spare cells, dmap_asap7_spare,
+and a change of function made on it in metal alone, dmap_asap7_metal, which saturates every LLR at
+magnitude 30 (plan, section 12). The chip takes the spare base at its base freeze, in place of
+release 1.1: its function, timing, pins, die and the abstract's routing obstructions equal release
+1.1's, and its 880 spare cells lie in release 1.1's free sites under the macro's own wiring. Once
+the base is frozen, the change's layout replaces the spare base's in the chip's metal masks only.
+Table 19 gives the views of both.
+
+.. table:: Table 19. Views of release 1.4.
+
+   ================  ============  ==============================  ==========================================
+   Level             LLR range     Committed views                 Built by
+   ================  ============  ==============================  ==========================================
+   dmap_asap7_spare  -31 to +31    views/dmap_asap7_spare/         ``make views LEVEL=dmap_asap7_spare``
+                                   dmap_asap7_spare.lef,
+                                   dmap_asap7_spare_CORNER.lib
+   dmap_asap7_metal  -30 to +30    views/dmap_asap7_metal/         ``make views LEVEL=dmap_asap7_metal``
+                                   dmap_asap7_metal.lef,
+                                   dmap_asap7_metal_CORNER.lib
+   ================  ============  ==============================  ==========================================
+
+The LEF macro and Liberty cell of both are named dmap_asap7, as in release 1.1 and the grade, and
+their libraries after the level. The clocks, budgets, loads and offsets of sections 3 to 8 hold
+unchanged. The abstracts differ from release 1.1's only on the implant layers, which follow the
+spare cells inside the die.
+
+The GDS comparison of the change against the spare base (scripts/compare_gds.py, on the layouts of
+the release notes) finds 44 layers under dmap_asap7, of which these differ: M1, V1, M2, V2, M3, V3,
+M4, V4 and M5. The masks that the change alters are therefore M1 to M5 and V1 to V4. M6, V5 and
+every layer from V6 up (the grid's via stacks, M7 landing pads and M8 and M9 straps) are equal, as
+are all base layers (wells, fins, gates, diffusion, implants, local interconnect and V0) and the
+cells' pin layers. A later change may alter M1 to M6 and V1 to V5, which the comparison allows.
+
+Table 20 gives the model check of both levels' views, on the layouts of the release notes.
+
+.. table:: Table 20. Model check of the release 1.4 views.
+
+   ================  ======  ==================  =========  ==========  ======
+   Level             Corner  Largest difference  Tolerance  clk margin  Result
+   ================  ======  ==================  =========  ==========  ======
+   dmap_asap7_spare  SS      1.1 ps              5 ps       21.9 ps     pass
+   dmap_asap7_spare  TT      1.3 ps              5 ps       265.9 ps    pass
+   dmap_asap7_spare  FF      1.4 ps              5 ps       392.4 ps    pass
+   dmap_asap7_metal  SS      1.1 ps              5 ps       21.9 ps     pass
+   dmap_asap7_metal  TT      1.3 ps              5 ps       265.9 ps    pass
+   dmap_asap7_metal  FF      1.4 ps              5 ps       392.4 ps    pass
+   ================  ======  ==================  =========  ==========  ======

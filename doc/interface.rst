@@ -72,15 +72,21 @@ positive LLR favours a 1. The negation is exact, since every LLR lies in -31 to 
 16APSK word stays 0, and frame start and modulation are unchanged. With NEGATE at 0 every word
 is that of release 1.0.
 
+The metal-only change of release 1.4 (level dmap_asap7_metal) saturates every LLR at magnitude 30,
+because the modem's LDPC decoder marks the bits that it knows with magnitude 31. A rounded
+magnitude of 30, 31 or more gives 30, and smaller ones are kept, so each field lies in -30 to +30
+and never reads +31 or -31. NEGATE still gives the exact negation, and LLR 4 of a 16APSK word stays
+0. The spare base (dmap_asap7_spare) keeps release 1.1's word.
+
 .. table:: Table 3. Output word.
 
-   =======  =============  ===============================================================
-   Bits     Field          Format
-   =======  =============  ===============================================================
-   6k+5:6k  LLR k          two's complement, -31 to +31, for k = 0 to 4
-   30       frame start    copied from the symbol
-   31       modulation     copied from the symbol
-   =======  =============  ===============================================================
+   =======  =============  ==================================================  ==================
+   Bits     Field          Format, releases 1.0 to 1.3 and dmap_asap7_spare    dmap_asap7_metal
+   =======  =============  ==================================================  ==================
+   6k+5:6k  LLR k          two's complement, -31 to +31, for k = 0 to 4        -30 to +30
+   30       frame start    copied from the symbol                              as release 1.1
+   31       modulation     copied from the symbol                              as release 1.1
+   =======  =============  ==================================================  ==================
 
 2 Symbol stream
 ===============

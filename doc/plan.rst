@@ -84,8 +84,8 @@ unsigned widths in bits.
    dmap_maxlog       Ten masked maxima, one per LLR position k and bit value v, over the slots of
                      one symbol. Non-members count as -8192. Fold accumulator.
    dmap_llr          (best0 - best1) * LLR scale (u8), rounded half away from zero after a right
-                     shift by 6, saturated to -31 to +31. Holds the active LLR scale. Output
-                     register.
+                     shift by 6, saturated to -31 to +31 (-30 to +30 in dmap_asap7_metal,
+                     section 12). Holds the active LLR scale. Output register.
    dmap_config       Shadow tables, registers, commit and status.
    dmap_apb          APB slave, four-phase handshake to the clk domain.
    ================  =========================================================================
@@ -659,3 +659,200 @@ has its own sign-off configuration, dmap_asap7_fast, with its locked limits (dma
 0.8 ns and 24 ps), its own design description (the grade's copy of the sources, clk at 0.8 ns, so
 that the testbench and the power check run at the grade's clock), and a frozen comparison with the
 release 1.1 final DEF that keeps its ports, pin shapes, pin order and outline.
+
+12 Release 1.4: spare cells and a metal-only change
+====================================================
+
+12.1 Levels
+-----------
+
+The backhaul modem freezes the base layers of its die (wells, fins, gates, diffusion, implants,
+local interconnect and V0) before its metal masks. Release 1.4 gives the chip a base of the
+1.125 GHz macro with spare cells, and proves the spares by one change of function made in metal
+alone. The change is asked for by the modem's LDPC decoder, which marks the bits that it knows with
+LLR magnitude 31: every LLR now saturates at magnitude 30. LLR_FORMAT stays as in release 1.1.
+Table 15 gives the two new levels. Both hold every target of dmap_asap7 through its locked limits.
+Releases 1.0 to 1.3 stay as released and carry no spares.
+
+.. table:: Table 15. Levels of release 1.4.
+
+   ================  ==============================  ================  =====================================
+   Level             Start                           Function          What may change
+   ================  ==============================  ================  =====================================
+   dmap_asap7_spare  final layout of release 1.1     release 1.1       spare cells and tie cells in free
+                     (dmap_asap7_eco)                                  sites; fill gives way; every release
+                                                                       1.1 cell and wire stays
+   dmap_asap7_metal  final layout of                 LLRs within       wires and vias on M1 to M6 and V1 to
+                     dmap_asap7_spare                -30 to +30        V5; no cell added, removed, moved or
+                                                                       resized, fill included
+   ================  ==============================  ================  =====================================
+
+12.2 Slack of release 1.1
+-------------------------
+
+A metal-only change cannot swap a threshold, so the spares take the Vt that the paths they serve
+need. Table 16 gives the worst setup slack at SS and hold slack at FF of the register groups where
+changes are likely, timed on the release 1.1 layout with sign-off's parasitics, its functional
+constraints and the 5% derates (runs/spares.rst, section 1).
+
+.. table:: Table 16. Worst slack of release 1.1 by endpoint group.
+
+   =====================================  ==========  ==========
+   Endpoints                              Setup, SS   Hold, FF
+   =====================================  ==========  ==========
+   LLR output register (m_axis_tdata)     +206.6 ps   +13.8 ps
+   LLR product register                   +38.7 ps    +28.7 ps
+   LLR magnitude register                 +56.2 ps    +32.5 ps
+   Metric units                           +23.8 ps    +9.6 ps
+   Max-log tree                           +59.8 ps    +14.1 ps
+   APB bridge                             +148.1 ps   +4.0 ps
+   Registers (dmap_config)                +186.7 ps   +35.7 ps
+   =====================================  ==========  ==========
+
+The metric units stay under 30 ps, so their groups take LVT. The LLR stage keeps at least 38.7 ps
+and the APB region far more, so their groups and the grid take RVT, the design's main flavour.
+
+12.3 Spare groups
+-----------------
+
+A group holds the cells that likely changes need, each at the smallest drive that the design's
+don't-use list allows. Table 17 gives the three kinds. The delay cell is the hold repair's own
+buffer (BUFx2, RVT in every group). Release 1.1's SDFHx1 for active_negate failed the slew limit
+with five sign gates and a scan hop, so the LLR and APB groups take SDFHx4, which can drive a
+format bit to five LLRs. Each group has one TIELOx1 whose output holds every spare input of the
+group low, the flip-flop's clock, scan enable and scan input included, so that using a spare
+changes only metal. Spare flip-flops stay out of the clock tree and the scan chains. If one is ever
+used, the change wires it to an ungated clock leaf and into a chain, both in metal.
+
+.. table:: Table 17. Kinds of spare group.
+
+   ==========================  ============  ============  ============
+   Cell                        Standard      LLR           Register
+   ==========================  ============  ============  ============
+   NAND2x1                     2             3             2
+   NOR2x1                      1             3             1
+   INVx1                       2             2             2
+   AOI21x1                     1             1             1
+   OAI21x1                     1             1             1
+   XOR2x1                      1             5             1
+   BUFx4 (long ECO net)        1             1             1
+   BUFx2, RVT (delay)          1             1             1
+   Scan flip-flop              SDFHx1        SDFHx4        SDFHx4
+   TIELOx1                     1             1             1
+   Cells of a group            12            19            12
+   Groups                      64            4             3
+   ==========================  ============  ============  ============
+
+The groups are placed from the data flow by flow/dmap_asap7_spare/spares.tcl, which finds its
+regions by query:
+
+- a grid of 8 by 7 standard groups over the core, at 14.3 by 13.1 um, so that no point of the core
+  is more than about 11 um from a group (RVT);
+- one standard group at the centre of each metric unit's cells (LVT), since a change of the unit
+  must be made in all eight;
+- four LLR groups up the column of output registers beside the east pins, for the larger form of
+  a change to the output word (60 cells with 20 XOR2, section 12.5);
+- three register groups along the APB bridge and its registers, which the layout puts along the
+  south edge between x = 36 and 81 um.
+
+That gives 71 groups of 880 cells (809 spares and 71 tie cells), 1.8% of release 1.1's 49,362
+cells and 99.7 um2, 0.95% of the core. Placed cells and taps go from 71.2% to 72.1% of the core,
+under the floorplan check's 80%. Spares are named by group and type, spare_g<group>_<type>_<index>
+(for example spare_g12_nand2_0), the tie cell spare_g<group>_tielo_0 and its net
+spare_g<group>_tie. The project's checks treat them as follows: the floorplan and scan check and
+the scan shift leave spare flip-flops out of the chains and say so; the four-state check and the
+reset path check see only open outputs; the layout check counts them and gives, for each type, the
+largest distance from any point of the core to the nearest spare of that type (at most 15 um).
+
+12.4 Placement and routing of the spares
+----------------------------------------
+
+The spare stage (flow/spare.tcl) starts from release 1.1's final database, removes the fill,
+LOCKs every release cell, creates each group at its point and legalizes the spares into the free
+sites nearest it. The tie nets are then routed with every other net held, as the sign-off
+command's notes on ECOs describe. The router moves neighbouring wires and clock trunks when it
+routes new nets into a routed block, and release 1.1 holds at only +3.96 ps at FF. A scratch
+session (flow/held_route.tcl) reads the stage's DEF, turns every routed net into a special net
+with its wires as fixed special wires, routes the listed nets on M2 to M6, and writes a DEF whose
+wiring of those nets flow/splice_nets.py copies into the stage's DEF. That DEF, with every other
+line as it was, becomes the final database (flow/metal_final.tcl), which is checked for routing
+violations as a whole.
+
+Two hazards of held wires are handled in the stage. A spare legalized under another net's M2 wire
+can have no way into a pin, and an SDFH or XOR2 under such a wire shorts its own M2 shapes to it.
+The stage keeps the M2 extent of every release wire by track and moves any spare whose M2 shapes
+come within spacing of one, or whose signal pins have fewer than two free VIA12 landings, by a
+placement blockage over its site, until none is left (ten rounds in the final run). Special nets
+also lose their non-default rules, so the clock trunks' double spacing is kept by obstructions
+grown by the rule's extra spacing around their wires.
+
+12.5 The change
+---------------
+
+In the RTL the change is the limit of the rounded magnitude: 30 where it is 30 or more (30, 31 or
+over 31), else the rounded value. Negation follows, as in release 1.1, so with NEGATE at 1 every
+field is still the exact negation of its value with NEGATE at 0, and LLR 4 of a 16APSK word stays 0.
+Per LLR, only the limited magnitude's lowest bit l0 changes: it is cleared when the four upper bits
+l4 to l1 are all 1, that is new l0 = l0 and not (l4 and l3 and l2 and l1). The upper bits are
+unchanged, since 30 and 31 share them.
+
+After the product register, release 1.1's netlist rounds, limits and negates into the output
+register. The netlist was searched, LLR by LLR, for a net whose function of the product register
+equals l0, by evaluating every net of the output register's input cone over all 2^18 values of the
+register (runs/spares.rst, section 2). Each LLR keeps such a net, read by two cells only: the AND2
+of the negation's carry and the AO32 of bit 0 of the output register. Driving both from a new l0
+gives the changed word on all six bits, both signs included, so the cut falls on that net and not
+at the output register's D pins. Nets of l1, l3 and l4 and of l2 inverted (l2_n) exist in every
+LLR as well. The change is then, for each LLR:
+
+.. code-block:: text
+
+   upper  = NAND2(l4, l3)
+   middle = NOR2(upper, l2_n)           l4 and l3 and l2
+   l0_n   = INV(l0)
+   l0_new = AOI21(middle, l1, l0_n)     l0 and not (l4 and l3 and l2 and l1)
+
+with both loads of l0 moved to l0_new: four spares an LLR, 20 in all, from five groups near the
+LLRs' l0 drivers (Table 18). No cell is left without load. Had the synthesis folded l0 into the
+negation, the cut would have moved to the D pins, where +31 (011111) becomes +30 (011110) in bit 0
+but -31 (100001) becomes -30 (100010) in bits 0 and 1. That larger form needs about 12 spares an
+LLR, 60 in all with 20 XOR2, which the four LLR groups hold within 6.4 um of the output registers.
+
+.. table:: Table 18. Spares and nets of the change.
+
+   =====  ============  ================  ================  ================
+   LLR    Group         l0 net            Loads moved       Group centre to
+                                                            l0's driver,
+                                                            Manhattan
+   =====  ============  ================  ================  ================
+   0      spare_g65     u_llr/_0232_      _0523_, _0694_    9.2 um
+   1      spare_g67     u_llr/_0263_      _0554_, _0706_    12.4 um
+   2      spare_g07     u_llr/_0298_      _0589_, _0717_    11.0 um
+   3      spare_g15     u_llr/_0331_      _0622_, _0729_    9.8 um
+   4      spare_g64     u_llr/_0363_      _0654_, _0740_    6.2 um
+   =====  ============  ================  ================  ================
+
+The change is given as patches of the RTL, model, testbench and cases in eco/dmap_asap7_metal/,
+applied by make after the release 1.1 patches to a copy of the sources, and as the readable stage
+script flow/dmap_asap7_metal/eco.tcl, which names each spare that it takes and each net that it
+cuts or joins. The stage (flow/metal.tcl) starts from the spare base's final database, moves,
+adds, removes and resizes nothing, fill included, and checks so. Only the nets whose pins changed
+lose their wires, the groups' tie nets among them, and they are routed again on M2 to M6 with every
+other net held, as in the spare stage. No buffer or diode may be added, so a setup or hold miss can
+only be mended by other spares or other routes. The change's setup path runs from the product
+register through rounding, limit, the new gates and the negation to the output register, which
+has 206.6 ps of setup slack in release 1.1.
+
+12.6 Sign-off
+-------------
+
+dmap_asap7_spare has its own design description (release 1.1's copy of the sources) and a frozen
+comparison with release 1.1's final DEF that keeps ports, pins, pin order, outline, placement,
+clock tree and logic, with spare_* as the only exception and the reason beside it. Its goals are
+at most 880 cells added, none removed, moved or resized, and hold at FF no worse than release
+1.1's +3.96 ps. dmap_asap7_metal has a design description of the patched copy and a frozen
+comparison with the spare base's final DEF that keeps base layers, ports, pins, pin order, outline
+and clock tree, and V6, M7, V7, M8, V8 and M9 under layers. Its goals are no cell added, removed,
+moved or resized, and at most 50 nets rerouted (four new nets, five tapped or cut nets and one tie
+net an LLR). The project's GDS comparison (scripts/compare_gds.py) fails the change where any layer
+other than M1 to M6 and V1 to V5 differs from the spare base's.

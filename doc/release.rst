@@ -12,12 +12,125 @@ Release 1.1 adds the register LLR_FORMAT by an ECO on both routed release 1.0 la
 the release 1.0 sources, flow results and views as they were. Release 1.2 adds density fill to the
 routed release 1.1 layout of dmap_ihp, and leaves releases 1.0 and 1.1 as they were. Release 1.3
 adds dmap_asap7_fast, a second speed grade of the ASAP7 macro at 1.25 GHz that takes release 1.1's
-place in the column, and leaves releases 1.0 to 1.2 as they were.
+place in the column, and leaves releases 1.0 to 1.2 as they were. Release 1.4 adds
+dmap_asap7_spare, release 1.1 of the ASAP7 macro with spare cells for the chip's base freeze, and
+dmap_asap7_metal, a change of the LLR limit made on it in metal alone, and leaves releases 1.0 to
+1.3 as they were.
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Change
+----------
+
+The backhaul modem freezes its base layers before its metal masks. dmap_asap7_spare is release
+1.1's routed layout with 71 groups of spare cells (809 spares and 71 tie cells, 880 cells, 0.95% of
+the core) in its free sites, placed from the data flow, with every release 1.1 cell and wire kept
+and the tie nets routed with every other net held (plan, section 12). dmap_asap7_metal saturates
+every LLR at magnitude 30 instead of 31, for the LDPC decoder, which keeps magnitude 31 for the
+bits that it knows. It takes 20 spares of the base (four an LLR), moves 10 loads and routes 50
+nets on M2 to M6, again with every other net held, and moves, adds, removes or resizes no cell, fill
+included. LLR_FORMAT stays as in release 1.1. dmap_asap7 (releases 1.0 and 1.1), the 1.25 GHz grade
+and dmap_ihp stay as released and carry no spares.
+
+Table 1 gives both new levels beside release 1.1, from the record runs of release 1.1 (commit
+2f18c4e) and of release 1.4 (commit cda711b) and the project's checks of the same layouts.
+
+.. table:: Table 1. Release 1.1, the spare base and the change.
+
+   ========================================  ==============  ================  ================
+   Figure                                    Release 1.1     dmap_asap7_spare  dmap_asap7_metal
+   ========================================  ==============  ================  ================
+   LLR range                                 -31 to +31      -31 to +31        -30 to +30
+   Setup, worst, SS                          +22.0 ps        +22.0 ps          +22.0 ps
+   Setup through the change, SS              \-              \-                +93.5 ps
+   Hold, worst, FF                           +3.96 ps        +3.96 ps          +3.96 ps
+   Hold through the change, FF               \-              \-                +65.0 ps
+   Cells added, removed, moved, resized      \-              880, 0, 0, 0      0, 0, 0, 0
+   Nets rerouted                             \-              71                50
+   Placed cells and taps, share of the core  71.2%           72.1%             72.1%
+   Power, workload at TT                     28.3 mW         28.3 mW           28.3 mW
+   Static IR drop                            1.09%           1.09%             1.09%
+   Clock insertion / skew, SS                217.5 / 61.9    217.5 / 61.9 ps   217.5 / 61.9 ps
+                                             ps
+   Model check, largest difference,          1.1 / 1.3 /     1.1 / 1.3 /       1.1 / 1.3 /
+   SS / TT / FF                              1.4 ps          1.4 ps            1.4 ps
+   ========================================  ==============  ================  ================
+
+1.2 Content
+-----------
+
+The new levels' views are committed in views/dmap_asap7_spare/ and views/dmap_asap7_metal/ (LEF and
+Liberty at SS, TT and FF), whose macro and Liberty cell are dmap_asap7. Their abstracts equal release
+1.1's in size, pins and routing-layer obstructions (integration notes, section 14). The spare base is
+built by flow/spare.tcl with the group table flow/dmap_asap7_spare/spares.tcl, the change by
+flow/metal.tcl with the change script flow/dmap_asap7_metal/eco.tcl and the patches of
+eco/dmap_asap7_metal/, and both route through flow/held_route.tcl, flow/splice_nets.py and
+flow/metal_final.tcl. Each has its design description and sign-off configuration
+(signoff/dmap_asap7_spare.toml, signoff/dmap_asap7_metal.toml) with dmap_asap7's locked limits.
+The patched bench adds the limit test, which checks rounded magnitudes of 29, 30, 31 and over 31
+in both signs, under both NEGATE settings and both modulations, and fails on any field of +31 or
+-31. The project's checks gain the spares' count and distances in the layout check, spare
+flip-flops left out of the scan checks, and scripts/compare_gds.py, which fails the change where a
+layer other than M1 to M6 and V1 to V5 differs from the spare base's.
+
+The released levels' files are unchanged, and no shared make file that their stages hash changed,
+so their stages are not restamped.
+
+1.3 Sign-off
+------------
+
+Table 2 gives the record runs of both levels and the release run.
+
+.. table:: Table 2. Sign-off runs of release 1.4 and its release run.
+
+   ================  ===============  ==================  ===============  =============  ===============
+   Configuration     Run              Commit              Verdict          Setup, slow    Hold, fast
+   ================  ===============  ==================  ===============  =============  ===============
+   dmap_asap7_spare  --record         cda711b             SIGNOFF PASS     +22.0 ps       +3.96 ps
+   dmap_asap7_metal  --record         cda711b             SIGNOFF PASS     +22.0 ps       +3.96 ps
+   ================  ===============  ==================  ===============  =============  ===============
+
+The release run of release 1.4, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with
+an empty build folder, is given here once it has run. Until then the record runs above and CI are
+the evidence: CI (``.ci/run`` on a fresh clone with an empty HOME), with the change's bench and
+mutants, the spare base's design check and the proof of the change's synthesis as a fourth job
+beside the grade's, passed on commit cda711b in 17 min 39 s, and that job ended 6 min after the
+start.
+
+1.4 Open items
+--------------
+
+Table 3 lists what stays open for release 1.4, besides the open items of releases 1.3, 1.2, 1.1
+and 1.0 (sections 2.4, 3.4, 4.4 and 5.3), which stand.
+
+.. table:: Table 3. Open items of release 1.4.
+
+   ============================================  ======================================================
+   Item                                          Figure and cause
+   ============================================  ======================================================
+   Spare flip-flops unused and untested          No change of this release uses a flip-flop, so no
+                                                 spare flip-flop has been wired to a clock leaf and a
+                                                 chain; the plan gives the method.
+   Spare distances                               The dff spares lie within 12.2 um of every point of
+                                                 the core, the other types within 11.2 um, as the
+                                                 moves past release wires spread some groups.
+   Held routing takes M2 only                    The stage's pin-access test looks at M2 wires and
+                                                 VIA12 landings alone; the router is the judge of
+                                                 the rest, and the final layout is checked whole.
+   GDS comparison                                A layer counts as changed by its merged area and its
+                                                 shape count, so shapes recut with the same count and
+                                                 union would pass; texts are compared by string and
+                                                 place only.
+   Mutants of the APB control                    dmap_apb.sv lines 95 and 61 survive in the change's
+                                                 bench as in release 1.1's, within the sign-off bars.
+   ============================================  ======================================================
+
+
+2 Release 1.3
+=============
+
+2.1 Change
 ----------
 
 The faster variant of the backhaul modem clocks the demapper at 1.25 GHz. dmap_asap7_fast hardens
@@ -30,10 +143,10 @@ clock closed it, within the area band and without any change of structure by han
 and the ECO stage added 84 hold buffers to keep 8 ps of hold at FF (runs/speed_grade.rst). dmap_asap7 at 1.125 GHz and dmap_ihp stay
 as released, and their final DEFs rebuild unchanged.
 
-Table 1 gives both grades side by side, from the record runs of release 1.1 (commit 2f18c4e) and of
+Table 4 gives both grades side by side, from the record runs of release 1.1 (commit 2f18c4e) and of
 the grade (commit be0801e) and the project's checks of the same layouts.
 
-.. table:: Table 1. Both grades of the ASAP7 macro.
+.. table:: Table 4. Both grades of the ASAP7 macro.
 
    ========================================  ==================  ==================
    Figure                                    dmap_asap7,         dmap_asap7_fast
@@ -54,7 +167,7 @@ the grade (commit be0801e) and the project's checks of the same layouts.
    SS / TT / FF
    ========================================  ==================  ==================
 
-1.2 Content
+2.2 Content
 -----------
 
 The grade's views are committed in views/dmap_asap7_fast/ (dmap_asap7_fast.lef and
@@ -78,13 +191,13 @@ The release also mends make check_timing, which stands in for sign-off's timing 
 fill: it now times the port paths as sign-off does, and gives sign-off's +0.031 ns hold on release
 1.1 and +0.031 ns with the fill (runs/fill.rst, section 7).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
-Table 2 gives the record runs of the grade and the release run. The first record run judged the
+Table 5 gives the record runs of the grade and the release run. The first record run judged the
 routed layout before the ECO stage kept 8 ps of hold; the second judged the final layout.
 
-.. table:: Table 2. Sign-off runs of release 1.3 and its release run.
+.. table:: Table 5. Sign-off runs of release 1.3 and its release run.
 
    ================  ===============  ==================  ===============  =============  ===============
    Configuration     Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -112,14 +225,14 @@ change documents only. CI (``.ci/run`` on a fresh clone with an empty HOME), wit
 beside the two levels, passed on commit e53b348 in 17 min 43 s, and on 4287cec in 18 min 26 s while
 a sign-off run shared the machine; the grade's own jobs ended within 5 minutes of the start.
 
-1.4 Open items
+2.4 Open items
 --------------
 
-Table 3 lists what stays open for release 1.3, besides the open items of releases 1.2, 1.1 and 1.0
-(sections 2.4, 3.4 and 4.3), which stand. The release 1.2 item on check_timing's hold is closed by
-section 1.2.
+Table 6 lists what stays open for release 1.3, besides the open items of releases 1.2, 1.1 and 1.0
+(sections 3.4, 4.4 and 5.3), which stand. The release 1.2 item on check_timing's hold is closed by
+section 2.2.
 
-.. table:: Table 3. Open items of release 1.3.
+.. table:: Table 6. Open items of release 1.3.
 
    ============================================  ======================================================
    Item                                          Figure and cause
@@ -143,10 +256,10 @@ section 1.2.
                                                  a retiming patch were not needed or tried.
    ============================================  ======================================================
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 The IHP macro meets the kit's density rules by itself, with fill on Metal1 to Metal5, TopMetal1 and
@@ -155,12 +268,12 @@ pin of release 1.1 changes, and the logic, ports, latency and throughput are tho
 The fill stage is flow/dmap_ihp/fill.tcl; runs/fill.rst records the runs. dmap_asap7 has no release
 1.2, since the ASAP7 kit has no density rules.
 
-Table 4 gives the density of each layer over the die before and after the fill, the release 1.1
+Table 7 gives the density of each layer over the die before and after the fill, the release 1.1
 figures measured on its GDS and the release 1.2 ones from the sign-off density check, which marks no
-800 um window. Table 5 gives the size of the change, from the frozen comparison against the release
+800 um window. Table 8 gives the size of the change, from the frozen comparison against the release
 1.1 final DEF, and the timing before and after.
 
-.. table:: Table 4. Density of dmap_ihp over the die.
+.. table:: Table 7. Density of dmap_ihp over the die.
 
    ==========  ==========  ==========  ==========
    Layer       Release     Release     Kit's
@@ -177,7 +290,7 @@ figures measured on its GDS and the release 1.2 ones from the sign-off density c
    TopMetal2   5.5%        39.81%      25%
    ==========  ==========  ==========  ==========
 
-.. table:: Table 5. Size and timing of the change.
+.. table:: Table 8. Size and timing of the change.
 
    ==========================================  ======================
    Figure                                      dmap_ihp
@@ -196,7 +309,7 @@ Sign-off's extraction reads no fill, so its timing of release 1.2 is that of rel
 project's check_timing, on the views' parasitics with the fill's capacitance added from the router's
 extraction, stands in for it, and the item stands in signoff/pending (runs/fill.rst, section 2).
 
-2.2 Content
+3.2 Content
 -----------
 
 The release 1.2 views are committed in views/dmap_ihp_fill/, beside those of releases 1.0 and 1.1,
@@ -204,13 +317,13 @@ under the same file and cell names. Their pins and size equal release 1.1's, and
 the TopMetal fill bands as obstructions (integration notes, section 12). The sign-off configuration
 is signoff/dmap_ihp_fill.toml, on the patched sources of release 1.1.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
-Table 6 gives the sign-off runs of release 1.2, each one whole ``signoff run`` recorded in
+Table 9 gives the sign-off runs of release 1.2, each one whole ``signoff run`` recorded in
 runs/fill.rst (section 6).
 
-.. table:: Table 6. Sign-off runs of release 1.2 and its release run.
+.. table:: Table 9. Sign-off runs of release 1.2 and its release run.
 
    ==============  ===============  ==================  ===============  =============  ===============
    Configuration   Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -230,19 +343,19 @@ ECO guards and the model checks, and passed in 96 min 7 s of wall time. Each con
 with the lock and the record compared; the only pending row is the project's own extraction item,
 which the sign-off command does not judge. Its five final DEF files were equal byte for byte to
 those of the record runs (sha256 ce1af379, 0a93553d, b0a2fb5d, d6bbf56a and, for the filled layout,
-ca275b2f), and check_timing and the model check gave the figures of Table 5 and the integration
+ca275b2f), and check_timing and the model check gave the figures of Table 8 and the integration
 notes. The commits after 197ec21 change documents, the CI recipe, which had split the release
 1.2 CI checks at their comma (CI passed on the mended recipe, a04bac6, in 16 min 53 s), and two
 refactors of the fill procedures and the shape step that keep behaviour: the fill stage rebuilds
 to the same database, DEF and keep-outs, and its views to the committed ones.
 
-2.4 Open items
+3.4 Open items
 --------------
 
-Table 7 lists what stays open for release 1.2, besides the open items of releases 1.1 and 1.0
-(sections 3.4 and 4.3), which stand.
+Table 10 lists what stays open for release 1.2, besides the open items of releases 1.1 and 1.0
+(sections 4.4 and 5.3), which stand.
 
-.. table:: Table 7. Open items of release 1.2.
+.. table:: Table 10. Open items of release 1.2.
 
    ============================================  ======================================================
    Item                                          Figure and cause
@@ -266,10 +379,10 @@ Table 7 lists what stays open for release 1.2, besides the open items of release
                                                  of TopMetal2, leaving 21.68 and 14.4 um channels.
    ============================================  ======================================================
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 LLR_FORMAT at 0x018 holds NEGATE, which negates each of the five LLRs of every output word when
@@ -279,10 +392,10 @@ and scales, cleared by rst_n and kept by presetn. With NEGATE at 0 every word is
 1.0 are kept. The plan gives the logic and the ECO method (section 9). The change is made from the
 patches in eco/ and the ECO stage, flow/LEVEL/eco.tcl; runs/eco.rst records the runs.
 
-Table 8 gives what the ECO touched at each level, from the frozen comparison of the sign-off
+Table 11 gives what the ECO touched at each level, from the frozen comparison of the sign-off
 command against the release 1.0 final DEF, and the timing before and after.
 
-.. table:: Table 8. Size and timing of the change.
+.. table:: Table 11. Size and timing of the change.
 
    ==================================  ===============  ===============
    Figure                              dmap_asap7       dmap_ihp
@@ -296,7 +409,7 @@ command against the release 1.0 final DEF, and the timing before and after.
                                                         +0.031 ns
    ==================================  ===============  ===============
 
-3.2 Content
+4.2 Content
 -----------
 
 The release 1.1 views are committed in views/dmap_asap7_eco/ and views/dmap_ihp_eco/, beside those
@@ -304,13 +417,13 @@ of release 1.0, under the same file and cell names. Their pins and size equal re
 patched RTL, model, bench and cases are made by make from eco/ in build/LEVEL_eco/src/, and the
 sign-off configurations are signoff/dmap_asap7_eco.toml and signoff/dmap_ihp_eco.toml.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
-Table 9 gives the sign-off runs of release 1.1, each one whole ``signoff run``, recorded in
+Table 12 gives the sign-off runs of release 1.1, each one whole ``signoff run``, recorded in
 runs/eco.rst (sections 8 and 10). The release run signed release 1.0 off again beside release 1.1.
 
-.. table:: Table 9. Sign-off runs of release 1.1 and its release run.
+.. table:: Table 12. Sign-off runs of release 1.1 and its release run.
 
    ==============  ===============  ==================  ===============  =============  ===============
    Configuration   Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -333,30 +446,30 @@ one nearest-candidate search and the change's register lookups (both ECO stages 
 final DEFs), the layout check compares release pins on the abstract it has already read (same lines
 on all four layouts), and CI proves the patched synthesis once a level instead of twice.
 
-3.4 Open items
+4.4 Open items
 --------------
 
-Nothing was pending in signoff/pending at release 1.1. The open items of release 1.0 (section 4.3)
+Nothing was pending in signoff/pending at release 1.1. The open items of release 1.0 (section 5.3)
 stand for release 1.1 too; the same APB control mutants survive on the patched RTL. On dmap_asap7
 the two new flops join the two shortest chains next to the nearest clk flops, not next to the scale
 registers of their role, because those lie in the longer chains (runs/eco.rst, section 3).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 hands over both levels signed off at the specification's targets, with the model check
 of a four-instance column passing at all six corners.
 
-4.1 Content
+5.1 Content
 -----------
 
 
-Table 10 lists what release 1.0 holds and where it comes from. The committed views were generated by
-``make views`` from the layouts of fc2c6ad, which the sign-off runs of section 4.2 judged, and copied by
+Table 13 lists what release 1.0 holds and where it comes from. The committed views were generated by
+``make views`` from the layouts of fc2c6ad, which the sign-off runs of section 5.2 judged, and copied by
 ``make handoff`` (commits b73c33e and 847e63e). The sign-off command holds them equal to the views
 rebuilt from each layout (``[[rebuilt]]``), and did so in the release runs.
 
-.. table:: Table 10. Release 1.0 content.
+.. table:: Table 13. Release 1.0 content.
 
    ==================================  ==================================  ==========================
    Item                                Files                               Source
@@ -372,15 +485,15 @@ rebuilt from each layout (``[[rebuilt]]``), and did so in the release runs.
    Integration notes                   doc/integration.rst                 committed
    ==================================  ==================================  ==========================
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
-Table 11 gives the sign-off runs of release 1.0. Each is one whole ``signoff run`` of a level,
+Table 14 gives the sign-off runs of release 1.0. Each is one whole ``signoff run`` of a level,
 recorded in runs/signoff.rst (sections 7 and 8) with its lines. The record runs judged the layouts
 of fc2c6ad on commit 3807990. The release runs rebuilt both levels from a fresh clone of commit
 a174654 and judged them with the release bars, under which nothing may be open.
 
-.. table:: Table 11. Sign-off runs of release 1.0.
+.. table:: Table 14. Sign-off runs of release 1.0.
 
    ==========  ===============  ==================  ===============  =============  ===============
    Level       Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -400,13 +513,13 @@ bench's register walk and presetn cut became shared tasks (the bench check passe
 levels), and the layout checks share one placement of the grid's via pads (same lines on both
 levels).
 
-4.3 Open items
+5.3 Open items
 --------------
 
-Nothing was pending in signoff/pending at release 1.0. Table 12 lists what stays open, each with its
+Nothing was pending in signoff/pending at release 1.0. Table 15 lists what stays open, each with its
 figure and cause. None of them fails a sign-off bar.
 
-.. table:: Table 12. Open items.
+.. table:: Table 15. Open items.
 
    ============================================  ======================================================
    Item                                          Figure and cause

@@ -71,6 +71,14 @@ the stage does not give yet.
    2026-12-26  be0801e  dmap_asap7      sign-off     +25.0 ps   0          +7.2 ps    \-        0       7,698 um2        speed_grade.rst
                         fast
    2026-12-26  26f3ae0  all six         release      as above   0          as above   \-        0       as above         speed_grade.rst
+   2026-12-26  \-       dmap_asap7      spare stage  \-         \-         \-         0         8 pins  \-               spares.rst
+                        spare           1, stopped
+   2026-12-26  \-       dmap_asap7      spare stage  \-         \-         \-         0         78      \-               spares.rst
+                        spare           3
+   2026-12-26  f1da745  dmap_asap7      spare stage  +17.1 ps   0          +3.9 ps    0         0       \-               spares.rst
+                        spare           4
+   2026-12-26  fff86c7  dmap_asap7      metal stage  +17.1 ps   0          +3.9 ps    0         0       \-               spares.rst
+                        metal
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
@@ -86,3 +94,7 @@ fill, and sign-off's does not read the fill (runs/fill.rst, section 2). The
 dmap_asap7_fast rows are the 1.25 GHz grade of release 1.3 at 0.8 ns; its
 first row times the release 1.0 layout at that clock, and the ECO trial ran
 before the ECO stage was first committed (runs/speed_grade.rst, section 3).
+The dmap_asap7_spare and dmap_asap7_metal rows are release 1.4. Their
+stage figures are from the router's extraction, hold at the fast corner
+being pclk's; the DRC column of the first spare run gives the pins that the
+router could not reach (runs/spares.rst, section 3).

@@ -50,6 +50,40 @@ dmap_asap7_fast,setup_slack_ns,0.024973
 dmap_asap7_fast,synth_cells,47712
 dmap_asap7_fast,timed_endpoints,35939
 dmap_asap7_fast,wire_length_um,196562
+dmap_asap7_metal,bench_cycles_per_symbol_16apsk,2
+dmap_asap7_metal,bench_cycles_per_symbol_32apsk,4
+dmap_asap7_metal,bench_latency_cycles_16apsk,30
+dmap_asap7_metal,bench_latency_cycles_32apsk,32
+dmap_asap7_metal,cell_area_um2,7559.13
+dmap_asap7_metal,core_area_um2,10534
+dmap_asap7_metal,die_area_um2,11548.8
+dmap_asap7_metal,excepted_endpoints,19688
+dmap_asap7_metal,exceptions,17
+dmap_asap7_metal,hold_slack_ns,0.003964
+dmap_asap7_metal,max_delays_ns,15.8888
+dmap_asap7_metal,period_ns,0.8888
+dmap_asap7_metal,power_mw,28.2618
+dmap_asap7_metal,setup_slack_ns,0.022041
+dmap_asap7_metal,synth_cells,45676
+dmap_asap7_metal,timed_endpoints,35939
+dmap_asap7_metal,wire_length_um,192806
+dmap_asap7_spare,bench_cycles_per_symbol_16apsk,2
+dmap_asap7_spare,bench_cycles_per_symbol_32apsk,4
+dmap_asap7_spare,bench_latency_cycles_16apsk,30
+dmap_asap7_spare,bench_latency_cycles_32apsk,32
+dmap_asap7_spare,cell_area_um2,7559.13
+dmap_asap7_spare,core_area_um2,10534
+dmap_asap7_spare,die_area_um2,11548.8
+dmap_asap7_spare,excepted_endpoints,19688
+dmap_asap7_spare,exceptions,17
+dmap_asap7_spare,hold_slack_ns,0.003964
+dmap_asap7_spare,max_delays_ns,15.8888
+dmap_asap7_spare,period_ns,0.8888
+dmap_asap7_spare,power_mw,28.2588
+dmap_asap7_spare,setup_slack_ns,0.022041
+dmap_asap7_spare,synth_cells,45769
+dmap_asap7_spare,timed_endpoints,35939
+dmap_asap7_spare,wire_length_um,192643
 dmap_ihp,bench_cycles_per_symbol_16apsk,2
 dmap_ihp,bench_cycles_per_symbol_32apsk,4
 dmap_ihp,bench_latency_cycles_16apsk,22
