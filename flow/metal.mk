@@ -91,6 +91,22 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/final.sha256
 	    | tee $(LAYOUT_LOGS)/6_final.log
 
 # ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The final layout, with the spares in the last colour of the picture script
+.PHONY: spare_picture
+spare_picture: doc/images/$(LEVEL).png
+
+$(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE=$@ \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_LOGS)/6_picture.log
+
+doc/images/$(LEVEL).png: $(LAYOUT_DIR)/6_final.png
+	@mkdir -p $(dir $@)
+	convert $< -resize 640x -colors 32 PNG8:$@
+
+# ----------------------------------------------------------------------------
 # GDS comparison
 # ----------------------------------------------------------------------------
 

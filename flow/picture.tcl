@@ -9,10 +9,10 @@ set design_def $::env(PICTURE_DEF)
 source $level/setup.tcl
 
 # The display controls work only inside the viewer, which the picture is
-# drawn in and closed again. Supply straps would hide the cells.
+# drawn in and closed again. Supply straps and a routed layout's wires would
+# hide the cells.
 gui::show {
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
@@ -24,6 +24,7 @@ gui::show {
         {*g_pair*}
         {*u_maxlog*}
         {*u_llr*}
+        {spare_*}
     }
     set colour 0
     foreach patterns $groups {

@@ -96,6 +96,15 @@ the router's eyes. The held session now puts obstructions grown by the
 rule's extra spacing around the wires of every net with a rule (565 of
 them), and the final run has no such warning.
 
+The picture shows the spare base with its wires hidden: the spares in dark
+green over the 8 by 7 grid, with the unit groups inside the metric array
+(cyan), the LLR groups by the east output registers (red) and the register
+groups along the APB region (green). It is drawn by ``make
+LEVEL=dmap_asap7_spare spare_picture``.
+
+.. image:: ../doc/images/dmap_asap7_spare.png
+   :width: 480
+
 Table 1 compares the spare base with release 1.1 as the stage's own reports
 give them, with the router's extraction.
 
