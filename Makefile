@@ -99,15 +99,15 @@ IHP_LIBERTY  = $(IHP_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IHP_LEF      = $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef
 IHP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
-KIT_dmap_asap7      = ASAP7
+KIT_dmap_asap7       = ASAP7
 KIT_dmap_asap7_fast  = ASAP7
 KIT_dmap_asap7_spare = ASAP7
 KIT_dmap_asap7_metal = ASAP7
 KIT_dmap_ihp         = IHP
-KIT                 = $(KIT_$(LEVEL))
-KIT_NAME_ASAP7      = asap7
-KIT_NAME_IHP        = ihp
-KIT_NAME            = $(KIT_NAME_$(KIT))
+KIT                  = $(KIT_$(LEVEL))
+KIT_NAME_ASAP7       = asap7
+KIT_NAME_IHP         = ihp
+KIT_NAME             = $(KIT_NAME_$(KIT))
 KIT_LIBERTY    = $($(KIT)_LIBERTY)
 KIT_LEF        = $($(KIT)_LEF)
 KIT_DONT_USE   = $($(KIT)_DONT_USE)
@@ -134,12 +134,12 @@ SHIFT_SDC   = constraints/$(SDC_LEVEL)_shift.sdc
 SDC_FILES   = $(addprefix constraints/$(SDC_LEVEL),.sdc _func.sdc _shift.sdc)
 
 # Clock periods of the four-state check, in ns
-XCHECK_PERIODS_dmap_asap7      = clk=0.8888,pclk=10.0
-XCHECK_PERIODS_dmap_asap7_fast = clk=0.8,pclk=10.0
+XCHECK_PERIODS_dmap_asap7       = clk=0.8888,pclk=10.0
+XCHECK_PERIODS_dmap_asap7_fast  = clk=0.8,pclk=10.0
 XCHECK_PERIODS_dmap_asap7_spare = clk=0.8888,pclk=10.0
 XCHECK_PERIODS_dmap_asap7_metal = clk=0.8888,pclk=10.0
-XCHECK_PERIODS_dmap_ihp        = clk=5.464,pclk=20.0
-XCHECK_PERIODS                 = $(XCHECK_PERIODS_$(LEVEL))
+XCHECK_PERIODS_dmap_ihp         = clk=5.464,pclk=20.0
+XCHECK_PERIODS                  = $(XCHECK_PERIODS_$(LEVEL))
 
 SYNTH_DIR   = $(BUILD)/$(SOURCES)/$(if $(filter 8,$(UNITS)),synth,synth_n$(UNITS))
 
@@ -238,6 +238,8 @@ ci-level:
 	$(MAKE) ECO=1 ci-eco
 	$(if $(filter $(LEVEL),$(FILL_LEVELS)),signoff run signoff/$(LEVEL)_fill.toml -j 4 --only $(FILL_CI_CHECKS) \
 	    --out $(BUILD)/signoff/$(LEVEL)_fill.design)
+	$(if $(filter $(LEVEL),$(SPARE_BASE_LEVELS)),signoff run signoff/$(LEVEL)_spare.toml -j 4 \
+	    --early $(BUILD)/$(LEVEL)_eco/6_final.def --out $(BUILD)/signoff/$(LEVEL)_spare.early)
 
 # The grade shares the bench and the sources of release 1.1, so its
 # configuration and design are checked, and its flow runs through placement.
@@ -254,6 +256,13 @@ ci-grade: eco_sources
 # release 1.1's routed layout.
 METAL_CI_CHECKS = lock,design,bench,mutants
 SPARE_CI_CHECKS = lock,design
+
+# The spare base starts from release 1.1's final layout, which the level's
+# own job builds, so its early check runs there on that layout. The
+# synthesized netlist has no scan chains yet, so the test ports' exceptions
+# would match nothing. The change has the same constraints, modes and
+# limits, and the spare base's early check stands for it.
+SPARE_BASE_LEVELS = dmap_asap7
 
 ci-metal: eco_sources
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only $(METAL_CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
