@@ -466,7 +466,9 @@ Table 14 gives the result of each test or run of Table 13.
           (18 base layers) and on edited copies with a shape on the fin layer,
           M7 or V6; the frozen check holds base layers and V6 to M9
    M4     The LLR and register groups hold SDFHx4, the others SDFHx1              plan, Table 17; check_layout, cda711b
-   M5     CI with the change's bench and mutants, the spare base's design check   .ci/run, cda711b
+   M5     CI with the change's bench and mutants, the spare base's design check   .ci/run, cda711b and 971cffd
           and the proof of the change's synthesis as a fourth job passed in
-          17 min 39 s; that job ended 6 min after the start
+          17 min 39 s; that job ended 6 min after the start. With the spare
+          base's early check in dmap_asap7's job, 20 min 5 s beside a release
+          run
    =====  ======================================================================  ========================================
