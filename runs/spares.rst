@@ -170,6 +170,14 @@ Table 2 gives their main lines.
                                boundary); gds_cases pass
    ==========================  ============================  ============================
 
+The floorplan and scan check leaves out only spare flip-flops whose every
+connected pin, the scan input among them, lies on their group's tie net. It
+was seen to fail on a copy of the spare base's DEF with spare_g00_dff_0's
+scan input taken off the tie net (8,912 of 8,913 scan flops chained, 70
+spares left out). The layout check's spare lines were seen to fail with an
+expected count of 879 and a distance bound of 10.6 um, and to print
+nothing new on release 1.1's DEF.
+
 The GDS comparison was seen to fail on the spare base against release
 1.1's GDS, as the plan asks, and that run is kept among the spare base's
 own checks (make gds_cases), together with edited copies of the spare

@@ -494,20 +494,24 @@ SPARE_FLOP = re.compile(r"^spare_g\d+_dff_\d+$")
 SPARE_TIE = re.compile(r"^spare_g\d+_tie$")
 
 
-def spare_flops(design):
-    """Spare flip-flops, whose every input is on their group's tie net."""
-    inputs = {}
+def spare_flops(design, config):
+    """Spare flip-flops: every connected pin, the scan input among them, is on
+    their group's tie net, and only the outputs are open."""
+    tied, loose = {}, set()
     for net, pins in design["nets"].items():
         for inst, pin in pins:
             if SPARE_FLOP.match(inst):
-                inputs.setdefault(inst, []).append(bool(SPARE_TIE.match(net)))
-    return {inst for inst, tied in inputs.items() if all(tied)}
+                if SPARE_TIE.match(net):
+                    tied.setdefault(inst, set()).add(pin)
+                else:
+                    loose.add(inst)
+    return {inst for inst, pins in tied.items() if inst not in loose and config["scan_in"] in pins}
 
 
 def check_scan(design, verdict, config):
     chains = trace_chains(design, config)
     scan_flop = re.compile(config["scan_flop"])
-    spares = spare_flops(design)
+    spares = spare_flops(design, config)
     total = sum(1 for name, (master, _) in design["components"].items()
                 if scan_flop.search(master) and name not in spares)
     for index, (flops, lockups, last, broken, _) in enumerate(chains):
