@@ -89,11 +89,26 @@ Table 2 gives the record runs of both levels and the release run.
    ================  ===============  ==================  ===============  =============  ===============
    dmap_asap7_spare  --record         cda711b             SIGNOFF PASS     +22.0 ps       +3.96 ps
    dmap_asap7_metal  --record         cda711b             SIGNOFF PASS     +22.0 ps       +3.96 ps
+   dmap_asap7        --release        cb6694d             SIGNOFF PASS     +22.0 ps       +4.0 ps
+   dmap_asap7_eco    --release        cb6694d             SIGNOFF PASS     +22.0 ps       +4.0 ps
+   dmap_asap7_fast   --release        cb6694d             SIGNOFF PASS     +25.0 ps       +7.2 ps
+   dmap_asap7_spare  --release        cb6694d             SIGNOFF PASS     +22.0 ps       +3.96 ps
+   dmap_asap7_metal  --release        cb6694d             SIGNOFF PASS     +22.0 ps       +3.96 ps
+   dmap_ihp          --release        cb6694d             SIGNOFF PASS     +0.088 ns      +0.031 ns
+   dmap_ihp_eco      --release        cb6694d             SIGNOFF PASS     +0.088 ns      +0.031 ns
+   dmap_ihp_fill     --release        cb6694d             SIGNOFF PASS     +0.088 ns      +0.031 ns
    ================  ===============  ==================  ===============  =============  ===============
 
-The release run of release 1.4, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with
-an empty build folder, is given here once it has run. Until then the record runs above and CI are
-the evidence: CI (``.ci/run`` on a fresh clone with an empty HOME), with the change's bench and
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit cb6694d with
+an empty build folder and eight threads, rebuilt releases 1.0 to 1.4 to GDS, built the views, ran
+the eight configurations, every own check (the spare base's GDS cases, the change's GDS comparison
+and both equivalence proofs among them) and the model checks, and passed in 164 min 4 s of wall
+time. Each configuration passed with the lock and the record compared. Its eight final DEF files
+were equal byte for byte to those of the record runs (sha256 ce1af379, 0a93553d, fd115302, b0a2fb5d,
+d6bbf56a, ca275b2f and, for release 1.4, fcf28728 for the spare base and d2275bfa for the change).
+The commits after cb6694d change documents, the CI targets, the picture target and the floorplan
+and scan check, whose spare rule was tightened and passes on both release 1.4 layouts of the
+release run. CI (``.ci/run`` on a fresh clone with an empty HOME), with the change's bench and
 mutants, the spare base's design check and the proof of the change's synthesis as a fourth job
 beside the grade's, passed on commit cda711b in 17 min 39 s, and that job ended 6 min after the
 start. With the spare base's early check added to dmap_asap7's job, on the release 1.1 layout that

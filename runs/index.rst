@@ -79,6 +79,11 @@ the stage does not give yet.
                         spare           4
    2026-12-26  fff86c7  dmap_asap7      metal stage  +17.1 ps   0          +3.9 ps    0         0       \-               spares.rst
                         metal
+   2026-12-26  cda711b  dmap_asap7      sign-off     +22.0 ps   0          +4.0 ps    \-        0       7,559 um2        spares.rst
+                        spare
+   2026-12-26  cda711b  dmap_asap7      sign-off     +22.0 ps   0          +4.0 ps    \-        0       7,559 um2        spares.rst
+                        metal
+   2026-12-26  cb6694d  all eight       release      as above   0          as above   \-        0       as above         spares.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;

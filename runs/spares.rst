@@ -232,6 +232,12 @@ leaves where it was::
    u_core/u_llr/m_axis_tdata[7]$_SDFFE_PP0P_/D                      918.2
    slack (MET)                                                       93.5
 
+The release run (``make signoff SIGNOFF_FLAGS=--release`` from a fresh
+clone of cb6694d with an empty build folder, 164 min 4 s) rebuilt both
+layouts to the same final DEFs (sha256 fcf28728 and d2275bfa), gave SIGNOFF
+PASS on all eight configurations with the lock and the record compared, and
+every own check passed.
+
 The change's bench, with the limit test, passed on the RTL and on the
 final netlist (gatesim); its mutant run left the two APB control survivors
 of release 1.1 (dmap_apb.sv lines 95 and 61), within the sign-off bars.
