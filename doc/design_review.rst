@@ -470,5 +470,5 @@ Table 14 gives the result of each test or run of Table 13.
           and the proof of the change's synthesis as a fourth job passed in
           17 min 39 s; that job ended 6 min after the start. With the spare
           base's early check in dmap_asap7's job, 20 min 5 s beside a release
-          run
+          run and 18 min 55 s on an idle machine (640df84)
    =====  ======================================================================  ========================================

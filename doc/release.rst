@@ -112,7 +112,8 @@ release run. CI (``.ci/run`` on a fresh clone with an empty HOME), with the chan
 mutants, the spare base's design check and the proof of the change's synthesis as a fourth job
 beside the grade's, passed on commit cda711b in 17 min 39 s, and that job ended 6 min after the
 start. With the spare base's early check added to dmap_asap7's job, on the release 1.1 layout that
-the job builds, CI passed on commit 971cffd in 20 min 5 s while the release run shared the machine.
+the job builds, CI passed on commit 971cffd in 20 min 5 s while the release run shared the machine,
+and on commit 640df84 in 18 min 55 s on an idle machine.
 
 1.4 Open items
 --------------
