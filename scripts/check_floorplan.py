@@ -490,7 +490,8 @@ def trace_chains(design, config):
     return chains
 
 
-SPARE_FLOP = re.compile(r"^spare_g\d+_dff_\d+$")
+# Spare cells, named by group and type, and their groups' tie nets
+SPARE = re.compile(r"^spare_g(\d+)_(\w+)_\d+$")
 SPARE_TIE = re.compile(r"^spare_g\d+_tie$")
 
 
@@ -500,7 +501,8 @@ def spare_flops(design, config):
     tied, loose = {}, set()
     for net, pins in design["nets"].items():
         for inst, pin in pins:
-            if SPARE_FLOP.match(inst):
+            spare = SPARE.match(inst)
+            if spare and spare.group(2) == "dff":
                 if SPARE_TIE.match(net):
                     tied.setdefault(inst, set()).add(pin)
                 else:

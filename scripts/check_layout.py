@@ -13,7 +13,7 @@ from collections import defaultdict
 
 import numpy
 
-from check_floorplan import (KITS, LANDING_PAD, Verdict, check_free_layer, check_outline, check_pins,
+from check_floorplan import (KITS, LANDING_PAD, SPARE, Verdict, check_free_layer, check_outline, check_pins,
                              placed_via_pads, read_def, read_lef_sizes, section, statements, unescape)
 
 SLVT_SHARE = 0.35
@@ -28,7 +28,6 @@ PARALLEL_RUN = 50.0
 
 SUPPLY = {"VDD": "POWER", "VSS": "GROUND"}
 
-SPARE         = re.compile(r"^spare_g(\d+)_(\w+)_\d+$")
 SPARE_REACH   = 15.0
 SPARE_GRID    = 0.5
 SPARE_TIES    = {"tielo"}
