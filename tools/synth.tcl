@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # The Makefile passes key and value pairs: top, units, sources, liberty, lef,
-# dont_use, sdc, threads and out.
+# dont_use, sdc, threads and out, and a level may add goal.
 set option [dict create {*}$argv]
 set top    [dict get $option top]
 set out    [dict get $option out]
@@ -48,7 +48,12 @@ set_dont_touch [get_cells -filter $gate_filter *]
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+# A level's mapping goal (area, speed, power), else gatesyn's balanced default
+set mapping {}
+if {[dict exists $option goal]} {
+    set mapping [list -goal [dict get $option goal]]
+}
+synthesize -stages $out/stages {*}$mapping
 write_netlist -flat -paths $out/netlist.v
 
 report_results                 > $out/results.txt

@@ -19,6 +19,9 @@ EQUIV_VERSION  = $(shell $(EQUIV_TOOL) --version)
 
 SYNTH_SCRIPT = tools/synth.tcl
 
+# A level's mapping goal, empty for the default
+SYNTH_GOAL ?=
+
 SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT) \
     top      $(TOP) \
     units    $(UNITS) \
@@ -28,7 +31,8 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT) \
     dont_use "$(KIT_DONT_USE)" \
     sdc      $(FLOW_SDC) \
     threads  $(THREADS) \
-    out      $(SYNTH_DIR)
+    out      $(SYNTH_DIR) \
+    $(if $(SYNTH_GOAL),goal $(SYNTH_GOAL))
 
 # ----------------------------------------------------------------------------
 # Layout
