@@ -40,6 +40,12 @@ report_closure $reports 4_1_tree
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# A level's clock file may add a step of its own here
+if {[llength [info procs after_tree_repair]]} {
+    after_tree_repair
+}
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -32,7 +32,8 @@ report_closure $reports 5_1_grt_before_repair
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin [level_setting route_setup_margin $setup_margin] \
+    {*}[level_setting route_repair_timing {}]
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_inputs $port_buffer
 detailed_placement

@@ -47,12 +47,12 @@ set enable_nets [build_enable_tree scan_en $enable_fanout]
 set_dont_touch [get_nets $enable_nets]
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}[level_setting place_repair_design {}]
 
 # Sizing and buffering for setup here took the worst slack between registers
 # from -255 to +26 ps on ASAP7 and from -0.35 to +0.16 ns on IHP. Pins are
 # not swapped, so the logic stays as synthesized.
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}[level_setting place_repair_timing {}]
 detailed_placement
 check_placement
 global_connect

@@ -44,6 +44,15 @@ proc read_sdc_strict {file} {
     if {$failed} { return -options $options $message }
 }
 
+# A level's own setting, or the flow's default where its setup files set none
+proc level_setting {name default} {
+    upvar #0 $name value
+    if {[info exists value]} {
+        return $value
+    }
+    return $default
+}
+
 # Stops on any gap that check_setup finds: unconstrained endpoints, unclocked
 # or doubly clocked registers, loops and unlinked generated clocks
 proc check_constrained {report} {
