@@ -51,6 +51,11 @@ SIM_RUN = $(SIM_TOOL) sim
 # checks off. The scripts add the file list, whose testbench top is tb.
 SIM_GATE_RUN = $(SIM_RUN) -nospecify --top tb -f
 
+# A gate-level run that writes the toggle counts of every net inside a
+# scope as SAIF: $(call SIM_ACTIVITY_RUN,FILE,SCOPE), sources and plusargs
+# after it.
+SIM_ACTIVITY_RUN = $(SIM_RUN) -nospecify --threads $(THREADS) --activity $(1) --activity-scope $(2)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
