@@ -16,6 +16,7 @@ BASE_LEVEL = dmap_asap7
 
 LAYOUT_COMMON    += flow/$(BASE_LEVEL)/setup.tcl
 FLOORPLAN_INPUTS += flow/$(BASE_LEVEL)/floorplan.tcl
+PLACE_INPUTS     += flow/$(BASE_LEVEL)/route.tcl
 GRT_INPUTS       += flow/$(BASE_LEVEL)/route.tcl
 ROUTE_INPUTS     += flow/$(BASE_LEVEL)/route.tcl
 FINAL_INPUTS     += flow/$(BASE_LEVEL)/route.tcl

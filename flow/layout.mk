@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/netlist.v $(LAYOUT_COMMON) \
                    flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl
 
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_COMMON) \
-               flow/place.tcl flow/report.tcl
+               flow/place.tcl flow/report.tcl flow/$(LEVEL)/route.tcl
 
 CTS_INPUTS   = $(LAYOUT_DIR)/3_place.odb $(LAYOUT_COMMON) \
                flow/cts.tcl flow/$(LEVEL)/clock.tcl
