@@ -18,8 +18,8 @@ FLOW_HOME ?= /opt/orfs/flow
 
 FORCE:
 
-ifeq ($(filter $(LEVEL),dmap_asap7 dmap_asap7_fast dmap_asap7_spare dmap_asap7_metal dmap_ihp),)
-$(error LEVEL must be dmap_asap7, dmap_asap7_fast, dmap_asap7_spare, dmap_asap7_metal or dmap_ihp)
+ifeq ($(filter $(LEVEL),dmap_asap7 dmap_asap7_fast dmap_asap7_spare dmap_asap7_metal dmap_ihp dmap_ihp_lp),)
+$(error LEVEL must be dmap_asap7, dmap_asap7_fast, dmap_asap7_spare, dmap_asap7_metal, dmap_ihp or dmap_ihp_lp)
 endif
 
 # dmap_asap7_fast is the 1.25 GHz grade of dmap_asap7: the same top and
@@ -45,6 +45,21 @@ override ECO  := 1
 override FILL :=
 endif
 
+# dmap_ihp_lp is the low-power derivative of release 1.2 of dmap_ihp: the
+# same top, release 1.1 sources and constraints, with a layout of its own
+# that release 1.2's fill stage finishes. It selects the filled layout, and
+# with ECO= on the command line the routed one that the fill starts from.
+LOW_POWER_LEVELS = dmap_ihp_lp
+LOW_POWER        = $(filter $(LEVEL),$(LOW_POWER_LEVELS))
+ifneq ($(LOW_POWER),)
+ifeq ($(origin ECO),undefined)
+ECO = 1
+endif
+ifneq ($(ECO),)
+override FILL := 1
+endif
+endif
+
 # ECO=1 selects release 1.1 of the level: release 1.0 changed by the ECO in
 # eco/, on a patched copy of the sources and the routed release 1.0 layout.
 # FILL=1 selects release 1.2 of dmap_ihp: release 1.1 with density fill,
@@ -52,15 +67,15 @@ endif
 ECO    ?=
 FILL   ?=
 ifneq ($(FILL),)
-ifneq ($(LEVEL),dmap_ihp)
-$(error FILL=1 is for dmap_ihp only)
+ifeq ($(filter $(LEVEL),dmap_ihp $(LOW_POWER_LEVELS)),)
+$(error FILL=1 is for dmap_ihp and dmap_ihp_lp only)
 endif
 override ECO := 1
 endif
 SOURCES_dmap_asap7_spare = dmap_asap7_eco
 SOURCES_dmap_asap7_metal = dmap_asap7_metal
 
-ifneq ($(GRADE),)
+ifneq ($(GRADE)$(LOW_POWER),)
 CONFIG  = $(LEVEL)$(if $(ECO),,_routed)
 SOURCES = $(LEVEL)
 else ifneq ($(METAL),)
@@ -75,6 +90,7 @@ endif
 TOP_dmap_asap7_fast  = dmap_asap7
 TOP_dmap_asap7_spare = dmap_asap7
 TOP_dmap_asap7_metal = dmap_asap7
+TOP_dmap_ihp_lp      = dmap_ihp
 TOP = $(or $(TOP_$(LEVEL)),$(LEVEL))
 
 # ----------------------------------------------------------------------------
@@ -104,6 +120,7 @@ KIT_dmap_asap7_fast  = ASAP7
 KIT_dmap_asap7_spare = ASAP7
 KIT_dmap_asap7_metal = ASAP7
 KIT_dmap_ihp         = IHP
+KIT_dmap_ihp_lp      = IHP
 KIT                  = $(KIT_$(LEVEL))
 KIT_NAME_ASAP7       = asap7
 KIT_NAME_IHP         = ihp
@@ -124,9 +141,10 @@ RTL_FILES        = $(PACKAGE) $(filter-out $(PACKAGE) $(OTHER_GATE_$(KIT)),$(sor
 
 # The flow's constraints leave scan_en and test_mode free. The files are
 # named in full, since one level's name begins another's. The spare base
-# and the change keep dmap_asap7's.
+# and the change keep dmap_asap7's, the low-power derivative dmap_ihp's.
 SDC_LEVEL_dmap_asap7_spare = dmap_asap7
 SDC_LEVEL_dmap_asap7_metal = dmap_asap7
+SDC_LEVEL_dmap_ihp_lp      = dmap_ihp
 SDC_LEVEL   = $(or $(SDC_LEVEL_$(LEVEL)),$(LEVEL))
 FLOW_SDC    = constraints/$(SDC_LEVEL).sdc
 FUNC_SDC    = constraints/$(SDC_LEVEL)_func.sdc
@@ -139,9 +157,11 @@ XCHECK_PERIODS_dmap_asap7_fast  = clk=0.8,pclk=10.0
 XCHECK_PERIODS_dmap_asap7_spare = clk=0.8888,pclk=10.0
 XCHECK_PERIODS_dmap_asap7_metal = clk=0.8888,pclk=10.0
 XCHECK_PERIODS_dmap_ihp         = clk=5.464,pclk=20.0
+XCHECK_PERIODS_dmap_ihp_lp      = clk=5.464,pclk=20.0
 XCHECK_PERIODS                  = $(XCHECK_PERIODS_$(LEVEL))
 
 SYNTH_DIR   = $(BUILD)/$(SOURCES)/$(if $(filter 8,$(UNITS)),synth,synth_n$(UNITS))
+SYNTH_GOAL  = $(SYNTH_GOAL_$(LEVEL))
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -150,6 +170,7 @@ include flow/eco.mk
 include flow/fill.mk
 include flow/grade.mk
 include flow/metal.mk
+include flow/lowpower.mk
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -214,13 +235,14 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # variable.
 FILL_CI_CHECKS = lock,design
 
-.PHONY: ci ci-level ci-eco ci-grade ci-metal ci-dmap_asap7 ci-dmap_ihp ci-dmap_asap7_fast ci-dmap_asap7_metal
+.PHONY: ci ci-level ci-eco ci-grade ci-metal ci-low-power ci-dmap_asap7 ci-dmap_ihp ci-dmap_asap7_fast \
+        ci-dmap_asap7_metal ci-dmap_ihp_lp
 
 # Release 1.1's copy of the sources, which the spare base shares with
 # dmap_asap7's ECO, is made once before the jobs start.
 ci:
 	$(MAKE) LEVEL=dmap_asap7 ECO=1 eco_sources
-	$(MAKE) -j4 ci-dmap_asap7 ci-dmap_ihp ci-dmap_asap7_fast ci-dmap_asap7_metal
+	$(MAKE) -j4 ci-dmap_asap7 ci-dmap_ihp ci-dmap_asap7_fast ci-dmap_asap7_metal ci-dmap_ihp_lp
 
 ci-dmap_asap7 ci-dmap_ihp:
 	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=6 ci-level 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
@@ -230,6 +252,11 @@ ci-dmap_asap7_fast:
 
 ci-dmap_asap7_metal:
 	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=3 ci-metal 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
+
+# The low-power derivative takes the five threads of the grade's and the
+# change's jobs once both have ended.
+ci-dmap_ihp_lp: ci-dmap_asap7_fast ci-dmap_asap7_metal
+	$(MAKE) LEVEL=$(@:ci-%=%) THREADS=5 ci-low-power 2>&1 | sed -u 's/^/[$(@:ci-%=%)] /'
 
 ci-level:
 	signoff run signoff/$(LEVEL).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
@@ -270,6 +297,17 @@ ci-metal: eco_sources
 	    --out $(BUILD)/signoff/dmap_asap7_spare.design
 	$(MAKE) synth equiv EQUIV_NETLIST=$(SYNTH_DIR)/netlist.v EQUIV_DIR=$(BUILD)/$(LEVEL)/equiv_synth
 
+# The low-power derivative has release 1.1's sources, whose bench, mutants
+# and coverage run in dmap_ihp's job, so its configuration and design are
+# checked, and its flow runs through placement.
+LOW_POWER_CI_CHECKS = lock,design
+
+ci-low-power: eco_sources
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only $(LOW_POWER_CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).design
+	$(MAKE) ECO= place equiv check_floorplan
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/$(LEVEL)_routed/3_place.def \
+	    --out $(BUILD)/signoff/$(LEVEL).early
+
 # Release 1.0 is routed and the ECO stage runs on it. The equivalence check
 # then proves the patched copy's synthesized netlist against the patched
 # RTL, and the ECO netlist against that netlist; the GDS and sign-off are
@@ -306,12 +344,12 @@ signoff:
 	for level in $(LEVELS); do \
 	    $(MAKE) LEVEL=$$level signoff-level || status=1; \
 	    $(MAKE) LEVEL=$$level ECO=1 signoff-level || status=1; \
-	    for derived in $(GRADES) $(METAL_LEVELS); do \
-	        if [[ $$derived == $${level}_* ]]; then $(MAKE) LEVEL=$$derived signoff-level || status=1; fi; \
-	    done; \
 	    if [[ " $(FILL_LEVELS) " == *" $$level "* ]]; then \
 	        $(MAKE) LEVEL=$$level FILL=1 signoff-level || status=1; \
 	    fi; \
+	    for derived in $(GRADES) $(METAL_LEVELS) $(LOW_POWER_LEVELS); do \
+	        if [[ $$derived == $${level}_* ]]; then $(MAKE) LEVEL=$$derived signoff-level || status=1; fi; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -322,9 +360,13 @@ SIGNOFF_FLAGS ?=
 # compares it with, so that is made here. The fill starts from the ECO's
 # layout and extraction. A grade's ECO stage starts from its routed layout,
 # and its sign-off compares it with release 1.1's. The spare base starts
-# from release 1.1's final layout and the change from the spare base's.
-SIGNOFF_START = $(if $(FILL),fill,$(if $(GRADE),grade_start eco,$(if $(METAL),metal_start gds,gds)))
-SIGNOFF_OWN   = $(if $(FILL),check_timing,$(if $(METAL),equiv $(METAL_CHECKS),$(if $(ECO),$(if $(GRADE),equiv,eco_guards))))
+# from release 1.1's final layout and the change from the spare base's. The
+# low-power derivative's fill starts from its own routed layout, and its
+# sign-off compares it with release 1.2's.
+SIGNOFF_START = $(if $(LOW_POWER),low_power_start fill,$(if $(FILL),fill,$(if $(GRADE),grade_start eco, \
+                    $(if $(METAL),metal_start gds,gds))))
+SIGNOFF_OWN   = $(if $(LOW_POWER),check_timing equiv $(LOW_POWER_CHECKS),$(if $(FILL),check_timing, \
+                    $(if $(METAL),equiv $(METAL_CHECKS),$(if $(ECO),$(if $(GRADE),equiv,eco_guards)))))
 
 signoff-level: $(SIGNOFF_START) $(if $(ECO),synth)
 	@status=0; \

@@ -5,14 +5,14 @@
 .PHONY: eco eco_sources
 
 # The release 1.0 files stay as they are. Each ECO level patches its own
-# copy of them, so that both levels can build side by side. A speed grade
-# or the metal-only change takes the release 1.1 patches, then any of its
-# own in eco/LEVEL/.
+# copy of them, so that both levels can build side by side. A speed grade,
+# the metal-only change or the low-power derivative takes the release 1.1
+# patches, then any of its own in eco/LEVEL/.
 ECO_SOURCE    = $(BUILD)/$(SOURCES)/src
 ECO_PATCHES   = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/$(SOURCES)/*.patch))
 ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/cases/*.hex))
 
-ifneq ($(ECO)$(GRADE),)
+ifneq ($(ECO)$(GRADE)$(LOW_POWER),)
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 $(SYNTH_DIR)/inputs.sha256 $(BUILD)/$(CONFIG)/equiv/inputs.sha256: $(ECO_SOURCE)/patched.txt
 endif

@@ -1,19 +1,22 @@
 # ----------------------------------------------------------------------------
-# fill.mk    Density fill of dmap_ihp, release 1.2
+# fill.mk    Density fill of dmap_ihp, release 1.2, and of its derivative
 # ----------------------------------------------------------------------------
 
 .PHONY: fill
 
 # The fill stage runs on the routed release 1.1 database, its GDS and its
-# extraction, which the frozen flow and the ECO build first.
+# extraction, which the frozen flow and the ECO build first. The low-power
+# derivative's starts from its own routed layout.
+FILL_BASE     = $(if $(LOW_POWER),ECO=,ECO=1)
+FILL_RELEASE  = $(BUILD)/$(LEVEL)$(if $(LOW_POWER),_routed,_eco)
+
 fill:
-	$(MAKE) LEVEL=$(LEVEL) FILL= eco
-	$(MAKE) LEVEL=$(LEVEL) FILL= ECO=1 $(BUILD)/$(LEVEL)_eco/views/extraction/$(LEVEL).spef
+	$(MAKE) LEVEL=$(LEVEL) FILL= $(if $(LOW_POWER),ECO= final gds,eco)
+	$(MAKE) LEVEL=$(LEVEL) FILL= $(FILL_BASE) $(FILL_RELEASE)/views/extraction/$(LEVEL).spef
 	$(MAKE) LEVEL=$(LEVEL) FILL=1 gds
 
 ifneq ($(FILL),)
 
-FILL_RELEASE     = $(BUILD)/$(LEVEL)_eco
 FILL_PARASITICS  = $(FILL_RELEASE)/views/extraction/$(LEVEL).spef
 
 FILL_ENV = $(TREE_ENV) RELEASE_DIR=$(FILL_RELEASE) RELEASE_PARASITICS=$(FILL_PARASITICS) \
@@ -71,7 +74,7 @@ check_timing: $(foreach corner,$(TIMING_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner)
 	for mode in $(CHECK_MODES); do \
 	    for corner in $(TIMING_CORNERS); do \
 	        log=$(CHECK_DIR)/timing_$${mode}_$$corner.log; \
-	        $(TIMING_ENV) CHECK_MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
+	        $(TIMING_ENV) CHECK_MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(SDC_LEVEL)_$$mode.sdc \
 	            $(LAYOUT_RUN) scripts/check_timing.tcl >$$log 2>&1 || status=1; \
 	        grep -E '^(PASS|FAIL) |checks failed' $$log || { tail -5 $$log; status=1; }; \
 	    done; \
