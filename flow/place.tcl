@@ -38,7 +38,7 @@ check_constrained $reports/3_check_setup.txt
 # overflow.
 source $level/route.tcl
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 \
-    -density $place_density -skip_initial_place
+    -density $place_density -skip_initial_place {*}[level_setting place_options {}]
 
 # scan_en is built here as a balanced tree, and its nets are kept from the
 # repairs, which would otherwise buffer it as a chain up to 11 buffers deep
