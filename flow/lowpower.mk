@@ -33,6 +33,21 @@ floorplan place cts global_route route:
 	$(MAKE) ECO= $@
 endif
 
+# The chip times the registers beside the macro by release 1.2's insertion
+# delay, so the committed views keep clk and pclk within 30 ps of it at
+# every corner; edited copies of a view must fail that comparison.
+RELEASE_VIEWS     = views/$(BASE_LEVEL)_fill
+INSERTION_PAIRS   = $(foreach corner,$(VIEW_CORNERS), \
+                        --pair $(corner)=$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib,$(RELEASE_VIEWS)/$(TOP)_$(corner).lib)
+LOW_POWER_CHECKS  = insertion_check insertion_cases
+
+.PHONY: insertion_check insertion_cases
+insertion_check:
+	python3 scripts/compare_insertion.py $(INSERTION_PAIRS) --tolerance-ps 30
+
+insertion_cases:
+	python3 tests/cases/insertion_cases.py --view $(HANDOFF_DIR)/$(LEVEL)_slow.lib --out $(CHECK_DIR)/insertion_cases
+
 # The derivative's sign-off holds its pins and outline to release 1.2's
 # final layout, which the base level's fill builds.
 .PHONY: low_power_start
