@@ -472,3 +472,57 @@ Table 14 gives the result of each test or run of Table 13.
           base's early check in dmap_asap7's job, 20 min 5 s beside a release
           run and 18 min 55 s on an idle machine (640df84)
    =====  ======================================================================  ========================================
+
+Release 1.5 review
+==================
+
+The plan of the low-power derivative (plan, section 13) was reviewed against the specification,
+the released design and the plan, across ordinary operation, limits and mode changes, and
+budgets. The like-for-like power comparison (the same bench, workload, cases, period, mode and
+corner; sign-off's power counts no glitches and no fill in either release) was found sound.
+Table 15 lists the findings in the same form as Table 1.
+
+.. table:: Table 15. Findings of the release 1.5 review.
+
+   =====  ============================================  ==========  ======================================  ============================================
+   Item   Failing case                                  Severity    Fix                                     Covered by
+   =====  ============================================  ==========  ======================================  ============================================
+   P1     Release 1.2's fill took slow setup from       high        Accept a lever only on a routed,        The clock check and check_timing with the
+          +0.088 to +0.057 ns and clock-tree slew                   filled candidate that passes the        fill on every accepted candidate and on
+          from 0.170 to 0.184 ns. A tree built to                   clock check and check_timing with the   the final layout; the slow view's
+          0.19 ns passes before the fill and reads                  fill; build the tree to 0.18 ns and     minimum period in the model check.
+          about 0.206 ns after it, against 0.20 ns;                 keep sign-off setup at +0.06 ns or
+          downsizing to +0.020 ns at sign-off gives                 more before the fill; the ring terms'
+          about -0.011 ns with the fill. The ring                   gain joins the speed-mapped cones.
+          terms' gain lost 0.022 ns to the fill.
+   P2     The chip delays its registers that exchange   high        clk and pclk insertion in the views     A comparison of the derivative's view
+          data with the macro by the views' insertion               within 30 ps of release 1.2's at        arcs with release 1.2's at the three
+          delay. A tree one level shorter moves it by               slow, typical and fast; a faster tree   corners, seen failing on an edited view;
+          about 0.2 ns at slow and 0.09 ns at fast,                 is padded at the root.                  the release and integration notes.
+          which block sign-off and the model check,
+          judging the macro alone, miss.
+   P3     The floorplan check holds synthesized cells   medium      Synthesis levers stay within the        The floorplan check at synthesis and
+          to 62% within 1.5 points, and release 1.2                 band, checked at synthesis before       placement of the derivative; the
+          stands at 61.1%, so a 3% cut of synthesized               layout; the levers after placement      density lines of its filled layout.
+          area gives about 59.3% and fails. Each 1%                 change placed area freely; under 38%
+          of placed area removed costs about 0.37                   Activ the fill adds Activ in the core.
+          points of Activ, and about 8% takes it
+          under 38%.
+   P4     The placement repair, the tree stage and      medium      A first commit adds level hooks whose   The rebuild of the released layouts with
+          the global route's repair are shared                      defaults keep today's commands, and     their hashes after the hook commits; the
+          scripts, the route's repair upsizes what                  the released layouts are rebuilt to     release run from a fresh clone.
+          sizing gave back, and synthesis has no                    the same final DEFs before any lever;
+          mapping option; editing them changes                      the derivative is signed off after
+          released DEFs. make signoff signed derived                release 1.2's layout is built.
+          levels before the fill, so a derivative
+          whose frozen table reads release 1.2's DEF
+          would fail on a clean checkout.
+   P5     CI had about a minute to spare (17 min 39 s   medium      The derivative's jobs run in the        .ci/run on a fresh clone, timed, in the
+          to 18 min 55 s idle); the derivative's                    threads that the grade's and the        release notes.
+          synthesis, equivalence, placement and early               change's jobs free after 5 to 6
+          check added to the IHP job pass 20 minutes.               minutes; dmap_ihp_eco's bench, mutants
+                                                                    and coverage stand for it while its
+                                                                    sources are release 1.1's; CI is
+                                                                    timed idle before the first lever
+                                                                    and at the release.
+   =====  ============================================  ==========  ======================================  ============================================

@@ -856,3 +856,148 @@ and clock tree, and V6, M7, V7, M8, V8 and M9 under layers. Its goals are no cel
 moved or resized, and at most 50 nets rerouted (four new nets, five tapped or cut nets and one tie
 net an LLR). The project's GDS comparison (scripts/compare_gds.py) fails the change where any layer
 other than M1 to M6 and V1 to V5 differs from the spare base's.
+
+13 Release 1.5: low-power derivative of dmap_ihp
+=================================================
+
+13.1 Targets
+------------
+
+The regenerative satellite demodulator places two IHP macros, and its power budget is kept to the
+milliwatt. Release 1.2 draws 107.3 mW on the workload (sign-off power at the typical corner in
+the functional mode at 183 MHz). Release 1.5 adds dmap_ihp_lp, a derivative that replaces release
+1.2 in the same slot: the release 1.1 function from the same RTL, exactly 22 and 24 cycles of
+latency, the same die, pins, pin order and abstract, the same fill and density rules, and at most
+96.5 mW on the same workload, 10% under release 1.2. dmap_ihp (releases 1.0 to 1.2) and every
+ASAP7 level stay as released. Table 19 gives the targets that the derivative adds or tightens.
+Every other target of dmap_ihp holds as section 1 and the specification give it.
+
+.. table:: Table 19. Targets of the low-power derivative.
+
+   ==========================================  =========================  =========================
+   Target                                      Release 1.2                dmap_ihp_lp
+   ==========================================  =========================  =========================
+   Power on the workload, sign-off, typical    107.3 mW                   at most 96.5 mW
+   corner, functional mode
+   Setup at the slow corner, sign-off,         +0.088 ns                  at least +0.06 ns
+   before the fill
+   Clock-tree slew at the slow corner, built   0.170 ns                   at most 0.18 ns
+   before the fill
+   Insertion delay of clk and pclk in the      section 8 of the           within 30 ps of release
+   views, slow, typical and fast               integration notes          1.2's at each corner
+   Synthesized cell area, share of the core    61.1%                      62% within 1.5 points
+   Activ density with the fill                 40.9%                      at least 38%
+   ==========================================  =========================  =========================
+
+The insertion delay is a target of the drop-in: the chip delays the registers that exchange data
+with the macro by the insertion delay of release 1.2's views, so a derivative whose tree is one
+level shorter would cost the equalizer's input budget about 0.2 ns at the slow corner and the
+decoder's hold about 0.09 ns at the fast one. The die is frozen and the outline's 62% is a
+target, so synthesis may change the mapping only within the band, while the steps after
+placement change placed area freely down to the Activ limit: each point of placed cell area
+removed costs about 0.37 points of Activ, and the ring fill is nearly full. The fill costs about
+0.03 ns of setup and 8% of clock-tree slew (release 1.2), hence the margins before it. The power
+check's inputs are those of release 1.2 (bench, workload, cases, period, mode and corner), its
+power counts no glitches, and its extraction reads no fill in either release.
+
+13.2 Power of release 1.2
+-------------------------
+
+Table 20 breaks release 1.2's sign-off power down by cell role, from the run's instance table
+(runs/power.rst, section 2). Leakage is 13 uW.
+
+.. table:: Table 20. Sign-off power of release 1.2 by cell role.
+
+   ==============================================  ======  =======  =====
+   Role                                            Cells   mW       Share
+   ==============================================  ======  =======  =====
+   Flip-flops and lockup latches                   6,852   58.12    54.2%
+   Clock-tree buffers and gates                    1,283   21.53    20.1%
+   Logic                                           53,729  22.92    21.4%
+   Repair buffers and inverters, placement         4,224   2.69     2.5%
+   Repair buffers and inverters, tree and route    2,722   1.87     1.7%
+   Port, hold and ECO cells                        221     0.19     0.2%
+   ==============================================  ======  =======  =====
+
+By unit, the eight metric units draw 60.7 mW (7.3 to 7.9 mW each), the max-log tree 7.6 mW, the
+pair issue registers 5.1 mW, the ring terms 4.8 mW, the APB and tables 3.6 mW, the front end
+2.3 mW and the LLR stage 1.5 mW, beside the clock network's 21.5 mW. Of the flip-flops, 3,966 are
+clocked in 90% of cycles or more and move (42.3 mW), 1,747 run at the symbol rate (6.6 mW), and
+1,135 are clocked in 90% of cycles or more with an output that never moves (9.3 mW). About 1,150
+flip-flops hold tables (the metric units' slot tables, the shadow tables, the active copies of the
+ring terms and the LLR stage, the APB read data): they load only on a clear, an APB write or a
+table swap, yet are clocked in every cycle at about 7.9 uW each, 9 mW in all.
+
+Placement adds about 4,500 cells. The synthesized netlist already keeps the library's fanout limit
+of 8, and the cells come from the timing-driven placement, which drops the synthesized buffer
+trees of the broadcast and long nets and buffers them again for the placed wires (3.8% of area).
+They draw 2.7 mW, most of it the switching of wires that the logic drives anyway.
+
+13.3 Levers
+-----------
+
+The levers are taken in the order that the breakdown gives. Each is judged at placement or after
+the clock tree with the router's power report on the workload's activity (make power_report), and
+accepted only on a candidate that is routed and filled and passes the clock check and check_timing
+with the fill, then confirmed by sign-off. Table 21 gives the expected gain of each.
+
+.. table:: Table 21. Levers of the derivative and their expected gain on sign-off power.
+
+   =====  ==========================================  ============  ===============================
+   Order  Lever                                       Expected      Basis
+   =====  ==========================================  ============  ===============================
+   1      Clock network: the tree built to 0.18 ns    4 to 5 mW     router, after the tree: clock
+          at the slow corner from buffers of size 2                 power 23.4 to 18.5 mW
+          up, no forced size at the roots of the
+          gated trees; the root padded back to
+          release 1.2's insertion delay
+   2      Placement repair: the timing-driven         under 1 mW    the rebuffers' internal power
+          placement's rebuffering bounded             and input pins (0.5 mW internal)
+   3      Sizing on positive slack after the tree's   about 0.5 mW  router, after the tree
+          repair, with the route's repair margin
+          kept from undoing it
+   4      Synthesis within the band: an area goal     under 0.5 mW  the band allows about 1% of
+                                                                    area (61.1% against 60.5%)
+   5      Hold repair                                 none          33 buffers, 0.02 mW
+   6      RTL: clock gates for the table registers,   about 9 mW    1,150 flip-flops at 7.9 uW,
+          behind the existing gate wrappers, with                   and their leaf buffers
+          the test enable at scan_en
+   =====  ==========================================  ============  ===============================
+
+Levers 1 to 5 reach about 6 mW together, short of the 10.8 mW needed, and the breakdown names a part
+that the implementation cannot reach: synthesis keeps every register with its enable multiplexer,
+and the layout has no clock gating, so the table registers' clock power is lever 6. The change
+keeps the latency, every port behaviour, the model's bits, the register names, the clock-gate
+wrappers and full scan (each gate opens when scan_en is high). It is a patch of its own,
+eco/dmap_ihp_lp/rtl.patch, applied by make after the release 1.1 patches to the derivative's copy
+of the sources, and the derivative's design description names that copy, so that the bench,
+mutants, coverage and equivalence judge the RTL that is shipped. Glitches are not a lever, since
+sign-off's power counts none.
+
+13.4 Margins
+------------
+
+Setup, hold, slew and the clock limits are targets, not a budget for power. Before the fill, the
+tree is built to 0.18 ns of slew at the slow corner and sign-off setup is kept at least +0.06 ns,
+so that the fill's 0.03 ns and 8% leave both within their limits. The ring terms' gain, which the
+fill slowed by 0.022 ns in release 1.2, is held with the named critical cones (a pair's fold
+counter into the cosine stage and the root steps) wherever sizing or mapping may slow logic. Hold
+keeps release 1.2's margin of 0.03 ns at the fast corner. The record gives release 1.2's and the
+derivative's setup and hold slack and the number of endpoints within 0.1 ns of the period side by
+side.
+
+13.5 Implementation
+-------------------
+
+The derivative is a level of its own, dmap_ihp_lp (flow/lowpower.mk), built from the release 1.1
+sources as make patches them, by the same synthesis script and flow library. Its level files
+(flow/dmap_ihp_lp) source dmap_ihp's settings, floorplan, pin plan, power grid and fill, and hold
+its own clock, repair and route settings. Its constraints are dmap_ihp's files for the functional
+and shift modes; flow aims such as the tree's slew are flow settings. `make LEVEL=dmap_ihp_lp ECO=`
+builds the routed layout in build/dmap_ihp_lp_routed, and the default selects the filled layout in
+build/dmap_ihp_lp, made by release 1.2's fill stage and settings. The shared scripts took level
+hooks first (placement repair and placement options, a step after the tree's repair, the global
+route's repair margin, a synthesis mapping goal), whose defaults keep every released command, and
+the released layouts were rebuilt to the same final DEFs (runs/power.rst, section 1). The
+derivative's sign-off configuration holds its ports, pin shapes, pin order and outline to release
+1.2's final DEF, so make signoff signs it off after release 1.2's layout is built.
