@@ -61,6 +61,7 @@ endif
 
 TIMING_CORNERS = slow typ fast
 TIMING_ENV     = DESIGN_NAME=$(LEVEL) \
+                 DESIGN_TOP=$(TOP) \
                  NETLIST=$(LAYOUT_DIR)/6_final.v \
                  NUM_CORES=$(THREADS) \
                  $(foreach corner,$(TIMING_CORNERS),LIBERTY_$(corner)="$(call corner_liberty,$(corner))" \

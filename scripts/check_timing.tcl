@@ -32,7 +32,7 @@ foreach file $::env(LIBERTY_$corner) {
     read_liberty $file
 }
 read_verilog $::env(NETLIST)
-link_design $level
+link_design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : $level}]
 
 # The parasitics go in ahead of the SDC, so that the mean arrival is that of
 # the extracted clock tree and not of bare pins.
