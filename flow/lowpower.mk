@@ -17,7 +17,6 @@ BASE_LEVEL = dmap_ihp
 LAYOUT_COMMON    += flow/$(BASE_LEVEL)/setup.tcl
 FLOORPLAN_INPUTS += flow/$(BASE_LEVEL)/floorplan.tcl
 PLACE_INPUTS     += flow/$(BASE_LEVEL)/route.tcl
-CTS_INPUTS       += flow/$(BASE_LEVEL)/clock.tcl
 GRT_INPUTS       += flow/$(BASE_LEVEL)/route.tcl
 ROUTE_INPUTS     += flow/$(BASE_LEVEL)/route.tcl
 FINAL_INPUTS     += flow/$(BASE_LEVEL)/route.tcl

@@ -9,3 +9,6 @@ source [file join [file dirname [info script]] .. dmap_ihp route.tcl]
 # Metal3 at one gcell each, beside free tracks, at dmap_ihp's shares.
 set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.45
+
+# Repair at global route, in ns, as after the tree
+set setup_margin 0.22
