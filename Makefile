@@ -297,13 +297,13 @@ ci-metal: eco_sources
 	    --out $(BUILD)/signoff/dmap_asap7_spare.design
 	$(MAKE) synth equiv EQUIV_NETLIST=$(SYNTH_DIR)/netlist.v EQUIV_DIR=$(BUILD)/$(LEVEL)/equiv_synth
 
-# The low-power derivative has release 1.1's sources, whose bench, mutants
-# and coverage run in dmap_ihp's job, so its configuration and design are
-# checked, and its flow runs through placement.
-LOW_POWER_CI_CHECKS = lock,design
+# The low-power derivative's copy of the sources carries its own RTL patch
+# (clock gates for the table registers), so its bench, mutants and
+# coverage run here, and its flow runs through placement.
+LOW_POWER_CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci-low-power: eco_sources
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only $(LOW_POWER_CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).design
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only $(LOW_POWER_CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
 	$(MAKE) ECO= place equiv check_floorplan
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/$(LEVEL)_routed/3_place.def \
 	    --out $(BUILD)/signoff/$(LEVEL).early
