@@ -89,5 +89,9 @@ foreach side {max min} check {setup hold} {
              [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
 }
 
+# Endpoints within 0.1 ns of a miss, for the records
+set near [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.1]
+puts "$mode $corner setup endpoints within 0.1 ns: [llength $near]"
+
 puts "$level $mode $corner: $failed checks failed"
 exit [expr {$failed ? 1 : 0}]
