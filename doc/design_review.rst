@@ -525,4 +525,49 @@ Table 15 lists the findings in the same form as Table 1.
                                                                     sources are release 1.1's; CI is
                                                                     timed idle before the first lever
                                                                     and at the release.
+   P6     The RTL change (plan, section 13.3, lever     medium      Re-tune the tree with the gates in      The insertion check on the filled views;
+          6) puts 1,173 table bits behind twelve new                place: the new gates' clock pins at     the review's lockstep and proofs below.
+          gates. Built with the derivative's tree                   the level of the other gates, then
+          settings, the tree is a level deeper and                  pads at the roots; else the chip's
+          about 0.25 ns later at the slow corner, so                insertion figure has to change.
+          the views' clk insertion lies 269, 145
+          and 82 ps over release 1.2's at slow,
+          typical and fast.
    =====  ============================================  ==========  ======================================  ============================================
+
+The RTL change was reviewed before its layout run by the same method: its
+gates' enables against every load condition of their registers (clears,
+writes, swaps, either reset, the first cycle after each), a side-by-side
+simulation of release 1.1 and the patched RTL comparing every port and every
+gated register at every edge of both clocks (72 seeded runs with random
+resets, scan windows and clock ratios: no difference), a register-by-register
+proof of the patched synthesis against release 1.1's RTL with scan_en held
+at 0 and left free, twelve mutants that narrow an enable (all killed by the
+bench), the crossings into the shadow gate's enable, and the gates' enable
+timing at the slow and fast corners. P6 is the only finding.
+
+Table 16 gives the result of each test or run of Table 15.
+
+.. table:: Table 16. Results of the release 1.5 review.
+
+   =====  ======================================================================  ========================================
+   Item   Result                                                                  Run
+   =====  ======================================================================  ========================================
+   P1     Every candidate was routed, filled and checked. The released layout     runs/power.rst, section 7; check_timing
+          passes the clock check with the fill (slew 0.182 ns at the slow         and own_checks, 3684b61
+          corner, 0.18 ns aim before it) and check_timing with the fill (setup
+          +0.012 ns slow, hold +0.071 ns fast, both modes); two candidates
+          that missed setup with the fill by 0.013 and 0.002 ns were not
+          taken
+   P2     The insertion check fails: clk up to 246 / 119 / 64 ps later than     runs/power.rst, section 8; pending row
+          release 1.2's at slow / typical / fast, pclk up to 53 / 35 / 22 ps      dmap_ihp_lp_insertion
+          apart; it fails on edited views and passes on the view itself
+   P3     Synthesis stays at 60.9% of the core with the RTL patch (60.8%          check_floorplan, 3684b61; runs/power.rst,
+          before), inside the band; the synthesis levers were not taken; Activ    sections 5 and 6
+          with the fill is 40.8%
+   P4     The hook commits left all eight released final DEFs unchanged; the      runs/power.rst, section 1
+          derivative is signed off after release 1.2 in make signoff
+   P5     CI with the derivative's job took 19 min 24 s on an idle machine        .ci/run, 34add00
+          before the first lever (its job ended 13.5 min after the start)
+   P6     Open: the views' clk insertion lies up to 246 ps over release 1.2's     runs/power.rst, section 8
+   =====  ======================================================================  ========================================

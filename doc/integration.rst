@@ -541,7 +541,10 @@ spare cells inside the die.
 
 The GDS comparison of the change against the spare base (scripts/compare_gds.py, on the layouts of
 the release notes) finds 44 layers under dmap_asap7, of which these differ: M1, V1, M2, V2, M3, V3,
-M4, V4 and M5. The masks that the change alters are therefore M1 to M5 and V1 to V4. M6, V5 and
+M4, V4 and M5. M1 differs only in its count of shapes: the 77 shapes that the change adds (56 go) are
+the 18 x 22 nm lower enclosures of its moved and added V1 cuts, each inside the M1 pin shape of its
+cell, so that M1's merged geometry, and with it the M1 mask, is the spare base's. The masks that
+the change alters are therefore V1, M2 to M5 and V2 to V4. M6, V5 and
 every layer from V6 up (the grid's via stacks, M7 landing pads and M8 and M9 straps) are equal, as
 are all base layers (wells, fins, gates, diffusion, implants, local interconnect and V0) and the
 cells' pin layers. A later change may alter M1 to M6 and V1 to V5, which the comparison allows.
@@ -560,3 +563,40 @@ Table 20 gives the model check of both levels' views, on the layouts of the rele
    dmap_asap7_metal  TT      1.3 ps              5 ps       265.9 ps    pass
    dmap_asap7_metal  FF      1.4 ps              5 ps       392.4 ps    pass
    ================  ======  ==================  =========  ==========  ======
+
+15 Release 1.5
+==============
+
+Release 1.5 adds dmap_ihp_lp, a low-power derivative of release 1.2 for the same slot of the
+satellite demodulator (plan, section 13). Its function, ports, pin order, die and fill rules are
+release 1.2's, and its clock constraints, port budgets, loads and the offsets of sections 3 to 8
+hold unchanged. Table 21 gives its views.
+
+.. table:: Table 21. Views of release 1.5.
+
+   ===========  ==============================  ==========================================
+   Level        Committed views                 Built by
+   ===========  ==============================  ==========================================
+   dmap_ihp_lp  views/dmap_ihp_lp/              ``make views LEVEL=dmap_ihp_lp`` (GDS,
+                dmap_ihp_lp.lef,                netlist, SPEF and SDC too, in
+                dmap_ihp_lp_CORNER.lib          build/dmap_ihp_lp/views)
+   ===========  ==============================  ==========================================
+
+The LEF macro and the Liberty cell are named dmap_ihp, as in release 1.2, and the libraries after
+the level. The abstract equals release 1.2's in its size, its 187 pins (layers, sides and offsets
+to one database unit) and its routing-layer obstructions, which close Metal1 to Metal5 over the
+die and leave the pin openings and the TopMetal fill bands as before (make own_checks, layout
+check against views/dmap_ihp_fill/dmap_ihp.lef). The GDS holds its own density fill, made by
+release 1.2's fill stage and settings.
+
+The derivative draws 92.0 mW on the workload (sign-off power, typical corner, functional mode,
+183 MHz), against release 1.2's 107.3 mW, so a pair of macros takes 184.1 mW of the payload's
+budget instead of 214.6 mW. Its RTL differs from release 1.1's by clock gates in front of the table
+registers, which change no port's behaviour, latency or register value (plan, section 13.3).
+
+The views' insertion delay is not release 1.2's. A chip whose tree was balanced to release 1.2's
+views must take the derivative's: at the slow corner its clk arcs lie 143 to 227 ps later (typical
+71 to 103 ps, fast 30 to 52 ps) and its pclk arcs within -5 to +45 ps, which the project's 30 ps
+bound for a drop-in does not meet (runs/power.rst, section 8). Section 8.1's rule stands with the
+derivative's own figures: its registers are clocked later than its clk pin by the insertion delay
+of its views.

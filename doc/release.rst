@@ -15,12 +15,115 @@ adds dmap_asap7_fast, a second speed grade of the ASAP7 macro at 1.25 GHz that t
 place in the column, and leaves releases 1.0 to 1.2 as they were. Release 1.4 adds
 dmap_asap7_spare, release 1.1 of the ASAP7 macro with spare cells for the chip's base freeze, and
 dmap_asap7_metal, a change of the LLR limit made on it in metal alone, and leaves releases 1.0 to
-1.3 as they were.
+1.3 as they were. Release 1.5 adds dmap_ihp_lp, a low-power derivative of release 1.2 for the same
+slot, and leaves releases 1.0 to 1.4 as they were.
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Change
+----------
+
+The satellite demodulator's power budget asks for at most 96.5 mW for each IHP macro on the
+workload, 10% under release 1.2's 107.3 mW. dmap_ihp_lp is the release 1.1 function from the same
+RTL with clock gates in front of its table registers (eco/dmap_ihp_lp/rtl.patch), laid out anew in
+release 1.2's die with release 1.2's pins, pin order, abstract and fill rules, a clock tree built
+for power to 0.18 ns of slew at the slow corner, and release 1.2's fill stage and settings (plan,
+section 13). Latency, throughput and every port's behaviour are release 1.1's. It draws 92.0 mW at
+sign-off. dmap_ihp (releases 1.0 to 1.2) and every ASAP7 level stay as released, and their final
+DEFs are rebuilt unchanged.
+
+Table 1 gives both IHP releases side by side, from the sign-off run of release 1.2 (its layout
+rebuilt to ca275b2f; power as recorded on 197ec21) and the record run of the derivative on commit
+10e9dcc, with the project's checks of the same layouts (runs/power.rst, section 9).
+
+.. table:: Table 1. Release 1.2 and the low-power derivative.
+
+   =============================================  ===================  ===================
+   Figure                                         Release 1.2          dmap_ihp_lp
+   =============================================  ===================  ===================
+   Power on the workload, typical corner, func    107.32 mW            92.03 mW
+   Internal / switching / leakage                 74.95 / 32.35 /      61.16 / 30.85 /
+                                                  0.01 mW              0.01 mW
+   Clock / sequential / combinational             21.54 / 58.12 /      15.20 / 48.49 /
+                                                  27.65 mW             28.33 mW
+   Setup, slow corner, sign-off                   +0.088 ns            +0.026 ns
+   Setup with the fill (check_timing)             +0.057 ns            +0.012 ns
+   Hold, fast corner                              +0.031 ns            +0.066 ns
+   Synthesized cells, share of the core           62,824, 60.8%        62,971, 60.9%
+   Placed cells, share of the core                70,072, 73.4%        70,771, 73.3%
+   Clock gates                                    53                   65
+   Clock insertion / skew, slow, with the fill    1.624 / 0.291 ns     1.825 / 0.365 ns
+   Clock-tree slew, slow, with the fill           0.184 ns             0.182 ns
+   Static IR drop                                 0.25%                0.23%
+   Density, whole die: Activ, Metal1 to Metal5    40.9, 46.8, 39.0,    40.9, 46.8, 38.9,
+                                                  39.6, 41.2, 44.5%    39.2, 41.8, 41.4%
+   Density, TopMetal1 / TopMetal2                 35.5 / 39.8%         35.5 / 39.8%
+   Model check, slow / typical / fast             7.2 / 5.8 / 4.8 ps   7.3 / 5.9 / 4.6 ps
+   =============================================  ===================  ===================
+
+Table 2 gives the power by cell role from the two runs' instance tables (make power_breakdown).
+
+.. table:: Table 2. Sign-off power by cell role, mW.
+
+   =========================================  ===========  ===========
+   Role                                       Release 1.2  dmap_ihp_lp
+   =========================================  ===========  ===========
+   Flip-flops and lockup latches              58.12        48.49
+   Clock-tree buffers and gates               21.53        15.20
+   Logic                                      22.92        22.84
+   Repair buffers and inverters               4.55         5.31
+   Port, hold and ECO cells                   0.19         0.18
+   =========================================  ===========  ===========
+
+1.2 Content
+-----------
+
+The derivative's committed views are views/dmap_ihp_lp/dmap_ihp_lp.lef and dmap_ihp_lp_slow.lib,
+_typ.lib and _fast.lib (macro and cell dmap_ihp), and ``make views LEVEL=dmap_ihp_lp`` builds them
+with its GDS, netlist, SPEF and SDC. Its abstract equals release 1.2's in size, pins and
+routing-layer obstructions (integration notes, section 15). Its level files are in
+flow/dmap_ihp_lp, its sign-off configuration is signoff/dmap_ihp_lp.toml with the locked limits
+(release 1.2's and a goal of at most 96.5 mW), and its design description designs/dmap_ihp_lp.json
+names its patched copy of the sources, on which its bench, mutants and coverage run.
+
+1.3 Sign-off
+------------
+
+The record run on 10e9dcc gave SIGNOFF PASS, 30 items, the frozen ports, pins, pin order and
+outline against release 1.2's final DEF among them. Every own check passed but the insertion check.
+CI with the derivative's job took 19 min 24 s on an idle machine before the first lever (34add00);
+CI at the release is timed with the release run.
+
+1.4 Open items
+--------------
+
+Table 3 lists what stays open for release 1.5, besides the open items of releases 1.0 to 1.4,
+which stand.
+
+.. table:: Table 3. Open items of release 1.5.
+
+   ===============================  =====================================================================
+   Item                             State
+   ===============================  =====================================================================
+   Insertion delay of the views     clk up to 246 / 119 / 64 ps later than release 1.2's at slow / typical
+                                    / fast, pclk within 53 / 35 / 22 ps, against 30 ps; the new gates sit
+                                    two tree levels deeper than the others (signoff/pending,
+                                    runs/power.rst, section 8). A chip balanced to release 1.2's views
+                                    must take the derivative's.
+   Setup margin before the fill     +0.026 ns at sign-off against the plan's +0.06 ns; +0.012 ns with
+                                    the fill, on a pair's issue registers into a cosine stage
+                                    (signoff/pending)
+   Timing with the fill             sign-off's extraction reads no fill, so make check_timing stands in,
+                                    as for release 1.2 (signoff/pending)
+   Release run                      not yet made: make signoff of the nine configurations from a fresh
+                                    clone, and CI timed at the release
+   ===============================  =====================================================================
+
+2 Release 1.4
+=============
+
+2.1 Change
 ----------
 
 The backhaul modem freezes its base layers before its metal masks. dmap_asap7_spare is release
@@ -33,10 +136,10 @@ nets on M2 to M6, again with every other net held, and moves, adds, removes or r
 included. LLR_FORMAT stays as in release 1.1. dmap_asap7 (releases 1.0 and 1.1), the 1.25 GHz grade
 and dmap_ihp stay as released and carry no spares.
 
-Table 1 gives both new levels beside release 1.1, from the record runs of release 1.1 (commit
+Table 3 gives both new levels beside release 1.1, from the record runs of release 1.1 (commit
 2f18c4e) and of release 1.4 (commit cda711b) and the project's checks of the same layouts.
 
-.. table:: Table 1. Release 1.1, the spare base and the change.
+.. table:: Table 3. Release 1.1, the spare base and the change.
 
    ========================================  ==============  ================  ================
    Figure                                    Release 1.1     dmap_asap7_spare  dmap_asap7_metal
@@ -57,7 +160,7 @@ Table 1 gives both new levels beside release 1.1, from the record runs of releas
    SS / TT / FF                              1.4 ps          1.4 ps            1.4 ps
    ========================================  ==============  ================  ================
 
-1.2 Content
+2.2 Content
 -----------
 
 The new levels' views are committed in views/dmap_asap7_spare/ and views/dmap_asap7_metal/ (LEF and
@@ -77,12 +180,12 @@ layer other than M1 to M6 and V1 to V5 differs from the spare base's.
 The released levels' files are unchanged, and no shared make file that their stages hash changed,
 so their stages are not restamped.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
-Table 2 gives the record runs of both levels and the release run.
+Table 4 gives the record runs of both levels and the release run.
 
-.. table:: Table 2. Sign-off runs of release 1.4 and its release run.
+.. table:: Table 4. Sign-off runs of release 1.4 and its release run.
 
    ================  ===============  ==================  ===============  =============  ===============
    Configuration     Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -115,13 +218,13 @@ start. With the spare base's early check added to dmap_asap7's job, on the relea
 the job builds, CI passed on commit 971cffd in 20 min 5 s while the release run shared the machine,
 and on commit 640df84 in 18 min 55 s on an idle machine.
 
-1.4 Open items
+2.4 Open items
 --------------
 
-Table 3 lists what stays open for release 1.4, besides the open items of releases 1.3, 1.2, 1.1
-and 1.0 (sections 2.4, 3.4, 4.4 and 5.3), which stand.
+Table 5 lists what stays open for release 1.4, besides the open items of releases 1.3, 1.2, 1.1
+and 1.0 (sections 3.4, 4.4, 5.4 and 6.3), which stand.
 
-.. table:: Table 3. Open items of release 1.4.
+.. table:: Table 5. Open items of release 1.4.
 
    ============================================  ======================================================
    Item                                          Figure and cause
@@ -144,10 +247,10 @@ and 1.0 (sections 2.4, 3.4, 4.4 and 5.3), which stand.
    ============================================  ======================================================
 
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 The faster variant of the backhaul modem clocks the demapper at 1.25 GHz. dmap_asap7_fast hardens
@@ -160,10 +263,10 @@ clock closed it, within the area band and without any change of structure by han
 and the ECO stage added 84 hold buffers to keep 8 ps of hold at FF (runs/speed_grade.rst). dmap_asap7 at 1.125 GHz and dmap_ihp stay
 as released, and their final DEFs rebuild unchanged.
 
-Table 4 gives both grades side by side, from the record runs of release 1.1 (commit 2f18c4e) and of
+Table 6 gives both grades side by side, from the record runs of release 1.1 (commit 2f18c4e) and of
 the grade (commit be0801e) and the project's checks of the same layouts.
 
-.. table:: Table 4. Both grades of the ASAP7 macro.
+.. table:: Table 6. Both grades of the ASAP7 macro.
 
    ========================================  ==================  ==================
    Figure                                    dmap_asap7,         dmap_asap7_fast
@@ -184,7 +287,7 @@ the grade (commit be0801e) and the project's checks of the same layouts.
    SS / TT / FF
    ========================================  ==================  ==================
 
-2.2 Content
+3.2 Content
 -----------
 
 The grade's views are committed in views/dmap_asap7_fast/ (dmap_asap7_fast.lef and
@@ -208,13 +311,13 @@ The release also mends make check_timing, which stands in for sign-off's timing 
 fill: it now times the port paths as sign-off does, and gives sign-off's +0.031 ns hold on release
 1.1 and +0.031 ns with the fill (runs/fill.rst, section 7).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
-Table 5 gives the record runs of the grade and the release run. The first record run judged the
+Table 7 gives the record runs of the grade and the release run. The first record run judged the
 routed layout before the ECO stage kept 8 ps of hold; the second judged the final layout.
 
-.. table:: Table 5. Sign-off runs of release 1.3 and its release run.
+.. table:: Table 7. Sign-off runs of release 1.3 and its release run.
 
    ================  ===============  ==================  ===============  =============  ===============
    Configuration     Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -242,14 +345,14 @@ change documents only. CI (``.ci/run`` on a fresh clone with an empty HOME), wit
 beside the two levels, passed on commit e53b348 in 17 min 43 s, and on 4287cec in 18 min 26 s while
 a sign-off run shared the machine; the grade's own jobs ended within 5 minutes of the start.
 
-2.4 Open items
+3.4 Open items
 --------------
 
-Table 6 lists what stays open for release 1.3, besides the open items of releases 1.2, 1.1 and 1.0
-(sections 3.4, 4.4 and 5.3), which stand. The release 1.2 item on check_timing's hold is closed by
-section 2.2.
+Table 8 lists what stays open for release 1.3, besides the open items of releases 1.2, 1.1 and 1.0
+(sections 4.4, 5.4 and 6.3), which stand. The release 1.2 item on check_timing's hold is closed by
+section 3.2.
 
-.. table:: Table 6. Open items of release 1.3.
+.. table:: Table 8. Open items of release 1.3.
 
    ============================================  ======================================================
    Item                                          Figure and cause
@@ -273,10 +376,10 @@ section 2.2.
                                                  a retiming patch were not needed or tried.
    ============================================  ======================================================
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 The IHP macro meets the kit's density rules by itself, with fill on Metal1 to Metal5, TopMetal1 and
@@ -285,12 +388,12 @@ pin of release 1.1 changes, and the logic, ports, latency and throughput are tho
 The fill stage is flow/dmap_ihp/fill.tcl; runs/fill.rst records the runs. dmap_asap7 has no release
 1.2, since the ASAP7 kit has no density rules.
 
-Table 7 gives the density of each layer over the die before and after the fill, the release 1.1
+Table 9 gives the density of each layer over the die before and after the fill, the release 1.1
 figures measured on its GDS and the release 1.2 ones from the sign-off density check, which marks no
-800 um window. Table 8 gives the size of the change, from the frozen comparison against the release
+800 um window. Table 10 gives the size of the change, from the frozen comparison against the release
 1.1 final DEF, and the timing before and after.
 
-.. table:: Table 7. Density of dmap_ihp over the die.
+.. table:: Table 9. Density of dmap_ihp over the die.
 
    ==========  ==========  ==========  ==========
    Layer       Release     Release     Kit's
@@ -307,7 +410,7 @@ figures measured on its GDS and the release 1.2 ones from the sign-off density c
    TopMetal2   5.5%        39.81%      25%
    ==========  ==========  ==========  ==========
 
-.. table:: Table 8. Size and timing of the change.
+.. table:: Table 10. Size and timing of the change.
 
    ==========================================  ======================
    Figure                                      dmap_ihp
@@ -326,7 +429,7 @@ Sign-off's extraction reads no fill, so its timing of release 1.2 is that of rel
 project's check_timing, on the views' parasitics with the fill's capacitance added from the router's
 extraction, stands in for it, and the item stands in signoff/pending (runs/fill.rst, section 2).
 
-3.2 Content
+4.2 Content
 -----------
 
 The release 1.2 views are committed in views/dmap_ihp_fill/, beside those of releases 1.0 and 1.1,
@@ -334,13 +437,13 @@ under the same file and cell names. Their pins and size equal release 1.1's, and
 the TopMetal fill bands as obstructions (integration notes, section 12). The sign-off configuration
 is signoff/dmap_ihp_fill.toml, on the patched sources of release 1.1.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
-Table 9 gives the sign-off runs of release 1.2, each one whole ``signoff run`` recorded in
+Table 11 gives the sign-off runs of release 1.2, each one whole ``signoff run`` recorded in
 runs/fill.rst (section 6).
 
-.. table:: Table 9. Sign-off runs of release 1.2 and its release run.
+.. table:: Table 11. Sign-off runs of release 1.2 and its release run.
 
    ==============  ===============  ==================  ===============  =============  ===============
    Configuration   Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -360,19 +463,19 @@ ECO guards and the model checks, and passed in 96 min 7 s of wall time. Each con
 with the lock and the record compared; the only pending row is the project's own extraction item,
 which the sign-off command does not judge. Its five final DEF files were equal byte for byte to
 those of the record runs (sha256 ce1af379, 0a93553d, b0a2fb5d, d6bbf56a and, for the filled layout,
-ca275b2f), and check_timing and the model check gave the figures of Table 8 and the integration
+ca275b2f), and check_timing and the model check gave the figures of Table 10 and the integration
 notes. The commits after 197ec21 change documents, the CI recipe, which had split the release
 1.2 CI checks at their comma (CI passed on the mended recipe, a04bac6, in 16 min 53 s), and two
 refactors of the fill procedures and the shape step that keep behaviour: the fill stage rebuilds
 to the same database, DEF and keep-outs, and its views to the committed ones.
 
-3.4 Open items
+4.4 Open items
 --------------
 
-Table 10 lists what stays open for release 1.2, besides the open items of releases 1.1 and 1.0
-(sections 4.4 and 5.3), which stand.
+Table 12 lists what stays open for release 1.2, besides the open items of releases 1.1 and 1.0
+(sections 5.4 and 6.3), which stand.
 
-.. table:: Table 10. Open items of release 1.2.
+.. table:: Table 12. Open items of release 1.2.
 
    ============================================  ======================================================
    Item                                          Figure and cause
@@ -396,10 +499,10 @@ Table 10 lists what stays open for release 1.2, besides the open items of releas
                                                  of TopMetal2, leaving 21.68 and 14.4 um channels.
    ============================================  ======================================================
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 LLR_FORMAT at 0x018 holds NEGATE, which negates each of the five LLRs of every output word when
@@ -409,10 +512,10 @@ and scales, cleared by rst_n and kept by presetn. With NEGATE at 0 every word is
 1.0 are kept. The plan gives the logic and the ECO method (section 9). The change is made from the
 patches in eco/ and the ECO stage, flow/LEVEL/eco.tcl; runs/eco.rst records the runs.
 
-Table 11 gives what the ECO touched at each level, from the frozen comparison of the sign-off
+Table 13 gives what the ECO touched at each level, from the frozen comparison of the sign-off
 command against the release 1.0 final DEF, and the timing before and after.
 
-.. table:: Table 11. Size and timing of the change.
+.. table:: Table 13. Size and timing of the change.
 
    ==================================  ===============  ===============
    Figure                              dmap_asap7       dmap_ihp
@@ -426,7 +529,7 @@ command against the release 1.0 final DEF, and the timing before and after.
                                                         +0.031 ns
    ==================================  ===============  ===============
 
-4.2 Content
+5.2 Content
 -----------
 
 The release 1.1 views are committed in views/dmap_asap7_eco/ and views/dmap_ihp_eco/, beside those
@@ -434,13 +537,13 @@ of release 1.0, under the same file and cell names. Their pins and size equal re
 patched RTL, model, bench and cases are made by make from eco/ in build/LEVEL_eco/src/, and the
 sign-off configurations are signoff/dmap_asap7_eco.toml and signoff/dmap_ihp_eco.toml.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
-Table 12 gives the sign-off runs of release 1.1, each one whole ``signoff run``, recorded in
+Table 14 gives the sign-off runs of release 1.1, each one whole ``signoff run``, recorded in
 runs/eco.rst (sections 8 and 10). The release run signed release 1.0 off again beside release 1.1.
 
-.. table:: Table 12. Sign-off runs of release 1.1 and its release run.
+.. table:: Table 14. Sign-off runs of release 1.1 and its release run.
 
    ==============  ===============  ==================  ===============  =============  ===============
    Configuration   Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -463,30 +566,30 @@ one nearest-candidate search and the change's register lookups (both ECO stages 
 final DEFs), the layout check compares release pins on the abstract it has already read (same lines
 on all four layouts), and CI proves the patched synthesis once a level instead of twice.
 
-4.4 Open items
+5.4 Open items
 --------------
 
-Nothing was pending in signoff/pending at release 1.1. The open items of release 1.0 (section 5.3)
+Nothing was pending in signoff/pending at release 1.1. The open items of release 1.0 (section 6.3)
 stand for release 1.1 too; the same APB control mutants survive on the patched RTL. On dmap_asap7
 the two new flops join the two shortest chains next to the nearest clk flops, not next to the scale
 registers of their role, because those lie in the longer chains (runs/eco.rst, section 3).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 hands over both levels signed off at the specification's targets, with the model check
 of a four-instance column passing at all six corners.
 
-5.1 Content
+6.1 Content
 -----------
 
 
-Table 13 lists what release 1.0 holds and where it comes from. The committed views were generated by
-``make views`` from the layouts of fc2c6ad, which the sign-off runs of section 5.2 judged, and copied by
+Table 15 lists what release 1.0 holds and where it comes from. The committed views were generated by
+``make views`` from the layouts of fc2c6ad, which the sign-off runs of section 6.2 judged, and copied by
 ``make handoff`` (commits b73c33e and 847e63e). The sign-off command holds them equal to the views
 rebuilt from each layout (``[[rebuilt]]``), and did so in the release runs.
 
-.. table:: Table 13. Release 1.0 content.
+.. table:: Table 15. Release 1.0 content.
 
    ==================================  ==================================  ==========================
    Item                                Files                               Source
@@ -502,15 +605,15 @@ rebuilt from each layout (``[[rebuilt]]``), and did so in the release runs.
    Integration notes                   doc/integration.rst                 committed
    ==================================  ==================================  ==========================
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
-Table 14 gives the sign-off runs of release 1.0. Each is one whole ``signoff run`` of a level,
+Table 16 gives the sign-off runs of release 1.0. Each is one whole ``signoff run`` of a level,
 recorded in runs/signoff.rst (sections 7 and 8) with its lines. The record runs judged the layouts
 of fc2c6ad on commit 3807990. The release runs rebuilt both levels from a fresh clone of commit
 a174654 and judged them with the release bars, under which nothing may be open.
 
-.. table:: Table 14. Sign-off runs of release 1.0.
+.. table:: Table 16. Sign-off runs of release 1.0.
 
    ==========  ===============  ==================  ===============  =============  ===============
    Level       Run              Commit              Verdict          Setup, slow    Hold, fast
@@ -524,19 +627,19 @@ a174654 and judged them with the release bars, under which nothing may be open.
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build
 folder and eight threads, rebuilt both levels to GDS, built the views, ran the sign-off command, every
 own check and the model check, and passed in 39 min 23 s of wall time. Its final DEF files were equal
-to those of the record runs byte for byte, and every figure of Table 1 of the README was the same.
+to those of the record runs byte for byte, and every figure of Table 3 of the README was the same.
 The commits after a174654 change documents and records, and two refactors that keep behaviour: the
 bench's register walk and presetn cut became shared tasks (the bench check passed again on both
 levels), and the layout checks share one placement of the grid's via pads (same lines on both
 levels).
 
-5.3 Open items
+6.3 Open items
 --------------
 
-Nothing was pending in signoff/pending at release 1.0. Table 15 lists what stays open, each with its
+Nothing was pending in signoff/pending at release 1.0. Table 17 lists what stays open, each with its
 figure and cause. None of them fails a sign-off bar.
 
-.. table:: Table 15. Open items.
+.. table:: Table 17. Open items.
 
    ============================================  ======================================================
    Item                                          Figure and cause

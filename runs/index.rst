@@ -84,6 +84,21 @@ the stage does not give yet.
    2026-12-26  cda711b  dmap_asap7      sign-off     +22.0 ps   0          +4.0 ps    \-        0       7,559 um2        spares.rst
                         metal
    2026-12-26  cb6694d  all eight       release      as above   0          as above   \-        0       as above         spares.rst
+   2026-12-26  faf8919  all eight       rebuild      as above   0          as above   \-        \-      as above         power.rst
+   2026-12-26  34add00  dmap_ihp_lp     grt          \-         \-         \-         1 track   \-      \-               power.rst
+                        released
+                        settings
+   2026-12-26  \-       dmap_ihp_lp     routed,      +0.085 ns  0          \-         0         0       \-               power.rst
+                        L1b             filled
+   2026-12-26  \-       dmap_ihp_lp A   routed,      +0.173 ns  0          +0.067 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-26  \-       dmap_ihp_lp B   routed,      +0.140 ns  0          +0.081 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-26  \-       dmap_ihp_lp D   routed,      +0.109 ns  0          \-         0         0       \-               power.rst
+                                        filled
+   2026-12-26  3684b61  dmap_ihp_lp E   routed,      +0.097 ns  0          +0.081 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-26  10e9dcc  dmap_ihp_lp     sign-off     +0.026 ns  0          +0.066 ns  \-        0       1,034,192 um2    power.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
@@ -102,4 +117,7 @@ before the ECO stage was first committed (runs/speed_grade.rst, section 3).
 The dmap_asap7_spare and dmap_asap7_metal rows are release 1.4. Their
 stage figures are from the router's extraction, hold at the fast corner
 being pclk's; the DRC column of the first spare run gives the pins that the
-router could not reach (runs/spares.rst, section 3).
+router could not reach (runs/spares.rst, section 3). The dmap_ihp_lp rows are
+release 1.5; its candidates' figures are the router's after the final stage
+of the routed layout, each then filled and judged by sign-off's power check
+(runs/power.rst, section 7), and the rebuild row is that of the level hooks.

@@ -49,8 +49,9 @@ Table 1 gives their final DEFs: all equal the released ones.
 Two later commits touch shared files with no change of command: the
 placement stamp now lists the level's route.tcl, which place.tcl sources
 (7883ad2), and the timing-driven global placement takes a level's options,
-place_options (cfae3a3). Both restamp the released stages, and the release
-run rebuilds them (section 9).
+place_options (cfae3a3). Both restamp the released stages. The derivative's
+record run rebuilt release 1.0 to 1.2 of dmap_ihp after them to the same
+final DEFs (section 9); the release run is to rebuild all eight.
 
 2 Power of release 1.2
 ======================
@@ -197,3 +198,285 @@ that part is lever 6 (an RTL change). Of what the implementation reaches,
 the clock network comes first (20%), then the logic (21%, by sizing and
 mapping), then the repair buffers (4.3% in all, of which placement's 2.5%),
 and last the hold buffers (0.02%).
+
+3 The derivative as released
+============================
+
+The derivative was first laid out with dmap_ihp's clock, repair and route
+settings on release 1.1's synthesized netlist (62,824 cells, 60.8% of the
+core; the floorplan check passes). The router's power after the tree is
+91.28 mW on the workload (release 1.2's final layout reads 90.0 mW in the
+same report, extracted). Global route ended with one or two tracks over at
+single gcells of the metric units' cosine tables, beside free tracks, with
+dmap_ihp's Metal2 and Metal3 shares (0.65, 0.5), so the derivative's route
+settings lower them to 0.6 and 0.45 (34add00). The router's report reads
+the typical Liberty, the stage's netlist and a SAIF of the workload run on
+that netlist; it gives a static table flip-flop at full rate 3.9 uW where
+sign-off's instance table gives 7.85 uW, so its sequential power is about
+19 mW under sign-off's, while its clock and combinational power lie within
+about 1 mW of sign-off's. Levers are compared within one kind of report.
+
+4 Lever 1: the clock network
+============================
+
+Table 6 gives the tree settings tried after the tree stage, on the first
+placement of section 3 (dmap_ihp's route shares), with the router's power.
+The builder's own estimates give the latency, skew and slew.
+
+.. table:: Table 6. Tree settings on one placement, router power after the tree.
+
+   ====  =======================================  =======  ==============  =====  ======  =====  =====
+   Run   Settings                                 Buffers  Latency, slow   Skew   Slew    Clock  Total
+                                                           ns              ps     ps      mW     mW
+   ====  =======================================  =======  ==============  =====  ======  =====  =====
+   base  dmap_ihp's: size 4 to 16, size 16 at     1,192    1.282-1.359     77     121.5   23.39  91.28
+         every root
+   E1    slew aim 0.18 ns, size 2 allowed         1,196    1.328-1.427     99     170.4   20.48  88.22
+   E2    E1, size 8 at the roots                  1,200    1.345-1.436     91     173.6   20.96  88.67
+   E4    E1, clusters within 60 um                1,999    1.414-1.525     111    149.1   22.33  89.58
+   E5    E1, no size forced at the roots          1,142    1.267-1.412     144    178.6   18.52  85.55
+   E6    E5, size 1 allowed                       1,227    1.424-1.519     95     175.3   20.52  87.59
+   E7    E5, the libraries' buffers and           1,151    1.408-1.522     114    179.8   19.86  87.58
+         inverters
+   E9    E5, placement priced by power            1,224    1.346-1.438     93     164.9   18.65  85.82
+         (area_per_power 1)
+   ====  =======================================  =======  ==============  =====  ======  =====  =====
+
+A skew bound of 0.4 ns instead of 0.25 ns changed nothing, and the
+non-default rule of the upper levels cannot show before routing. On the
+derivative's own placement (route shares 0.6 and 0.45), E5 gave less: the
+builder put 387 of the leaves on size 8 buffers (7.89 mW), where E5 had 179.
+Naming the size 2 buffer as the cluster driver fixed the leaves. Table 7
+gives the three trees on that placement.
+
+.. table:: Table 7. Trees on the derivative's placement, router power after the tree.
+
+   ===============================  =======  ==============  =====  =====  =====
+   Settings                         Buffers  Latency, slow   Skew   Clock  Total
+                                             ns              ps     mW     mW
+   ===============================  =======  ==============  =====  =====  =====
+   dmap_ihp's                       1,222    1.358-1.450     91     22.71  90.44
+   E5                               1,184    1.343-1.427     85     21.85  89.59
+   E5, size 4 drives the clusters   1,251    1.339-1.460     120    20.53  87.99
+   E5, size 2 drives the clusters   1,463    1.372-1.503     131    18.31  85.93
+   ===============================  =======  ==============  =====  =====  =====
+
+Routed and filled, E5 (candidate L1) gave 105.69 mW at sign-off and the
+last row (candidate L1b) 102.69 mW, with clock power 20.36 and 16.97 mW
+against release 1.2's 21.54 mW. L1b passed the clock check with the fill
+(slew 0.173 ns at the slow corner, insertion 1.568 ns, skew 0.303 ns), but
+check_timing with the fill failed setup at the slow corner by 0.013 ns, on
+a pair's fold counter into the cosine stage (the router's routed slack was
++0.085 ns), and its views' insertion delay lay 22 to 82 ps under release
+1.2's for clk and 208 to 268 ps under for pclk at the slow corner, whose
+tree no longer starts on size 16 buffers. The tree stage and the global
+route therefore repair setup to 0.17 ns instead of 0.12 ns, and pads at the
+roots restore the insertion delay (section 5).
+
+5 Levers 2 to 5
+===============
+
+Placement repair (lever 2). With the timing-driven placement told to leave
+the netlist alone (place_options -keep_resize_below_overflow 0), the
+placement's own repairs inserted 1,706 and 3,340 buffers, removed 2,367 and
+upsized 13,649 cells, and the router's power after the tree rose from 85.55
+to 87.11 mW (clock 18.52 to 19.45 mW). The rebuffering stays as it is: its
+buffers carry wires that the logic would drive anyway (section 2.5).
+
+Sizing on positive slack (lever 3). repair_timing -recover_power 100 after
+the tree's repair downsized 3,274 cells (0.8% of area) and took the worst
+setup slack after the tree from +0.222 to +0.106 ns, for 0.5 mW on the
+router's report (85.55 to 85.04 mW). With the fill's cost (section 6) the
+derivative needs its setup, so the lever is not taken, and the global
+route's margin hook stays at the tree stage's margin.
+
+Synthesis (lever 4). The area goal left the balanced netlist standing
+(FLOW-047: the area build rated 0.0% worse), 62,824 cells as before. The
+power goal gave 64,239 cells (61.3% of the core, inside the band) and, after
+the tree, 1.1 mW less combinational power and 0.8 mW more clock power on
+the router's report (85.82 against 85.93 mW in all), with 0.05 ns less
+setup; it is not taken. Neither goal adds clock gates, since synthesis keeps
+every register with its enable multiplexer.
+
+Hold repair (lever 5). Release 1.2 has 33 hold buffers (0.02 mW), and the
+derivative's tree stage adds about 60, so there is nothing to gain.
+
+6 Lever 6: clock gates for the table registers
+==============================================
+
+The breakdown names about 1,150 table flip-flops clocked in every cycle
+(section 2.4), which neither synthesis nor the layout can gate. The patch
+eco/dmap_ihp_lp/rtl.patch puts twelve gates, behind the existing
+dmap_clock_gate wrapper with the test enable at scan_en, in front of 1,173
+register bits, each register keeping its own load enable behind its gate.
+Table 8 gives the gates.
+
+.. table:: Table 8. Clock gates of the RTL patch.
+
+   ================================  =================================  =====================================  ====
+   Gate                              Enable                             Registers                              Bits
+   ================================  =================================  =====================================  ====
+   u_table_gate in each metric unit  clear or swap                      slot label, angle and high bits        694
+   u_config/u_shadow_gate            clear or an accepted table write   shadow tables and scales               365
+   u_ring_terms/u_active_gate        clear or the flagged symbol        noise_active, radius16_active,         72
+                                                                        radius32_active
+   u_llr/u_scale_gate                clear or the flagged symbol        active_scale, active_negate            9
+   u_apb/u_read_gate                 cfg_access                         read_data, read_error                  33
+   ================================  =================================  =====================================  ====
+
+Removing the inner enables as well left synthesis at 61,513 cells, 60.0% of
+the core, under the floorplan check's 60.5%, so they stay. With them, the
+patched synthesis gives 62,971 cells and 65 clock gates (60.9% of the
+core); its netlist is equivalent to the patched RTL, and the patched netlist
+is also equivalent at every port to the unpatched release 1.1 RTL and,
+register by register, with the gates read as enables (scan_en at 0 in both
+proofs). The bench passes on the patched RTL (14 of 14), with coverage of
+lines 99.56% and branches 93.91% and every mutant killed but three control
+mutants (17 of 20), as for release 1.1. The router's power at placement fell
+by 3.88 mW, all of it in the flip-flops.
+
+7 Candidates
+============
+
+Each candidate was routed, filled by release 1.2's fill stage, given its
+views, and checked with the clock check and check_timing with the fill's
+capacitance; sign-off's power check ran on it (signoff run --only power).
+Table 9 gives them.
+
+.. table:: Table 9. Routed and filled candidates of the derivative.
+
+   =====  ======================================  ======  ======  ========  ========  =====  =========
+   Run    Levers                                  Power   Clock   Setup,    Setup     Clock  Insertion
+                                                  mW      mW      routed    with      slew   of clk,
+                                                                  ns        fill, ns  ns     slow, ns
+   =====  ======================================  ======  ======  ========  ========  =====  =========
+   L1     tree E5                                 105.69  20.36   \-        \-        \-     \-
+   L1b    tree E5, size 2 cluster drivers         102.69  16.97   +0.085    -0.013    0.173  1.568
+   A      L1b, margins 0.17, pads at the ports    102.90  17.01   +0.173    +0.091    0.172  1.671
+   B      A with the RTL patch, pads by the       91.53   15.23   +0.140    +0.078    0.180  1.964
+          roots
+   D      B without pads                          91.52   15.22   +0.109    -0.002    0.178  1.841
+   E      D, margins 0.22 (67e5115, 3684b61)      92.03   15.20   +0.097    +0.012    0.182  1.825
+   =====  ======================================  ======  ======  ========  ========  =====  =========
+
+Release 1.2 reads 107.32 mW (clock 21.54 mW), setup +0.088 ns at sign-off
+and +0.057 ns with the fill, clock slew 0.184 ns and insertion 1.624 ns with
+the fill. Candidate A's pclk pad (a delay cell at the port) broke the clock
+slew limit (0.573 ns at the slow corner); B placed its pads by the trees'
+first buffers. The setup misses of L1b and D lie on a pair's fold counter
+into the cosine stage, which the fill slowed by about 0.11 ns. Margins of
+0.22 ns after the tree and at global route did not raise the routed slack
+of that path (+0.097 ns against +0.109 ns): its slack is set by the wires
+from the pair's issue registers to both units' cosine stages, which repair
+keeps as placed. E is the released layout; its hold with the fill is
++0.071 ns at the fast corner.
+
+8 Insertion delay
+=================
+
+Without the RTL patch the derivative's tree reached its registers up to
+82 ps before release 1.2's at the slow corner (L1b), and a pad of one
+buffer at the root would have restored it within 30 ps on the rising arcs;
+the falling arcs, where release 1.2's tree is more lopsided, would have
+come within 33 ps. With the patch the twelve new gates take their clocks
+from leaf buffers two levels below those of the other gates, and the tree
+builder balances every register to the gated branches, so the whole tree
+is later: latency 1.62 to 1.75 ns at the slow corner in the builder's
+estimate, against 1.37 to 1.50 ns without the patch. Table 10 gives the
+released views against release 1.2's at the index slew of 0.039 ns.
+
+.. table:: Table 10. Insertion delay of the views, derivative (E) less release 1.2, ps.
+
+   ======  =====  ========  ========  ========  ========
+   Corner  Clock  Min rise  Min fall  Max rise  Max fall
+   ======  =====  ========  ========  ========  ========
+   slow    clk    +143.4    +158.7    +226.7    +215.8
+   slow    pclk   -4.8      +5.5      +44.5     +43.1
+   typ     clk    +70.5     +82.7     +102.0    +102.5
+   typ     pclk   -7.6      -0.2      +26.3     +23.5
+   fast    clk    +30.3     +44.6     +46.5     +52.1
+   fast    pclk   -9.3      -3.1      +13.9     +13.1
+   ======  =====  ========  ========  ========  ========
+
+The insertion check (make insertion_check, scripts/compare_insertion.py)
+therefore fails on clk at every corner and on pclk at slow and typical,
+with largest differences of 246, 119 and 64 ps for clk and 53, 35 and 22 ps
+for pclk over the index slews. It was seen failing on edited copies of a
+view and passing on the copy itself (make insertion_cases). The miss stands
+in signoff/pending. A later tree must put the new gates at the level of the
+others (their clock pins taken from the upper levels, or the builder told to
+treat them as gates rather than sinks), so that the tree is as deep as
+without the patch, and then pad the roots; a tree faster than release
+1.2's is padded, one slower cannot be.
+
+9 Sign-off
+==========
+
+`make LEVEL=dmap_ihp_lp signoff-level SIGNOFF_FLAGS=--record` on 10e9dcc
+rebuilt release 1.2's layout first (final DEF ca275b2f, as released, with
+b0a2fb5d and d6bbf56a beneath it), found the derivative's layout built
+(final DEF e7b68e76), and gave:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 528 s
+   PASS  slack        36 of 36 items passed, 203 s
+   PASS  frozen       4 of 4 items passed, 249 s
+   PASS  drc          3 of 3 items passed, 1445 s
+   SIGNOFF PASS dmap_ihp_lp: 30 passed; not applicable: macros, levels, faults, record
+
+Table 11 sets its figures beside release 1.2's.
+
+.. table:: Table 11. Sign-off of release 1.2 and of the derivative.
+
+   =============================================  =============  ============
+   Figure                                         Release 1.2    dmap_ihp_lp
+   =============================================  =============  ============
+   Power on the workload, typical corner          107.32 mW      92.03 mW
+   Internal / switching / leakage                 74.95 / 32.35  61.16 / 30.85
+                                                  / 0.01 mW      / 0.01 mW
+   Clock / sequential / combinational             21.54 / 58.12  15.20 / 48.49
+                                                  / 27.65 mW     / 28.33 mW
+   Setup, slow corner, without / with the fill    +0.088 /       +0.026 /
+                                                  +0.057 ns      +0.012 ns
+   Setup endpoints within 0.1 ns, with the fill   3              1
+   Hold, fast corner                              +0.031 ns      +0.066 ns
+   Synthesized cells                              62,824         62,971
+   Placed cells                                   70,072         70,771
+   Placed cell area, share of the core            73.4%          73.3%
+   Static IR drop                                 0.25%          0.23%
+   =============================================  =============  ============
+
+Every project check passed on the derivative but the insertion check
+(section 8): scan shift through all eight chains (0 bits wrong), the
+four-state check, the reset paths, the floorplan and scan check, the clock
+check in both modes with the fill (insertion 1.825 ns and skew 0.365 ns at
+the slow corner, slew 0.182 ns), the layout check with the abstract held to
+release 1.2's pins, size and routing-layer obstructions, lef_cases,
+check_timing with the fill, equivalence of the final netlist with the
+patched RTL, and the model check (7.3 / 5.9 / 4.6 ps at slow / typical /
+fast, within 30 ps; the slow view's least period margin 11.6 ps). Sign-off
+setup before the fill is +0.026 ns, under the plan's +0.06 ns, so that
+margin stands in signoff/pending beside the insertion check and the fill's
+extraction.
+
+Table 12 gives the derivative's power by role, from its run's instance
+table (make LEVEL=dmap_ihp_lp power_breakdown), beside release 1.2's.
+
+.. table:: Table 12. Sign-off power by cell role, mW.
+
+   =========================================  ======  ======  ===========
+   Role                                       1.2     lp      lp cells
+   =========================================  ======  ======  ===========
+   Flip-flops and lockup latches              58.12   48.49   6,851
+   Clock-tree buffers                         20.98   14.72   1,566
+   Clock gates                                0.55    0.49    65
+   Logic                                      22.92   22.84   53,475
+   Placement repair buffers and inverters     2.69    2.70    4,078
+   Tree-stage and route repair buffers        1.87    2.61    3,503
+   Port, hold and ECO cells                   0.19    0.18    191
+   =========================================  ======  ======  ===========
+
+The 1,173 gated table flip-flops are now clocked in under 25% of cycles
+and draw 0.06 mW, against about 9 mW in release 1.2; APB and tables fall
+from 3.58 to 0.42 mW.
