@@ -52,9 +52,10 @@ SIM_RUN = $(SIM_TOOL) sim
 SIM_GATE_RUN = $(SIM_RUN) -nospecify --top tb -f
 
 # A gate-level run that writes the toggle counts of every net inside a
-# scope as SAIF: $(call SIM_ACTIVITY_RUN,FILE,SCOPE), sources and plusargs
-# after it.
-SIM_ACTIVITY_RUN = $(SIM_RUN) -nospecify --threads $(THREADS) --activity $(1) --activity-scope $(2)
+# scope as SAIF: $(call SIM_ACTIVITY_RUN,FILE,SCOPE,TOP,DEFINES), sources
+# and plusargs after it.
+SIM_ACTIVITY_RUN = $(SIM_RUN) -nospecify --threads $(THREADS) --activity $(1) --activity-scope $(2) \
+    --top $(3) --timescale 1ns/1ps $(addprefix -D,$(4))
 
 # ----------------------------------------------------------------------------
 # Equivalence
