@@ -74,7 +74,7 @@ POWER_PARASITICS_3_place = placement
 POWER_PARASITICS_4_cts   = placement
 POWER_PARASITICS_5_1_grt = global_routing
 
-POWER_SOURCES = $(IHP_MODELS) $(ECO_SOURCE)/rtl/dmap_tables_pkg.sv $(ECO_SOURCE)/tb/dmap_tb.sv
+POWER_BENCH   = $(ECO_SOURCE)/rtl/dmap_tables_pkg.sv $(ECO_SOURCE)/tb/dmap_tb.sv
 POWER_ENV     = NUM_CORES=$(THREADS) \
                 LIBERTY=$(call corner_liberty,typ) \
                 SDC_FILE=$(FUNC_SDC) \
@@ -86,11 +86,11 @@ POWER_ENV     = NUM_CORES=$(THREADS) \
 power_report: $(POWER_DIR)/$(POWER_STAGE).txt
 
 $(POWER_DIR)/$(POWER_STAGE)_activity.sha256: $(LAYOUT_DIR)/$(POWER_STAGE).v $(ECO_SOURCE)/patched.txt FORCE
-	$(call stamp,$@,$(LAYOUT_DIR)/$(POWER_STAGE).v $(POWER_SOURCES),$(SIM_VERSION) $(SIM_RUN))
+	$(call stamp,$@,$(LAYOUT_DIR)/$(POWER_STAGE).v $(IHP_MODELS) $(POWER_BENCH),$(SIM_VERSION) $(SIM_RUN))
 
 $(POWER_DIR)/$(POWER_STAGE).saif: $(POWER_DIR)/$(POWER_STAGE)_activity.sha256
-	$(call SIM_ACTIVITY_RUN,$@,dmap_tb.dut) --top dmap_tb -DDMAP_IHP=1 --timescale 1ns/1ps \
-	    $(IHP_MODELS) $(LAYOUT_DIR)/$(POWER_STAGE).v $(filter-out $(IHP_MODELS),$(POWER_SOURCES)) \
+	$(call SIM_ACTIVITY_RUN,$@,dmap_tb.dut,dmap_tb,DMAP_IHP=1) \
+	    $(IHP_MODELS) $(LAYOUT_DIR)/$(POWER_STAGE).v $(POWER_BENCH) \
 	    +test=workload +cases=$(ECO_SOURCE)/tests/cases 2>&1 | tee $(POWER_DIR)/$(POWER_STAGE)_workload.log
 
 $(POWER_DIR)/$(POWER_STAGE).sha256: $(POWER_DIR)/$(POWER_STAGE).saif FORCE
@@ -122,5 +122,6 @@ BREAKDOWN_STAGES = placement=$(BREAKDOWN_LAYOUT)/3_place.def \
 
 power_breakdown:
 	python3 scripts/power_breakdown.py --power $(BREAKDOWN_RUN)/power/instances.tsv \
-	    --report $(BREAKDOWN_RUN)/report.json --activity $(BREAKDOWN_RUN)/activity/activity.tcl --netlist $(LAYOUT_DIR)/6_final.v --synth $(BREAKDOWN_SYNTH) \
+	    --report $(BREAKDOWN_RUN)/report.json --activity $(BREAKDOWN_RUN)/activity/activity.tcl \
+	    --netlist $(LAYOUT_DIR)/6_final.v --synth $(BREAKDOWN_SYNTH) \
 	    $(addprefix --stage ,$(BREAKDOWN_STAGES)) --out $(LAYOUT_REPORTS)/power_breakdown.txt
