@@ -99,13 +99,18 @@ set table [open $::env(POWER_INSTANCES) w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 report_power -instances [get_cells *] -digits 9 > $::env(POWER_INSTANCES).txt
 set rows [open $::env(POWER_INSTANCES).txt]
+set written 0
 foreach line [split [read $rows] \n] {
     if {[llength $line] == 5 && [string is double -strict [lindex $line 0]]} {
         lassign $line internal switching leakage total name
         puts $table [join [list [string map {\\ {}} $name] [dict get $masters $name] \
                                $internal $switching $leakage $total] \t]
+        incr written
     }
 }
 close $rows
 close $table
 file delete $::env(POWER_INSTANCES).txt
+if {$written != [dict size $masters]} {
+    error "report_power: $written instance rows read for [dict size $masters] instances"
+}
