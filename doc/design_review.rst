@@ -558,7 +558,8 @@ Table 16 gives the result of each test or run of Table 15.
           corner, 0.18 ns aim before it) and check_timing with the fill (setup
           +0.012 ns slow, hold +0.071 ns fast, both modes); two candidates
           that missed setup with the fill by 0.013 and 0.002 ns were not
-          taken
+          taken. Sign-off setup before the fill is +0.026 ns, under the
+          +0.06 ns margin, which stands in signoff/pending
    P2     The insertion check fails: clk up to 246 / 119 / 64 ps later than     runs/power.rst, section 8; pending row
           release 1.2's at slow / typical / fast, pclk up to 53 / 35 / 22 ps      dmap_ihp_lp_insertion
           apart; it fails on edited views and passes on the view itself
