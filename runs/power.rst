@@ -409,6 +409,19 @@ treat them as gates rather than sinks), so that the tree is as deep as
 without the patch, and then pad the roots; a tree faster than release
 1.2's is padded, one slower cannot be.
 
+After the record, two trees were built on the patched netlist to the tree
+stage only (build folder apart, eight threads). With size 4 buffers driving
+the register clusters instead of size 2, the builder's latency was 1.354 to
+1.495 ns at the slow corner (1.286 to 1.569 ns after the tree's repair)
+against 1.619 to 1.752 ns (1.538 to 1.840 ns) for the released tree, with
+1,294 tree buffers instead of 1,545, for 1.2 mW more clock power on the
+router's report after the tree (17.61 against 16.44 mW). A skew bound of
+0.15 ns instead of 0.25 ns built the same tree, since the builder's own
+skew estimate (141 ps) stays under both; the routed skew (0.37 ns) is what
+spreads the views' minimum and maximum arcs 84 ps further apart than
+release 1.2's. The next tree starts from size 4 cluster drivers, evens out
+the routed tree, and then pads the roots.
+
 9 Sign-off
 ==========
 
