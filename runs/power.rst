@@ -419,8 +419,13 @@ router's report after the tree (17.61 against 16.44 mW). A skew bound of
 0.15 ns instead of 0.25 ns built the same tree, since the builder's own
 skew estimate (141 ps) stays under both; the routed skew (0.37 ns) is what
 spreads the views' minimum and maximum arcs 84 ps further apart than
-release 1.2's. The next tree starts from size 4 cluster drivers, evens out
-the routed tree, and then pads the roots.
+release 1.2's. Routed, filled and given views in a build folder apart
+(X5), the size 4 tree put clk 24 to 91 ps before release 1.2's at the slow
+corner (34 to 52 ps at typical, 24 to 43 ps at fast), which one pad at the
+clk root of about 65 / 45 / 33 ps would bring within the bound, while pclk
+came 39 to 73 ps after it at slow; setup with the fill was +0.006 ns. The
+next tree starts there: size 4 cluster drivers, a pad at the clk root, a
+faster pclk tree, and setup held at the path of section 7.
 
 9 Sign-off
 ==========
