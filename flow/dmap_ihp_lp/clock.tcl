@@ -18,6 +18,26 @@ clock_tree_synthesis -clk_nets pclk -root_buf sg13g2_buf_16 \
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Clock gates' first buffers
+# ----------------------------------------------------------------------------
+
+# A gate drives its tree's first buffer with the kit's only gate size, and
+# the builder can place that buffer far enough away to leave no room for
+# the fill's capacitance (pair 2's last stage gate: 162 um, 0.193 ns at the
+# slow corner). A first buffer whose input slew exceeds 0.15 ns is moved
+# onto its gate, and the detailed placement after the repairs puts it beside.
+estimate_parasitics -placement
+foreach pin [get_pins -hierarchical */u_icg/GCLK] {
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] != 1 || [get_property $loads slew_max_rise] < 0.15} continue
+    set gate [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set buffer [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $loads]]]
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    puts "clock: [$buffer getName] moved onto [$gate getName]"
+}
+
+# ----------------------------------------------------------------------------
 # Insertion delay of clk
 # ----------------------------------------------------------------------------
 
