@@ -553,16 +553,19 @@ Table 16 gives the result of each test or run of Table 15.
    =====  ======================================================================  ========================================
    Item   Result                                                                  Run
    =====  ======================================================================  ========================================
-   P1     Every candidate was routed, filled and checked. The released layout     runs/power.rst, section 7; check_timing
-          passes the clock check with the fill (slew 0.182 ns at the slow         and own_checks, 3684b61
+   P1     Every candidate was routed, filled and checked. The current layout (G)  runs/power.rst, sections 7 to 9;
+          passes the clock check with the fill (slew 0.168 ns at the slow         check_timing and own_checks, 2435205
           corner, 0.18 ns aim before it) and check_timing with the fill (setup
-          +0.012 ns slow, hold +0.071 ns fast, both modes); two candidates
-          that missed setup with the fill by 0.013 and 0.002 ns were not
-          taken. Sign-off setup before the fill is +0.026 ns, under the
-          +0.06 ns margin, which stands in signoff/pending
-   P2     The insertion check fails: clk up to 246 / 119 / 64 ps later than     runs/power.rst, section 8; pending row
-          release 1.2's at slow / typical / fast, pclk up to 53 / 35 / 22 ps      dmap_ihp_lp_insertion
-          apart; it fails on edited views and passes on the view itself
+          +0.158 ns slow, hold +0.049 ns fast, both modes), and sign-off setup
+          before the fill is +0.160 ns, over the +0.06 ns margin. Candidates
+          that missed setup with the fill (by 0.013 and 0.002 ns) or the clock
+          slew with it (F, 0.200 ns on two pins) were not taken
+   P2     The insertion check fails at slow only. With early leaves padded,       runs/power.rst, section 8; pending row
+          pclk's tree rebuilt and the clk root sized to 8, clk lies within 55 /   dmap_ihp_lp_insertion; 2435205
+          25 / 15 ps of release 1.2's at slow / typical / fast and pclk within
+          21 / 14 / 9 ps. At slow the latest rising clk arc lies 36 ps late up
+          to a port slew of 0.33 ns and 55 ps late at 2.5 ns. The check fails on
+          edited views and passes on the view itself
    P3     Synthesis stays at 60.9% of the core with the RTL patch (60.8%          check_floorplan, 3684b61; runs/power.rst,
           before), inside the band; the synthesis levers were not taken; Activ    sections 5 and 6
           with the fill is 40.8%
@@ -570,5 +573,7 @@ Table 16 gives the result of each test or run of Table 15.
           derivative is signed off after release 1.2 in make signoff
    P5     CI with the derivative's job took 19 min 24 s on an idle machine        .ci/run, 34add00
           before the first lever (its job ended 13.5 min after the start)
-   P6     Open: the views' clk insertion lies up to 246 ps over release 1.2's     runs/power.rst, section 8
+   P6     The new gates' later tree is answered by size 4 cluster drivers,        runs/power.rst, section 8
+          padded early leaves and a size 8 root (clk from 246 to 55 ps off
+          release 1.2's at slow); the rest stands under P2
    =====  ======================================================================  ========================================

@@ -589,14 +589,16 @@ die and leave the pin openings and the TopMetal fill bands as before (make own_c
 check against views/dmap_ihp_fill/dmap_ihp.lef). The GDS holds its own density fill, made by
 release 1.2's fill stage and settings.
 
-The derivative draws 92.0 mW on the workload (sign-off power, typical corner, functional mode,
-183 MHz), against release 1.2's 107.3 mW, so a pair of macros takes 184.1 mW of the payload's
+The derivative draws 93.6 mW on the workload (sign-off power, typical corner, functional mode,
+183 MHz), against release 1.2's 107.3 mW, so a pair of macros takes 187.1 mW of the payload's
 budget instead of 214.6 mW. Its RTL differs from release 1.1's by clock gates in front of the table
 registers, which change no port's behaviour, latency or register value (plan, section 13.3).
 
-The views' insertion delay is not release 1.2's. A chip whose tree was balanced to release 1.2's
-views must take the derivative's: at the slow corner its clk arcs lie 143 to 227 ps later (typical
-71 to 103 ps, fast 30 to 52 ps) and its pclk arcs within -5 to +45 ps, which the project's 30 ps
-bound for a drop-in does not meet (runs/power.rst, section 8). Section 8.1's rule stands with the
+Over the index slews of the clock ports, the views' insertion arcs of pclk lie within 21 ps of
+release 1.2's at every corner, and those of clk within 25 ps at typical and 15 ps at fast. At the
+slow corner the clk arcs lie 16 ps earlier to 36 ps later than release 1.2's at port slews up to
+0.33 ns, and the latest rising arc reaches 55 ps later at the 2.5 ns index slew, so the project's
+30 ps bound for a drop-in is not met at slow (runs/power.rst, section 8). A chip whose tree was
+balanced to release 1.2's views must take the derivative's. Section 8.1's rule stands with the
 derivative's own figures: its registers are clocked later than its clk pin by the insertion delay
 of its views.

@@ -952,7 +952,7 @@ with the fill, then confirmed by sign-off. Table 21 gives the expected gain of e
           gated trees; the root padded back to
           release 1.2's insertion delay
    2      Placement repair: the timing-driven         under 1 mW    the rebuffers' internal power
-          placement's rebuffering bounded             and input pins (0.5 mW internal)
+          placement's rebuffering bounded                           and input pins (0.5 mW internal)
    3      Sizing on positive slack after the tree's   about 0.5 mW  router, after the tree
           repair, with the route's repair margin
           kept from undoing it
@@ -973,6 +973,15 @@ eco/dmap_ihp_lp/rtl.patch, applied by make after the release 1.1 patches to the 
 of the sources, and the derivative's design description names that copy, so that the bench,
 mutants, coverage and equivalence judge the RTL that is shipped. Glitches are not a lever, since
 sign-off's power counts none.
+
+The views' insertion arcs are the earliest and the latest register of each clock, so the tree is
+brought back to release 1.2's in three steps after the builder. pclk's tree is built again with
+dmap_ihp's settings. Each leaf of clk whose registers the tree reaches well before the median gets
+one buffer ahead of it, where its latest register keeps room for that buffer's 0.1 ns at the slow
+corner. The root of clk is then sized from 16 to 8, since a pad of one buffer ahead of it adds
+about 94 ps at the slow corner, more than the tree lacks. A clock gate whose first buffer the
+builder places far from it has that buffer moved onto it, so that the gate's output keeps the
+fill's share of the slew limit.
 
 13.4 Margins
 ------------

@@ -29,37 +29,37 @@ workload, 10% under release 1.2's 107.3 mW. dmap_ihp_lp is the release 1.1 funct
 RTL with clock gates in front of its table registers (eco/dmap_ihp_lp/rtl.patch), laid out anew in
 release 1.2's die with release 1.2's pins, pin order, abstract and fill rules, a clock tree built
 for power to 0.18 ns of slew at the slow corner, and release 1.2's fill stage and settings (plan,
-section 13). Latency, throughput and every port's behaviour are release 1.1's. It draws 92.0 mW at
+section 13). Latency, throughput and every port's behaviour are release 1.1's. It draws 93.6 mW at
 sign-off. dmap_ihp (releases 1.0 to 1.2) and every ASAP7 level stay as released, and their final
 DEFs are rebuilt unchanged.
 
 Table 1 gives both IHP releases side by side, from the sign-off run of release 1.2 (its layout
 rebuilt to ca275b2f; power as recorded on 197ec21) and the record run of the derivative on commit
-10e9dcc, with the project's checks of the same layouts (runs/power.rst, section 9).
+2435205, with the project's checks of the same layouts (runs/power.rst, section 9).
 
 .. table:: Table 1. Release 1.2 and the low-power derivative.
 
    =============================================  ===================  ===================
    Figure                                         Release 1.2          dmap_ihp_lp
    =============================================  ===================  ===================
-   Power on the workload, typical corner, func    107.32 mW            92.03 mW
-   Internal / switching / leakage                 74.95 / 32.35 /      61.16 / 30.85 /
+   Power on the workload, typical corner, func    107.32 mW            93.55 mW
+   Internal / switching / leakage                 74.95 / 32.35 /      62.56 / 30.98 /
                                                   0.01 mW              0.01 mW
-   Clock / sequential / combinational             21.54 / 58.12 /      15.20 / 48.49 /
-                                                  27.65 mW             28.33 mW
-   Setup, slow corner, sign-off                   +0.088 ns            +0.026 ns
-   Setup with the fill (check_timing)             +0.057 ns            +0.012 ns
-   Hold, fast corner                              +0.031 ns            +0.066 ns
+   Clock / sequential / combinational             21.54 / 58.12 /      16.50 / 48.80 /
+                                                  27.65 mW             28.25 mW
+   Setup, slow corner, sign-off                   +0.088 ns            +0.160 ns
+   Setup with the fill (check_timing)             +0.057 ns            +0.158 ns
+   Hold, fast corner                              +0.031 ns            +0.052 ns
    Synthesized cells, share of the core           62,824, 60.8%        62,971, 60.9%
-   Placed cells, share of the core                70,072, 73.4%        70,771, 73.3%
+   Placed cells, share of the core                70,072, 73.4%        70,652, 73.3%
    Clock gates                                    53                   65
-   Clock insertion / skew, slow, with the fill    1.624 / 0.291 ns     1.825 / 0.365 ns
-   Clock-tree slew, slow, with the fill           0.184 ns             0.182 ns
+   Clock insertion / skew, slow, with the fill    1.624 / 0.291 ns     1.625 / 0.298 ns
+   Clock-tree slew, slow, with the fill           0.184 ns             0.168 ns
    Static IR drop                                 0.25%                0.23%
-   Density, whole die: Activ, Metal1 to Metal5    40.9, 46.8, 39.0,    40.9, 46.8, 38.9,
-                                                  39.6, 41.2, 44.5%    39.2, 41.8, 41.4%
-   Density, TopMetal1 / TopMetal2                 35.5 / 39.8%         35.5 / 39.8%
-   Model check, slow / typical / fast             7.2 / 5.8 / 4.8 ps   7.3 / 5.9 / 4.6 ps
+   Density, whole die: Activ, Metal1 to Metal5    40.9, 46.8, 39.0,    40.9, 46.7, 38.9,
+                                                  39.6, 41.2, 44.5%    39.2, 41.7, 41.2%
+   Density, TopMetal1 / TopMetal2                 35.5 / 39.8%         35.4 / 39.8%
+   Model check, slow / typical / fast             7.2 / 5.8 / 4.8 ps   8.5 / 6.4 / 5.9 ps
    =============================================  ===================  ===================
 
 Table 2 gives the power by cell role from the two runs' instance tables (make power_breakdown).
@@ -69,11 +69,11 @@ Table 2 gives the power by cell role from the two runs' instance tables (make po
    =========================================  ===========  ===========
    Role                                       Release 1.2  dmap_ihp_lp
    =========================================  ===========  ===========
-   Flip-flops and lockup latches              58.12        48.49
-   Clock-tree buffers and gates               21.53        15.20
-   Logic                                      22.92        22.84
-   Repair buffers and inverters               4.55         5.31
-   Port, hold and ECO cells                   0.19         0.18
+   Flip-flops and lockup latches              58.12        48.80
+   Clock-tree buffers and gates               21.53        16.50
+   Logic                                      22.92        22.71
+   Repair buffers and inverters               4.55         5.37
+   Port, hold and ECO cells                   0.19         0.17
    =========================================  ===========  ===========
 
 1.2 Content
@@ -90,10 +90,19 @@ names its patched copy of the sources, on which its bench, mutants and coverage 
 1.3 Sign-off
 ------------
 
-The record run on 10e9dcc gave SIGNOFF PASS, 30 items, the frozen ports, pins, pin order and
-outline against release 1.2's final DEF among them. Every own check passed but the insertion check.
-CI with the derivative's job took 19 min 24 s on an idle machine before the first lever (34add00);
-CI at the release is timed with the release run.
+The record run on 2435205 gave SIGNOFF PASS, 30 items, the frozen ports, pins, pin order and
+outline against release 1.2's final DEF among them, and every own check passed but the insertion
+check. The earlier record runs on 10e9dcc and 6a0a1e9 gave SIGNOFF PASS too; their layouts missed
+the insertion check by more, the first also the setup margin before the fill and the second the
+clock-tree slew with the fill (runs/power.rst, sections 8 and 9). CI with the derivative's job took
+19 min 24 s on an idle machine before the first lever (34add00).
+
+A release run (``make signoff SIGNOFF_FLAGS=--release``) from a fresh clone of 6a0a1e9, with an empty
+build folder, was started beside the record runs and stopped unfinished at the end of the working
+session. Its ASAP7 configurations dmap_asap7, dmap_asap7_eco, dmap_asap7_fast and dmap_asap7_spare
+gave SIGNOFF PASS with the release bars and passed every own check, and the five ASAP7 layouts
+rebuilt to their released final DEFs (ce1af379, 0a93553d, fd115302, fcf28728, d2275bfa); the IHP
+configurations were not reached. The release of 1.5 is therefore not made.
 
 1.4 Open items
 --------------
@@ -106,18 +115,16 @@ which stand.
    ===============================  =====================================================================
    Item                             State
    ===============================  =====================================================================
-   Insertion delay of the views     clk up to 246 / 119 / 64 ps later than release 1.2's at slow / typical
-                                    / fast, pclk within 53 / 35 / 22 ps, against 30 ps; the new gates sit
-                                    two tree levels deeper than the others (signoff/pending,
-                                    runs/power.rst, section 8). A chip balanced to release 1.2's views
-                                    must take the derivative's.
-   Setup margin before the fill     +0.026 ns at sign-off against the plan's +0.06 ns; +0.012 ns with
-                                    the fill, on a pair's issue registers into a cosine stage
-                                    (signoff/pending)
+   Insertion delay of the views     clk within 55 / 25 / 15 ps of release 1.2's at slow / typical / fast
+                                    and pclk within 21 / 14 / 9 ps, against 30 ps; at slow the latest
+                                    rising clk arc lies 36 ps late up to a port slew of 0.33 ns
+                                    (signoff/pending, runs/power.rst, section 8). A chip balanced to
+                                    release 1.2's views must take the derivative's.
    Timing with the fill             sign-off's extraction reads no fill, so make check_timing stands in,
                                     as for release 1.2 (signoff/pending)
-   Release run                      not yet made: make signoff of the nine configurations from a fresh
-                                    clone, and CI timed at the release
+   Release run                      not completed: make signoff of the nine configurations from a fresh
+                                    clone with the release bars, on the commit that closes the insertion
+                                    delay, and CI timed idle at the release
    ===============================  =====================================================================
 
 2 Release 1.4

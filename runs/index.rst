@@ -99,6 +99,16 @@ the stage does not give yet.
    2026-12-26  3684b61  dmap_ihp_lp E   routed,      +0.097 ns  0          +0.081 ns  0         0       \-               power.rst
                                         filled
    2026-12-26  10e9dcc  dmap_ihp_lp     sign-off     +0.026 ns  0          +0.066 ns  \-        0       1,034,192 um2    power.rst
+   2026-12-27  \-       dmap_ihp_lp X5  routed,      +0.127 ns  0          \-         0         0       \-               power.rst
+                                        filled
+   2026-12-27  \-       dmap_ihp_lp     grt          \-         \-         \-         1 track   \-      \-               power.rst
+                        155 pads
+   2026-12-27  cf33c8e  dmap_ihp_lp F   routed,      +0.211 ns  0          \-         0         0       \-               power.rst
+                                        filled
+   2026-12-27  6a0a1e9  dmap_ihp_lp F   sign-off     +0.145 ns  0          +0.068 ns  \-        0       1,031,728 um2    power.rst
+   2026-12-27  22a2c63  dmap_ihp_lp G   routed,      +0.234 ns  0          +0.073 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  2435205  dmap_ihp_lp G   sign-off     +0.160 ns  0          +0.052 ns  \-        0       1,034,085 um2    power.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;

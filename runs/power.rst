@@ -374,16 +374,23 @@ keeps as placed. E is the released layout; its hold with the fill is
 8 Insertion delay
 =================
 
+The views' clock insertion arcs (min_clock_tree_path and
+max_clock_tree_path of clk and pclk) equal the earliest and the latest
+arrival of the clock at a register, without the derates: at the tree stage
+of three trees, the earliest early arrival divided by 0.95 and the latest
+late arrival divided by 1.05 gave the arcs of the view written from the same
+database within 1 ps. The check therefore compares both ends of each tree's
+spread with release 1.2's, rising and falling, at every index slew of the
+clock port that both tables share (0 to 2.5 ns).
+
 Without the RTL patch the derivative's tree reached its registers up to
-82 ps before release 1.2's at the slow corner (L1b), and a pad of one
-buffer at the root would have restored it within 30 ps on the rising arcs;
-the falling arcs, where release 1.2's tree is more lopsided, would have
-come within 33 ps. With the patch the twelve new gates take their clocks
-from leaf buffers two levels below those of the other gates, and the tree
-builder balances every register to the gated branches, so the whole tree
-is later: latency 1.62 to 1.75 ns at the slow corner in the builder's
-estimate, against 1.37 to 1.50 ns without the patch. Table 10 gives the
-released views against release 1.2's at the index slew of 0.039 ns.
+82 ps before release 1.2's at the slow corner (L1b). With the patch the
+twelve new gates take their clocks from leaf buffers two levels below those
+of the other gates, and the tree builder balances every register to the
+gated branches, so the whole tree is later: latency 1.62 to 1.75 ns at the
+slow corner in the builder's estimate, against 1.37 to 1.50 ns without the
+patch. Table 10 gives the views of candidate E against release 1.2's at the
+first index slew.
 
 .. table:: Table 10. Insertion delay of the views, derivative (E) less release 1.2, ps.
 
@@ -399,102 +406,158 @@ released views against release 1.2's at the index slew of 0.039 ns.
    ======  =====  ========  ========  ========  ========
 
 The insertion check (make insertion_check, scripts/compare_insertion.py)
-therefore fails on clk at every corner and on pclk at slow and typical,
-with largest differences of 246, 119 and 64 ps for clk and 53, 35 and 22 ps
-for pclk over the index slews. It was seen failing on edited copies of a
-view and passing on the copy itself (make insertion_cases). The miss stands
-in signoff/pending. A later tree must put the new gates at the level of the
-others (their clock pins taken from the upper levels, or the builder told to
-treat them as gates rather than sinks), so that the tree is as deep as
-without the patch, and then pad the roots; a tree faster than release
-1.2's is padded, one slower cannot be.
+failed on E on clk at every corner and on pclk at slow and typical, with
+largest differences of 246, 119 and 64 ps for clk and 53, 35 and 22 ps for
+pclk. It was seen failing on edited copies of a view and passing on the
+copy itself (make insertion_cases).
 
-After the record, two trees were built on the patched netlist to the tree
-stage only (build folder apart, eight threads). With size 4 buffers driving
-the register clusters instead of size 2, the builder's latency was 1.354 to
-1.495 ns at the slow corner (1.286 to 1.569 ns after the tree's repair)
-against 1.619 to 1.752 ns (1.538 to 1.840 ns) for the released tree, with
-1,294 tree buffers instead of 1,545, for 1.2 mW more clock power on the
-router's report after the tree (17.61 against 16.44 mW). A skew bound of
-0.15 ns instead of 0.25 ns built the same tree, since the builder's own
-skew estimate (141 ps) stays under both; the routed skew (0.37 ns) is what
-spreads the views' minimum and maximum arcs 84 ps further apart than
-release 1.2's. Routed, filled and given views in a build folder apart
-(X5), the size 4 tree put clk 24 to 91 ps before release 1.2's at the slow
-corner (34 to 52 ps at typical, 24 to 43 ps at fast), which one pad at the
-clk root of about 65 / 45 / 33 ps would bring within the bound, while pclk
-came 39 to 73 ps after it at slow; setup with the fill was +0.006 ns. The
-next tree starts there: size 4 cluster drivers, a pad at the clk root, a
-faster pclk tree, and setup held at the path of section 7.
+A tree with size 4 buffers driving the register clusters (X5) was built
+faster than release 1.2's, 1.354 to 1.495 ns at the slow corner in the
+builder's estimate, with 1,294 tree buffers instead of 1,545. Its spread
+stayed about 60 ps wider than release 1.2's at the slow corner, since its
+earliest registers (the concentration table's delay line, a few leaves of
+clk itself and the cosine stages behind one pair's stage gate) lie 70 ps
+under the median, rising, and up to 96 ps, falling. The builder's skew
+limit and -balance_levels left that tree as it was (the builder's own skew
+estimate stays under 0.25 and under 0.08 ns alike), and neither dmap_ihp's
+settings nor size 8 cluster drivers or clusters of six gave a tree that is
+not later than release 1.2's. The pclk tree of the derivative's settings
+had 68 ps of skew (release 1.2: 24 ps) and lay up to 73 ps late.
+
+The tree stage now builds pclk's tree a second time with dmap_ihp's
+settings (-clk_nets pclk, skew 20 ps), pads the early leaves of clk, and
+sizes the root of clk down. A leaf buffer is padded with a size 2 buffer
+ahead of it where its earliest register lies well before the median (30 ps
+at the slow corner, the same share at the fast one, rising or falling), and
+its latest register stays 100 ps under the tree's latest at the slow corner,
+since a pad adds about 0.1 ns there. Padding the leaves that lack that room
+(one pair's stage gate, whose subtree holds both the earliest falling and
+the latest rising registers) made them the latest, and 155 pads overflowed
+global routing by one track. The root's size sets the shift. A size 16 pad
+ahead of the root adds about 94, 60 and 42 ps at slow, typical and fast, too
+much at slow. Sizing the root from 16 to 8 adds 48, 26 and 14 ps, but its
+delay grows faster with the port's slew than that of release 1.2's size 16
+root, by about 21 ps at the 2.5 ns index slew. Table 11 gives the trees
+that were routed, filled and given views (four threads, build folders
+apart; F in the project's build at eight threads, with the same final DEF).
+
+.. table:: Table 11. Trees routed with views, largest difference from release 1.2's arcs over the index slews, ps.
+
+   ====  ============================================  =====  =====  =====  =====  =====  =====  =======
+   Run   Tree                                          clk    clk    clk    pclk   pclk   pclk   Setup,
+                                                       slow   typ    fast   slow   typ    fast   routed
+   ====  ============================================  =====  =====  =====  =====  =====  =====  =======
+   X5    size 4 cluster drivers                        92.9   54.6   45.2   86.4   57.1   39.1   +0.127
+   T2    X5, pclk rebuilt, root 8, leaves early        39.5   37.2   39.2   20.8   13.7   9.3    \-
+         rising padded
+   T3    T2, leaves early rising or falling padded,    25.7   33.1   35.5   22.0   14.5   9.8    \-
+         room 100 ps
+   T4    T3, room 75 ps                                66.0   16.3   22.2   20.6   13.6   9.3    \-
+   T5    T3, 25 ps before the median, room 90 ps       75.5   24.7   13.4   20.9   13.8   9.4    \-
+   T6    T3, early at the fast corner too              40.5   25.1   32.3   21.1   13.9   9.5    +0.253
+   F     T6, 30 ps before the median (cf33c8e)         41.9   19.6   25.1   20.1   13.2   9.0    +0.211
+   G     F, a gate's far first buffer moved onto the   54.6   24.6   15.2   21.1   13.9   9.4    +0.234
+         gate (22a2c63)
+   ====  ============================================  =====  =====  =====  =====  =====  =====  =======
+
+F pads 39 leaves and passes the check on pclk at every corner and on clk at
+typical and fast. At slow, clk stays within 22 ps of release 1.2's up to a
+port slew of 0.33 ns and within 26 ps up to 0.64 ns, but the latest rising
+arc passes 30 ps at the two largest index slews (32 ps at 1.26 ns, 42 ps at
+2.5 ns), which is the size 8 root's slope. The padded leaves include the
+cosine stages' capture registers, so the routed setup slack at the slow
+corner rose from +0.097 ns (E) to +0.211 ns. F's record run (6a0a1e9) gave
+SIGNOFF PASS at 93.42 mW with setup +0.145 ns, but the clock check with the
+fill failed: pair 2's last stage gate drove its tree's first buffer 162 um
+away, and that buffer's input reached 0.200 ns of slew at the slow corner
+(0.193 ns at the tree stage), over the SDC's 0.20 ns on two pins.
+
+G moves such a first buffer (input slew over 0.15 ns after the tree) onto
+its gate before the leaves are padded, and the placement after the repairs
+legalizes it beside the gate. The largest clock-tree slew with the fill is
+then 0.168 ns at the slow corner. Its tree pads 45 leaves and lies about
+15 ps later at slow than F's, so the latest rising arc is 36 ps over release
+1.2's at the first index slew and 55 ps at 2.5 ns, while typical and fast
+stay within 25 and 15 ps. The latest registers at slow are the other half
+of pair 3's first stage gate's subtree, whose earliest falling registers
+lack the room for a pad, and the ring terms' registers. The check is kept
+as it is, and the miss stands in signoff/pending. A tree whose root keeps
+release 1.2's size and whose leaves are balanced by the builder, so that
+no pad or resize is needed, is the next step.
 
 9 Sign-off
 ==========
 
 `make LEVEL=dmap_ihp_lp signoff-level SIGNOFF_FLAGS=--record` on 10e9dcc
 rebuilt release 1.2's layout first (final DEF ca275b2f, as released, with
-b0a2fb5d and d6bbf56a beneath it), found the derivative's layout built
-(final DEF e7b68e76), and gave:
+b0a2fb5d and d6bbf56a beneath it) and signed off E (final DEF e7b68e76). The
+same command on 6a0a1e9 signed off F, and on 2435205 signed off G, the
+layout of the current flow (final DEF 2ccb644c), each giving SIGNOFF PASS
+with 30 items. G's run gave:
 
 .. code-block:: text
 
-   PASS  power        4 of 4 items passed, 528 s
-   PASS  slack        36 of 36 items passed, 203 s
-   PASS  frozen       4 of 4 items passed, 249 s
-   PASS  drc          3 of 3 items passed, 1445 s
+   PASS  frozen       4 of 4 items passed, 363 s
+   PASS  slack        36 of 36 items passed, 404 s
+   PASS  power        4 of 4 items passed, 1047 s
+   PASS  drc          3 of 3 items passed, 2198 s
    SIGNOFF PASS dmap_ihp_lp: 30 passed; not applicable: macros, levels, faults, record
 
-Table 11 sets its figures beside release 1.2's.
+Table 12 sets the figures of E and G beside release 1.2's.
 
-.. table:: Table 11. Sign-off of release 1.2 and of the derivative.
+.. table:: Table 12. Sign-off of release 1.2 and of the derivative.
 
-   =============================================  =============  ============
-   Figure                                         Release 1.2    dmap_ihp_lp
-   =============================================  =============  ============
-   Power on the workload, typical corner          107.32 mW      92.03 mW
-   Internal / switching / leakage                 74.95 / 32.35  61.16 / 30.85
-                                                  / 0.01 mW      / 0.01 mW
-   Clock / sequential / combinational             21.54 / 58.12  15.20 / 48.49
-                                                  / 27.65 mW     / 28.33 mW
-   Setup, slow corner, without / with the fill    +0.088 /       +0.026 /
-                                                  +0.057 ns      +0.012 ns
-   Setup endpoints within 0.1 ns, with the fill   3              1
-   Hold, fast corner                              +0.031 ns      +0.066 ns
-   Synthesized cells                              62,824         62,971
-   Placed cells                                   70,072         70,771
-   Placed cell area, share of the core            73.4%          73.3%
-   Static IR drop                                 0.25%          0.23%
-   =============================================  =============  ============
+   =============================================  =============  =============  =============
+   Figure                                         Release 1.2    E (10e9dcc)    G (2435205)
+   =============================================  =============  =============  =============
+   Power on the workload, typical corner          107.32 mW      92.03 mW       93.55 mW
+   Internal / switching / leakage                 74.95 / 32.35  61.16 / 30.85  62.56 / 30.98
+                                                  / 0.01 mW      / 0.01 mW      / 0.01 mW
+   Clock / sequential / combinational             21.54 / 58.12  15.20 / 48.49  16.50 / 48.80
+                                                  / 27.65 mW     / 28.33 mW     / 28.25 mW
+   Setup, slow corner, without / with the fill    +0.088 /       +0.026 /       +0.160 /
+                                                  +0.057 ns      +0.012 ns      +0.158 ns
+   Setup endpoints within 0.1 ns, with the fill   3              1              0
+   Hold, fast corner                              +0.031 ns      +0.066 ns      +0.052 ns
+   Synthesized cells                              62,824         62,971         62,971
+   Placed cells                                   70,072         70,771         70,652
+   Placed cell area, share of the core            73.4%          73.3%          73.3%
+   Static IR drop                                 0.25%          0.23%          0.23%
+   =============================================  =============  =============  =============
 
-Every project check passed on the derivative but the insertion check
-(section 8): scan shift through all eight chains (0 bits wrong), the
-four-state check, the reset paths, the floorplan and scan check, the clock
-check in both modes with the fill (insertion 1.825 ns and skew 0.365 ns at
-the slow corner, slew 0.182 ns), the layout check with the abstract held to
-release 1.2's pins, size and routing-layer obstructions, lef_cases,
-check_timing with the fill, equivalence of the final netlist with the
-patched RTL, and the model check (7.3 / 5.9 / 4.6 ps at slow / typical /
-fast, within 30 ps; the slow view's least period margin 11.6 ps). Sign-off
-setup before the fill is +0.026 ns, under the plan's +0.06 ns, so that
-margin stands in signoff/pending beside the insertion check and the fill's
-extraction.
+Every project check passed on G but the insertion check (section 8): scan
+shift through all eight chains (0 bits wrong), the four-state check, the
+reset paths, the floorplan and scan check, the clock check in both modes
+with the fill (insertion 1.625 ns and skew 0.298 ns at the slow corner,
+slew 0.168 ns), the layout check with the abstract held to release 1.2's
+pins, size and routing-layer obstructions, lef_cases, check_timing with the
+fill (setup +0.158 ns slow, hold +0.049 ns fast, both modes), equivalence of
+the final netlist with the patched RTL, and the model check (8.5 / 6.4 /
+5.9 ps at slow / typical / fast, within 30 ps; the slow view's least period
+margin 157.9 ps). Sign-off setup before the fill is +0.160 ns, over the
+plan's +0.06 ns. F's run had failed the clock check on slew (section 8).
+The densities with the fill are Activ 40.9%, Metal1 46.7%, Metal2 38.9%,
+Metal3 39.2%, Metal4 41.7%, Metal5 41.2%, TopMetal1 35.4% and TopMetal2
+39.8%.
 
-Table 12 gives the derivative's power by role, from its run's instance
-table (make LEVEL=dmap_ihp_lp power_breakdown), beside release 1.2's.
+Table 13 gives the derivative's power by role, from the runs' instance
+tables (make LEVEL=dmap_ihp_lp power_breakdown), beside release 1.2's.
 
-.. table:: Table 12. Sign-off power by cell role, mW.
+.. table:: Table 13. Sign-off power by cell role, mW.
 
-   =========================================  ======  ======  ===========
-   Role                                       1.2     lp      lp cells
-   =========================================  ======  ======  ===========
-   Flip-flops and lockup latches              58.12   48.49   6,851
-   Clock-tree buffers                         20.98   14.72   1,566
-   Clock gates                                0.55    0.49    65
-   Logic                                      22.92   22.84   53,475
-   Placement repair buffers and inverters     2.69    2.70    4,078
-   Tree-stage and route repair buffers        1.87    2.61    3,503
-   Port, hold and ECO cells                   0.19    0.18    191
-   =========================================  ======  ======  ===========
+   =========================================  ======  ======  ======  ===========
+   Role                                       1.2     E       G       G cells
+   =========================================  ======  ======  ======  ===========
+   Flip-flops and lockup latches              58.12   48.49   48.80   6,851
+   Clock-tree buffers                         20.98   14.72   16.01   1,354
+   Clock gates                                0.55    0.49    0.49    65
+   Logic                                      22.92   22.84   22.71   53,473
+   Placement repair buffers and inverters     2.69    2.70    2.60    4,004
+   Tree-stage and route repair buffers        1.87    2.61    2.77    3,605
+   Port, hold and ECO cells                   0.19    0.18    0.17    258
+   =========================================  ======  ======  ======  ===========
 
-The 1,173 gated table flip-flops are now clocked in under 25% of cycles
-and draw 0.06 mW, against about 9 mW in release 1.2; APB and tables fall
-from 3.58 to 0.42 mW.
+The 1,173 gated table flip-flops are clocked in under 25% of cycles and draw
+0.06 mW, against about 9 mW in release 1.2; APB and tables fall from 3.58 to
+0.42 mW. G's tree costs 1.3 mW more than E's, for its size 4 cluster drivers,
+its 45 pads and pclk's rebuilt tree.
