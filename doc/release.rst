@@ -97,12 +97,16 @@ the insertion check by more, the first also the setup margin before the fill and
 clock-tree slew with the fill (runs/power.rst, sections 8 and 9). CI with the derivative's job took
 19 min 24 s on an idle machine before the first lever (34add00).
 
-A release run (``make signoff SIGNOFF_FLAGS=--release``) from a fresh clone of 6a0a1e9, with an empty
-build folder, was started beside the record runs and stopped unfinished at the end of the working
-session. Its ASAP7 configurations dmap_asap7, dmap_asap7_eco, dmap_asap7_fast and dmap_asap7_spare
-gave SIGNOFF PASS with the release bars and passed every own check, and the five ASAP7 layouts
-rebuilt to their released final DEFs (ce1af379, 0a93553d, fd115302, fcf28728, d2275bfa); the IHP
-configurations were not reached. The release of 1.5 is therefore not made.
+A release run (``make signoff SIGNOFF_FLAGS=--release``) from a fresh clone of 6a0a1e9 (F's flow,
+before the gate buffer was moved), with an empty build folder, was started beside the record runs and
+had run for 3 h 38 min when these notes were written, and it ends unfinished with the working
+session. By then seven of the nine configurations (dmap_asap7, dmap_asap7_eco, dmap_asap7_fast,
+dmap_asap7_spare, dmap_asap7_metal, dmap_ihp and dmap_ihp_eco) had given SIGNOFF PASS with the
+release bars and passed every own check and model check, and their layouts had rebuilt to the
+released final DEFs (ce1af379, 0a93553d, fd115302, fcf28728, d2275bfa, b0a2fb5d, d6bbf56a);
+dmap_ihp_fill was being built and dmap_ihp_lp had not been reached. CI on a fresh clone of 3d9029d
+passed in 31 min 21 s beside that run, so it gives no idle timing. The release of 1.5 is therefore
+not made.
 
 1.4 Open items
 --------------

@@ -109,6 +109,8 @@ the stage does not give yet.
    2026-12-27  22a2c63  dmap_ihp_lp G   routed,      +0.234 ns  0          +0.073 ns  0         0       \-               power.rst
                                         filled
    2026-12-27  2435205  dmap_ihp_lp G   sign-off     +0.160 ns  0          +0.052 ns  \-        0       1,034,085 um2    power.rst
+   2026-12-27  6a0a1e9  seven of nine   release,     as above   0          as above   \-        0       as above         release.rst
+                                        cut off
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;

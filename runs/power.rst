@@ -439,7 +439,8 @@ much at slow. Sizing the root from 16 to 8 adds 48, 26 and 14 ps, but its
 delay grows faster with the port's slew than that of release 1.2's size 16
 root, by about 21 ps at the 2.5 ns index slew. Table 11 gives the trees
 that were routed, filled and given views (four threads, build folders
-apart; F in the project's build at eight threads, with the same final DEF).
+apart; F and G also in the project's build at eight threads, with the
+same final DEFs).
 
 .. table:: Table 11. Trees routed with views, largest difference from release 1.2's arcs over the index slews, ps.
 
@@ -458,6 +459,8 @@ apart; F in the project's build at eight threads, with the same final DEF).
    F     T6, 30 ps before the median (cf33c8e)         41.9   19.6   25.1   20.1   13.2   9.0    +0.211
    G     F, a gate's far first buffer moved onto the   54.6   24.6   15.2   21.1   13.9   9.4    +0.234
          gate (22a2c63)
+   H     G, the first buffers of the gated trees with  58.5   20.6   28.0   18.7   12.3   8.4    +0.259
+         the latest registers sized up
    ====  ============================================  =====  =====  =====  =====  =====  =====  =======
 
 F pads 39 leaves and passes the check on pclk at every corner and on clk at
@@ -484,6 +487,12 @@ lack the room for a pad, and the ring terms' registers. The check is kept
 as it is, and the miss stands in signoff/pending. A tree whose root keeps
 release 1.2's size and whose leaves are balanced by the builder, so that
 no pad or resize is needed, is the next step.
+
+H was tried after G's record: the first buffer below the gate of each
+register within 16 ps of the latest at the slow corner was sized up one step
+(11 gated trees). The trees it touched came earlier, the padding rule then
+found room for 190 pads, and the latest rising arc at slow stayed 38 ps late
+(58.5 ps at 2.5 ns), so it was not taken.
 
 9 Sign-off
 ==========
