@@ -94,11 +94,12 @@ dict for {name range} $leaves {
     lappend early_leaves $name
 }
 
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach name $early_leaves {
     lassign [[[ord::get_db_block] findInst $name] getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_2 -buffer_name clkbuf_trim -net_name clkbuf_trim \
         -load_pins [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 puts "clock: [llength $early_leaves] early leaves of clk padded"
 
