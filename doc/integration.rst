@@ -86,7 +86,7 @@ of Table 8. rst_n and presetn are asserted asynchronously and released synchrono
 itself. rst_n must stay low for at least 5 pclk cycles and presetn for at least 2 pclk cycles
 (interface document, section 5). scan_en and test_mode must be held at 0 in functional operation.
 
-pclk must not be faster than clk. Both chips run pclk slower (11 times on dmap_asap7, 3.7 times on
+pclk must be slower than clk. Both chips run pclk slower (11 times on dmap_asap7, 3.7 times on
 dmap_ihp), and the transfer times and reset lengths of the interface document hold only there.
 Where pclk is faster, a presetn that cuts a transfer must also last 3 clk cycles (section 10).
 

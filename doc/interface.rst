@@ -135,14 +135,14 @@ The specification's bounds are 40 cycles on dmap_asap7 and 28 on dmap_ihp.
 -------------
 
 The slave follows APB3 with wait states. Each transfer passes to the clk domain by a four-phase
-request and acknowledge handshake, so PREADY rises between 3 and 8 pclk cycles after the setup
-phase. PRDATA is valid only in the cycle in which PREADY is high. A transfer ends with PSLVERR
-and changes nothing when its address is unmapped or not word aligned, when it writes a read-only
-register, when it writes a table, scale or format register or sets CTRL.COMMIT while a commit is
-pending,
-or when the core is in reset (section 5). Bits that a register does not hold read as 0, and
-writes to them are ignored. In release 1.0, address 0x018 is unmapped, so every transfer to it
-ends with PSLVERR. Release 1.1 maps LLR_FORMAT there, and changes nothing else in the map.
+request and acknowledge handshake. PREADY is sampled high at the 4th to 9th rising edge of pclk
+after the edge that samples the setup phase. PRDATA is valid only in the cycle in which PREADY is
+high. A transfer ends with PSLVERR and changes nothing when its address is unmapped or not word
+aligned, when it writes a read-only register, when it writes a table, scale or format register or
+sets CTRL.COMMIT while a commit is pending, or when the core is in reset (section 5). Bits that a
+register does not hold read as 0, and writes to them are ignored. In release 1.0, address 0x018 is
+unmapped, so every transfer to it ends with PSLVERR. Release 1.1 maps LLR_FORMAT there, and changes
+nothing else in the map.
 
 3.2 Register map
 ----------------
@@ -186,11 +186,11 @@ Writing CTRL with bit 0 set arms a commit and sets STATUS.COMMIT_PENDING. The fi
 frame start that is accepted on a later clk edge takes a swap flag down the pipeline. Each stage
 that reads a table loads its active copy from the shadow copy as the flagged symbol passes it, so
 the flagged symbol and every symbol after it use the new tables, and every symbol before it uses
-the old ones. COMMIT_PENDING clears in the cycle in which the flagged symbol's word leaves the LLR
-register, that is, with its m_axis_tvalid. Until then, writes to table, scale and format
-registers and a second COMMIT end with PSLVERR and change nothing. A dropped symbol never takes
-the flag. The active NEGATE is loaded with the active LLR scale, so the flagged symbol's word is
-the first in the new sign convention.
+the old ones. COMMIT_PENDING reads 1 up to and including the cycle in which the flagged symbol's
+word has m_axis_tvalid high, and clears on the edge that ends that cycle. Until then, writes to
+table, scale and format registers and a second COMMIT end with PSLVERR and change nothing. A
+dropped symbol never takes the flag. The active NEGATE is loaded with the active LLR scale, so the
+flagged symbol's word is the first in the new sign convention.
 
 5 Resets
 ========
@@ -212,9 +212,12 @@ rises. Table 6 gives what each reset alone does.
              active table, scale and format to its reset value. m_axis_tvalid and m_axis_tdata are 0
              from the edge at which the clear takes hold. The APB slave sees the core in reset
              from the third rising edge of pclk after rst_n falls (the fourth within a setup
-             time). A transfer still waiting at that edge, and every new one until the core
-             leaves reset, ends with PSLVERR. A transfer that ended earlier may have ended
-             normally, and whatever it wrote is then returned to its reset value by the clear.
+             time). A transfer whose PREADY is sampled low at that edge, and every new one
+             until the core leaves reset, ends with PSLVERR. PREADY is then sampled high at
+             the second pclk edge after that edge, or at the fourth after the setup phase
+             where that is later, which can exceed the transfer time of section 3.1. A
+             transfer that ends at that edge or earlier may have ended normally, and whatever
+             it wrote is then returned to its reset value by the clear.
    presetn   Clears the APB slave's control state. A transfer in progress is abandoned with no
              response. A write that has already passed to the core lands whole, or not at all,
              never in part, and nothing else in the core changes (LLR_FORMAT included).
@@ -225,15 +228,15 @@ APB slave may raise a request to the core up to its third pclk edge after rst_n 
 sees the reset. The minimum length makes that request reach the core's request synchronizer
 before the core's clear ends, so the core never takes it. The request synchronizer itself has no
 reset, and the core takes a request only after it has seen it low once since its clear ended.
-The minimum length of presetn is 2 pclk cycles. These lengths, and the 3 to 8 pclk cycles of a
-transfer in section 3.1, hold where pclk is slower than clk, as it is at both levels (by 11 times
-on dmap_asap7 and 3.7 times on dmap_ihp). With a faster pclk, a transfer takes longer, and a
-presetn of 2 pclk cycles that cuts a transfer is too short. The core can then make the cut access
-after the APB slave's clear has ended, and the next transfer takes its acknowledge: it ends with
-the PRDATA and PSLVERR of the cut access, and its own access is never made. This was seen on
-dmap_asap7 with pclk periods of 0.3 to 0.85 ns against the 0.8888 ns clk, where a write answered
-without error was lost, and a presetn also held for 3 clk cycles avoided it in every run. Those
-clock ratios are not specified. Asserted together, each reset must still meet its own minimum.
+The minimum length of presetn is 2 pclk cycles. These lengths, and the transfer time of section
+3.1, hold where pclk is slower than clk, as it is at both levels (by 11 times on dmap_asap7 and
+3.7 times on dmap_ihp). With a faster pclk, a transfer takes longer, and a presetn of 2 pclk cycles
+that cuts a transfer is too short. The core can then make the cut access after the APB slave's
+clear has ended, and the next transfer takes its acknowledge: it ends with the PRDATA and PSLVERR
+of the cut access, and its own access is never made. This was seen on dmap_asap7 with pclk periods
+of 0.3 to 0.85 ns against the 0.8888 ns clk, where a write answered without error was lost, and a
+presetn also held for 3 clk cycles avoided it in every run. Those clock ratios are not specified.
+Asserted together, each reset must still meet its own minimum.
 
 The input port register loads its first symbol on the fifth rising edge of clk after rst_n
 rises, when rst_n rises at least a setup time before the first. The first APB transfer that
@@ -256,8 +259,9 @@ Table 7 gives the outcome wherever two requests can meet on one register or reso
    read of that table                           copy.
    COMMIT and a frame-start symbol accepted     The symbol does not take the flag. The next
    on the edge that executes the write          accepted frame-start symbol does.
-   Flagged symbol leaving the LLR register      The write or COMMIT is refused with PSLVERR,
-   and a shadow write or COMMIT on that edge    since the commit is still pending on that edge.
+   Flagged word on m_axis and a shadow write    The write or COMMIT is refused with PSLVERR,
+   or COMMIT on the edge that ends the flagged  since the commit is still pending on that edge.
+   word's m_axis_tvalid cycle
    Dropped symbol and a STATUS write that       The drop is kept: OVERRUN is 1 and
    clears OVERRUN on the same edge              OVERRUN_COUNT is 1 after the edge.
    Two APB transfers                            Never meet. APB is one transfer at a time.
