@@ -17,7 +17,7 @@ diff -ru a/rtl/dmap_apb.sv b/rtl/dmap_apb.sv
  
      // ------------------------------------------------------------------------
      // APB side
-@@ -177,9 +179,18 @@
+@@ -177,13 +179,20 @@
      assign cfg_address = hold_address;
      assign cfg_wdata   = hold_wdata;
  
@@ -33,10 +33,16 @@ diff -ru a/rtl/dmap_apb.sv b/rtl/dmap_apb.sv
      // Read data and error have no reset, so a core reset after the access
      // cannot turn them into a clean 0.
 -    always_ff @(posedge clk) begin
+-        if (cfg_access) begin
+-            read_data  <= cfg_rdata;
+-            read_error <= cfg_error;
+-        end
 +    always_ff @(posedge read_clk) begin
-         if (cfg_access) begin
-             read_data  <= cfg_rdata;
-             read_error <= cfg_error;
++        read_data  <= cfg_rdata;
++        read_error <= cfg_error;
+     end
+ 
+ endmodule
 diff -ru a/rtl/dmap_config.sv b/rtl/dmap_config.sv
 --- a/rtl/dmap_config.sv
 +++ b/rtl/dmap_config.sv
@@ -137,7 +143,7 @@ diff -ru a/rtl/dmap_core.sv b/rtl/dmap_core.sv
 diff -ru a/rtl/dmap_llr.sv b/rtl/dmap_llr.sv
 --- a/rtl/dmap_llr.sv
 +++ b/rtl/dmap_llr.sv
-@@ -94,8 +94,13 @@
+@@ -94,12 +94,17 @@
      logic [7:0] scale;
      logic       active_negate;
      logic       negate;
@@ -152,6 +158,11 @@ diff -ru a/rtl/dmap_llr.sv b/rtl/dmap_llr.sv
          if (clear) begin
              active_scale  <= DEFAULT_LLR_SCALE;
              active_negate <= 1'b0;
+-        end else if (ml_valid && ml_flag) begin
++        end else begin
+             active_scale  <= shadow_llr_scale;
+             active_negate <= shadow_llr_negate;
+         end
 diff -ru a/rtl/dmap_metric_unit.sv b/rtl/dmap_metric_unit.sv
 --- a/rtl/dmap_metric_unit.sv
 +++ b/rtl/dmap_metric_unit.sv
@@ -163,7 +174,7 @@ diff -ru a/rtl/dmap_metric_unit.sv b/rtl/dmap_metric_unit.sv
      input  logic [STAGES-1:0] stage_clk,
      input  logic              issue_valid,
      input  logic [1:0]        issue_fold,
-@@ -120,11 +121,39 @@
+@@ -120,11 +121,38 @@
              ring_map[slot] = 2'(slot_ring(slot));
      endfunction
  
@@ -189,9 +200,8 @@ diff -ru a/rtl/dmap_metric_unit.sv b/rtl/dmap_metric_unit.sv
      logic [4:0]  slot_label [8];
 +    logic        table_clk;
 +
-+    // The tables load only on a clear or a swap. Their registers keep the swap
-+    // enable behind the gate, because without those multiplexers the
-+    // synthesized cells fill less of the core than the floorplan check allows.
++    // The gate opens only for a clear or a swap, so the table registers
++    // need no load enable of their own.
 +    dmap_clock_gate #(
 +        .LOAD (TABLE_LOAD)
 +    ) u_table_gate (
@@ -203,7 +213,7 @@ diff -ru a/rtl/dmap_metric_unit.sv b/rtl/dmap_metric_unit.sv
  
      // Two points of one ring differ by a constant step. The second keeps only
      // the bits above the lowest bit of that step in a register, takes the
-@@ -145,7 +174,7 @@
+@@ -145,10 +173,10 @@
              if (slot < 4) begin : g_point16
                  logic [3:0] label;
  
@@ -211,8 +221,12 @@ diff -ru a/rtl/dmap_metric_unit.sv b/rtl/dmap_metric_unit.sv
 +                always_ff @(posedge table_clk) begin
                      if (clear)
                          label <= DEFAULT_LABEL_16[POINT][3:0];
-                     else if (swap)
-@@ -157,7 +186,7 @@
+-                    else if (swap)
++                    else
+                         label <= shadow_label16[POINT];
+                 end
+ 
+@@ -157,10 +185,10 @@
              end else begin : g_point32
                  logic [4:0] label;
  
@@ -220,8 +234,12 @@ diff -ru a/rtl/dmap_metric_unit.sv b/rtl/dmap_metric_unit.sv
 +                always_ff @(posedge table_clk) begin
                      if (clear)
                          label <= DEFAULT_LABEL_32[POINT];
-                     else if (swap)
-@@ -171,7 +200,7 @@
+-                    else if (swap)
++                    else
+                         label <= shadow_label32[POINT];
+                 end
+ 
+@@ -171,10 +199,10 @@
              if (BASE < 0) begin : g_angle
                  logic [11:0] angle;
  
@@ -229,8 +247,12 @@ diff -ru a/rtl/dmap_metric_unit.sv b/rtl/dmap_metric_unit.sv
 +                always_ff @(posedge table_clk) begin
                      if (clear)
                          angle <= DEFAULT_ANGLE;
-                     else if (swap)
-@@ -193,7 +222,7 @@
+-                    else if (swap)
++                    else
+                         angle <= load_angle;
+                 end
+ 
+@@ -193,10 +221,10 @@
                  if (SPLIT < 11) begin : g_high
                      logic [11:SPLIT+1] high;
  
@@ -238,7 +260,11 @@ diff -ru a/rtl/dmap_metric_unit.sv b/rtl/dmap_metric_unit.sv
 +                    always_ff @(posedge table_clk) begin
                          if (clear)
                              high <= DEFAULT_ANGLE[11:SPLIT+1];
-                         else if (swap)
+-                        else if (swap)
++                        else
+                             high <= load_angle[11:SPLIT+1];
+                     end
+ 
 diff -ru a/rtl/dmap_ring_terms.sv b/rtl/dmap_ring_terms.sv
 --- a/rtl/dmap_ring_terms.sv
 +++ b/rtl/dmap_ring_terms.sv
@@ -250,7 +276,7 @@ diff -ru a/rtl/dmap_ring_terms.sv b/rtl/dmap_ring_terms.sv
      localparam int GAIN_LOAD    = 3 * 24 + 3 * 12 + 13 + 12 + 12 + 2;
      localparam int PRODUCT_LOAD = 3 * 17 + 3 * 15 + 12 + 12 + 2;
      localparam int CLAMP_LOAD   = 3 * 12 + 3 * 13 + 12 + 24 + 12 + 2;
-@@ -53,10 +54,20 @@
+@@ -53,17 +54,27 @@
      logic [11:0] radius16_active [2];
      logic [11:0] radius32_active [3];
      logic        take;
@@ -272,3 +298,11 @@ diff -ru a/rtl/dmap_ring_terms.sv b/rtl/dmap_ring_terms.sv
          if (clear) begin
              noise_active <= DEFAULT_NOISE_SCALE;
              for (int ring = 0; ring < 2; ring++)
+                 radius16_active[ring] <= DEFAULT_RADIUS_16[ring];
+             for (int ring = 0; ring < 3; ring++)
+                 radius32_active[ring] <= DEFAULT_RADIUS_32[ring];
+-        end else if (take) begin
++        end else begin
+             noise_active <= shadow_noise_scale;
+             for (int ring = 0; ring < 2; ring++)
+                 radius16_active[ring] <= shadow_radius16[ring];
