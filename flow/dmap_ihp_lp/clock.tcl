@@ -23,9 +23,9 @@ set_propagated_clock [all_clocks]
 
 # A gate drives its tree's first buffer with the kit's only gate size, and
 # the builder can place that buffer far enough away to leave no room for
-# the fill's capacitance (pair 2's last stage gate: 162 um, 0.193 ns at the
-# slow corner). A first buffer whose input slew exceeds 0.15 ns is moved
-# onto its gate, and the detailed placement after the repairs puts it beside.
+# the fill's capacitance. A first buffer whose input slew exceeds 0.15 ns
+# is moved onto its gate, and the detailed placement after the repairs puts
+# it beside.
 estimate_parasitics -placement
 foreach pin [get_pins -hierarchical */u_icg/GCLK] {
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
@@ -103,8 +103,8 @@ foreach name $early_leaves {
 }
 puts "clock: [llength $early_leaves] early leaves of clk padded"
 
-# The root is sized down from 16 to 8, which brings the clk arcs back to
-# those of release 1.2's views.
+# The root is sized down from 16 to 8 to delay the clk arcs toward those of
+# release 1.2's views.
 set root [get_cells -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
 replace_cell $root sg13g2_buf_8
 
