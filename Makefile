@@ -260,7 +260,7 @@ ci-dmap_ihp_lp: ci-dmap_asap7_fast ci-dmap_asap7_metal
 
 ci-level:
 	signoff run signoff/$(LEVEL).toml -j 4 --only $(CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
-	$(MAKE) place equiv check_floorplan check_reset_paths
+	$(MAKE) place equiv check_floorplan check_reset_paths FLOORPLAN_PENDING=signoff/pending
 	signoff run signoff/$(LEVEL).toml -j 4 --early $(BUILD)/$(LEVEL)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
 	$(MAKE) ECO=1 ci-eco
 	$(if $(filter $(LEVEL),$(FILL_LEVELS)),signoff run signoff/$(LEVEL)_fill.toml -j 4 --only $(FILL_CI_CHECKS) \
@@ -274,7 +274,7 @@ GRADE_CI_CHECKS = lock,design
 
 ci-grade: eco_sources
 	signoff run signoff/$(LEVEL).toml -j 3 --only $(GRADE_CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).design
-	$(MAKE) ECO= place equiv check_floorplan
+	$(MAKE) ECO= place equiv check_floorplan FLOORPLAN_PENDING=signoff/pending
 	signoff run signoff/$(LEVEL).toml -j 3 --early $(BUILD)/$(LEVEL)_routed/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
 
 # The change's bench and mutants run on its patched copy, beside the design
@@ -304,7 +304,7 @@ LOW_POWER_CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci-low-power: eco_sources
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only $(LOW_POWER_CI_CHECKS) --out $(BUILD)/signoff/$(LEVEL).bench
-	$(MAKE) ECO= place equiv check_floorplan
+	$(MAKE) ECO= place equiv check_floorplan FLOORPLAN_PENDING=signoff/pending
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/$(LEVEL)_routed/3_place.def \
 	    --out $(BUILD)/signoff/$(LEVEL).early
 

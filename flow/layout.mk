@@ -172,10 +172,15 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/def2gds.py $(GDS_EX
 # Release 1.1 has no placement of its own, so its final layout is checked.
 FLOORPLAN_STAGE = $(if $(ECO),6_final,3_place)
 
+# CI passes the open items' list, so that a miss listed there lets work
+# land, as sign-off's own verdict does; make signoff leaves it failing.
+FLOORPLAN_PENDING ?=
+
 check_floorplan: $(LAYOUT_DIR)/$(FLOORPLAN_STAGE).odb
 	python3 scripts/check_floorplan.py $(LEVEL) --top $(TOP) --kit $(KIT_NAME) \
 	    --def $(LAYOUT_DIR)/$(FLOORPLAN_STAGE).def \
-	    --netlist $(SYNTH_DIR)/netlist.v --setup flow/$(LEVEL)/setup.tcl
+	    --netlist $(SYNTH_DIR)/netlist.v --setup flow/$(LEVEL)/setup.tcl \
+	    $(if $(FLOORPLAN_PENDING),--pending $(FLOORPLAN_PENDING))
 
 # Asynchronous reset assertion reaches only the synchronizers
 RESET_NETLIST ?= $(SYNTH_DIR)/netlist.v

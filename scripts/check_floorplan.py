@@ -176,13 +176,43 @@ def read_netlist_area(path, sizes):
 # ----------------------------------------------------------------------------
 
 class Verdict:
-    def __init__(self):
+    def __init__(self, level, pending=None):
+        self.level = level
+        self.pending = pending
         self.failed = 0
+        self.open = 0
+        self.passed = set()
+
+    def key(self, name):
+        return f"{self.level}_{name.replace(' ', '_')}"
 
     def __call__(self, ok, name, text):
-        print(f"{'PASS' if ok else 'FAIL'}  {name:<16} {text}")
-        if not ok:
+        listed = self.pending is not None and self.key(name) in self.pending
+        note = f"  (open in signoff/pending as {self.key(name)})" if listed and not ok else ""
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<16} {text}{note}")
+        if ok:
+            self.passed.add(self.key(name))
+        elif listed:
+            self.open += 1
+        else:
             self.failed += 1
+
+    # A row left in the list under an item that passes is an error, as
+    # in sign-off's own list.
+    def stale(self):
+        rows = sorted(self.passed & set(self.pending or {}))
+        for key in rows:
+            print(f"FAIL  {key} is listed as open in signoff/pending but passes")
+        self.failed += len(rows)
+
+
+def read_pending(path):
+    keys = set()
+    with open(path) as rows:
+        for line in rows:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 def core_box(design):
@@ -539,6 +569,8 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed DEF, default build/LEVEL/3_place.def")
     parser.add_argument("--netlist", help="synthesized netlist, default build/LEVEL/synth/netlist.v")
     parser.add_argument("--setup", help="layout settings, default flow/LEVEL/setup.tcl")
+    parser.add_argument("--pending", help="open items (signoff/pending): a failing item listed there as "
+                        "LEVEL_ITEM does not fail the run")
     args = parser.parse_args()
 
     config = KITS[args.kit]
@@ -551,13 +583,15 @@ def main():
     design = read_def(def_file)
     if design["name"] != top:
         raise SystemExit(f"{def_file}: design {design['name']}, not {top}")
-    verdict = Verdict()
+    verdict = Verdict(args.level, read_pending(args.pending) if args.pending else None)
     check_outline(design, verdict, sizes, netlist if os.path.exists(netlist) else None, config["fill"])
     check_pins(design, verdict)
     check_layers(design, verdict, config, setup)
     check_scan(design, verdict, config)
 
-    print(f"{args.level}: {verdict.failed} checks failed")
+    if args.pending:
+        verdict.stale()
+    print(f"{args.level}: {verdict.failed} checks failed" + (f", {verdict.open} more open" if verdict.open else ""))
     return 1 if verdict.failed else 0
 
 
