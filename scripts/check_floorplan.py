@@ -176,7 +176,7 @@ def read_netlist_area(path, sizes):
 # ----------------------------------------------------------------------------
 
 class Verdict:
-    def __init__(self, level, pending=None):
+    def __init__(self, level=None, pending=None):
         self.level = level
         self.pending = pending
         self.failed = 0
