@@ -546,6 +546,16 @@ at 0 and left free, twelve mutants that narrow an enable (all killed by the
 bench), the crossings into the shadow gate's enable, and the gates' enable
 timing at the slow and fast corners. P6 is the only finding.
 
+The load enables that the gates imply were later taken out of the patch
+(runs/power.rst, section 10). That change was checked by the bench,
+coverage and mutants on the patched copy, by the equivalence of its
+synthesis with the patched RTL, and by a proof at every port against
+release 1.1's RTL with scan_en held at 0. The register-by-register proof
+with scan_en left free no longer holds for those registers: with scan_en at
+1 their gate opens and the RTL loads them, where release 1.1 holds them, and
+in the layout their scan flip-flops take the scan input instead, which the
+scan shift simulation covers.
+
 Table 16 gives the result of each test or run of Table 15.
 
 .. table:: Table 16. Results of the release 1.5 review.
@@ -553,27 +563,29 @@ Table 16 gives the result of each test or run of Table 15.
    =====  ======================================================================  ========================================
    Item   Result                                                                  Run
    =====  ======================================================================  ========================================
-   P1     Every candidate was routed, filled and checked. The current layout (G)  runs/power.rst, sections 7 to 9;
-          passes the clock check with the fill (slew 0.168 ns at the slow         check_timing and own_checks, 2435205
+   P1     Every candidate was routed, filled and checked. The current layout (I)  runs/power.rst, sections 7 to 10;
+          passes the clock check with the fill (slew 0.174 ns at the slow         check_timing and own_checks, 79c262b
           corner, 0.18 ns aim before it) and check_timing with the fill (setup
-          +0.158 ns slow, hold +0.049 ns fast, both modes), and sign-off setup
-          before the fill is +0.160 ns, over the +0.06 ns margin. Candidates
+          +0.111 ns slow, hold +0.033 ns fast, both modes), and sign-off setup
+          before the fill is +0.123 ns, over the +0.06 ns margin. Candidates
           that missed setup with the fill (by 0.013 and 0.002 ns) or the clock
           slew with it (F, 0.200 ns on two pins) were not taken
-   P2     The insertion check fails at slow only. With early leaves padded,       runs/power.rst, section 8; pending row
-          pclk's tree rebuilt and the clk root sized to 8, clk lies within 55 /   dmap_ihp_lp_insertion; 2435205
-          25 / 15 ps of release 1.2's at slow / typical / fast and pclk within
-          21 / 14 / 9 ps. At slow the latest rising clk arc lies 36 ps late up
-          to a port slew of 0.33 ns and 55 ps late at 2.5 ns. The check fails on
-          edited views and passes on the view itself
-   P3     Synthesis stays at 60.9% of the core with the RTL patch (60.8%          check_floorplan, 3684b61; runs/power.rst,
-          before), inside the band; the synthesis levers were not taken; Activ    sections 5 and 6
-          with the fill is 40.8%
+   P2     The insertion check fails at slow and typical. On the netlist without   runs/power.rst, sections 8 and 10;
+          the idle load enables (I), with the tree's rules as for G, clk lies     pending row dmap_ihp_lp_insertion;
+          within 83 / 44 / 19 ps of release 1.2's at slow / typical / fast and    79c262b
+          pclk within 11 / 7 / 8 ps, and every clk arc at slow lies later than
+          release 1.2's. G, on the earlier netlist, was within 55 / 25 / 15 ps.
+          The check fails on edited views and passes on the view itself
+   P3     The RTL patch's synthesis fills 60.0% of the core once the load         check_floorplan, 79c262b;
+          enables that its gates imply are gone (60.9% with them, 60.8% for       runs/power.rst, sections 5, 6 and 10;
+          release 1.2), under the band's 60.5%: missed, and no logic is kept to   pending row dmap_ihp_lp_utilization
+          meet it. The synthesis levers were not taken; Activ with the fill is
+          40.9%
    P4     The hook commits left all eight released final DEFs unchanged; the      runs/power.rst, section 1
           derivative is signed off after release 1.2 in make signoff
    P5     CI with the derivative's job took 19 min 24 s on an idle machine        .ci/run, 34add00
           before the first lever (its job ended 13.5 min after the start)
    P6     The new gates' later tree is answered by size 4 cluster drivers,        runs/power.rst, section 8
           padded early leaves and a size 8 root (clk from 246 to 55 ps off
-          release 1.2's at slow); the rest stands under P2
+          release 1.2's at slow on G, 83 ps on I); the rest stands under P2
    =====  ======================================================================  ========================================

@@ -964,24 +964,30 @@ with the fill, then confirmed by sign-off. Table 21 gives the expected gain of e
           the test enable at scan_en
    =====  ==========================================  ============  ===============================
 
-Levers 1 to 5 reach about 6 mW together, short of the 10.8 mW needed, and the breakdown names a part
-that the implementation cannot reach: synthesis keeps every register with its enable multiplexer,
-and the layout has no clock gating, so the table registers' clock power is lever 6. The change
-keeps the latency, every port behaviour, the model's bits, the register names, the clock-gate
-wrappers and full scan (each gate opens when scan_en is high). It is a patch of its own,
-eco/dmap_ihp_lp/rtl.patch, applied by make after the release 1.1 patches to the derivative's copy
-of the sources, and the derivative's design description names that copy, so that the bench,
-mutants, coverage and equivalence judge the RTL that is shipped. Glitches are not a lever, since
-sign-off's power counts none.
+Levers 1 to 5 reach about 6 mW together, short of the 10.8 mW needed, and the breakdown names a
+part that the implementation cannot reach: synthesis keeps every register with its enable
+multiplexer, and the layout has no clock gating, so the table registers' clock power is lever 6.
+The change keeps the latency, every port behaviour, the model's bits, the register names, the
+clock-gate wrappers and full scan (each gate opens when scan_en is high). The registers behind a
+gate take no load enable of their own, since the gate opens only for their load or their clear,
+except the shadow tables, whose selects decide which register a write loads. Synthesis then fills
+60.0% of the frozen core, under the utilization band of section 13.1, which is missed rather than
+met with logic that serves no function. It is a patch of its own, eco/dmap_ihp_lp/rtl.patch,
+applied by make after the release 1.1 patches to the derivative's copy of the sources, and the
+derivative's design description names that copy, so that the bench, mutants, coverage and
+equivalence judge the RTL that is shipped. Glitches are not a lever, since sign-off's power counts
+none.
 
 The views' insertion arcs are the earliest and the latest register of each clock, so the tree is
 brought back to release 1.2's in three steps after the builder. pclk's tree is built again with
 dmap_ihp's settings. Each leaf of clk whose registers the tree reaches well before the median gets
 one buffer ahead of it, where its latest register keeps room for that buffer's 0.1 ns at the slow
 corner. The root of clk is then sized from 16 to 8, since a pad of one buffer ahead of it adds
-about 94 ps at the slow corner, more than the tree lacks. A clock gate whose first buffer the
-builder places far from it has that buffer moved onto it, so that the gate's output keeps the
-fill's share of the slew limit.
+about 94 ps at the slow corner, more than the tree lacked on the netlist for which it was chosen. A
+clock gate whose first buffer the builder places far from it has that buffer moved onto it, so that
+the gate's output keeps the fill's share of the slew limit. On the current netlist these steps
+overshoot: every clk arc at the slow corner lies 17 to 83 ps after release 1.2's, and the 30 ps
+target is missed at slow and typical (runs/power.rst, section 10).
 
 13.4 Margins
 ------------

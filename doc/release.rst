@@ -29,37 +29,40 @@ workload, 10% under release 1.2's 107.3 mW. dmap_ihp_lp is the release 1.1 funct
 RTL with clock gates in front of its table registers (eco/dmap_ihp_lp/rtl.patch), laid out anew in
 release 1.2's die with release 1.2's pins, pin order, abstract and fill rules, a clock tree built
 for power to 0.18 ns of slew at the slow corner, and release 1.2's fill stage and settings (plan,
-section 13). Latency, throughput and every port's behaviour are release 1.1's. It draws 93.6 mW at
-sign-off. dmap_ihp (releases 1.0 to 1.2) and every ASAP7 level stay as released, and their final
-DEFs are rebuilt unchanged.
+section 13). The registers behind those gates take no load enable of their own, since each gate
+opens only for their load or clear. Latency, throughput and every port's behaviour are release
+1.1's. It draws 93.3 mW at sign-off. Its synthesized cells fill 60.0% of the frozen core, under the
+floorplan check's band of 62% within 1.5 points, so that target is not met (Table 3). dmap_ihp
+(releases 1.0 to 1.2) and every ASAP7 level stay as released, and their final DEFs are rebuilt
+unchanged.
 
 Table 1 gives both IHP releases side by side, from the sign-off run of release 1.2 (its layout
 rebuilt to ca275b2f; power as recorded on 197ec21) and the record run of the derivative on commit
-2435205, with the project's checks of the same layouts (runs/power.rst, section 9).
+79c262b, with the project's checks of the same layouts (runs/power.rst, section 10).
 
 .. table:: Table 1. Release 1.2 and the low-power derivative.
 
    =============================================  ===================  ===================
    Figure                                         Release 1.2          dmap_ihp_lp
    =============================================  ===================  ===================
-   Power on the workload, typical corner, func    107.32 mW            93.55 mW
-   Internal / switching / leakage                 74.95 / 32.35 /      62.56 / 30.98 /
+   Power on the workload, typical corner, func    107.32 mW            93.34 mW
+   Internal / switching / leakage                 74.95 / 32.35 /      62.67 / 30.65 /
                                                   0.01 mW              0.01 mW
-   Clock / sequential / combinational             21.54 / 58.12 /      16.50 / 48.80 /
-                                                  27.65 mW             28.25 mW
-   Setup, slow corner, sign-off                   +0.088 ns            +0.160 ns
-   Setup with the fill (check_timing)             +0.057 ns            +0.158 ns
-   Hold, fast corner                              +0.031 ns            +0.052 ns
-   Synthesized cells, share of the core           62,824, 60.8%        62,971, 60.9%
-   Placed cells, share of the core                70,072, 73.4%        70,652, 73.3%
+   Clock / sequential / combinational             21.54 / 58.12 /      16.73 / 48.66 /
+                                                  27.65 mW             27.95 mW
+   Setup, slow corner, sign-off                   +0.088 ns            +0.123 ns
+   Setup with the fill (check_timing)             +0.057 ns            +0.111 ns
+   Hold, fast corner                              +0.031 ns            +0.035 ns
+   Synthesized cells, share of the core           62,824, 60.8%        61,513, 60.0%
+   Placed cells, share of the core                70,072, 73.4%        69,345, 72.9%
    Clock gates                                    53                   65
-   Clock insertion / skew, slow, with the fill    1.624 / 0.291 ns     1.625 / 0.298 ns
-   Clock-tree slew, slow, with the fill           0.184 ns             0.168 ns
+   Clock insertion / skew, slow, with the fill    1.624 / 0.291 ns     1.659 / 0.332 ns
+   Clock-tree slew, slow, with the fill           0.184 ns             0.174 ns
    Static IR drop                                 0.25%                0.23%
-   Density, whole die: Activ, Metal1 to Metal5    40.9, 46.8, 39.0,    40.9, 46.7, 38.9,
-                                                  39.6, 41.2, 44.5%    39.2, 41.7, 41.2%
-   Density, TopMetal1 / TopMetal2                 35.5 / 39.8%         35.4 / 39.8%
-   Model check, slow / typical / fast             7.2 / 5.8 / 4.8 ps   8.5 / 6.4 / 5.9 ps
+   Density, whole die: Activ, Metal1 to Metal5    40.9, 46.8, 39.0,    40.9, 47.0, 39.4,
+                                                  39.6, 41.2, 44.5%    39.5, 41.9, 42.0%
+   Density, TopMetal1 / TopMetal2                 35.5 / 39.8%         35.7 / 39.8%
+   Model check, slow / typical / fast             7.2 / 5.8 / 4.8 ps   9.1 / 7.2 / 6.6 ps
    =============================================  ===================  ===================
 
 Table 2 gives the power by cell role from the two runs' instance tables (make power_breakdown).
@@ -69,11 +72,11 @@ Table 2 gives the power by cell role from the two runs' instance tables (make po
    =========================================  ===========  ===========
    Role                                       Release 1.2  dmap_ihp_lp
    =========================================  ===========  ===========
-   Flip-flops and lockup latches              58.12        48.80
-   Clock-tree buffers and gates               21.53        16.50
-   Logic                                      22.92        22.71
-   Repair buffers and inverters               4.55         5.37
-   Port, hold and ECO cells                   0.19         0.17
+   Flip-flops and lockup latches              58.12        48.66
+   Clock-tree buffers and gates               21.53        16.73
+   Logic                                      22.92        22.63
+   Repair buffers and inverters               4.55         5.19
+   Port, hold and ECO cells                   0.19         0.13
    =========================================  ===========  ===========
 
 1.2 Content
@@ -90,12 +93,13 @@ names its patched copy of the sources, on which its bench, mutants and coverage 
 1.3 Sign-off
 ------------
 
-The record run on 2435205 gave SIGNOFF PASS, 30 items, the frozen ports, pins, pin order and
-outline against release 1.2's final DEF among them, and every own check passed but the insertion
-check. The earlier record runs on 10e9dcc and 6a0a1e9 gave SIGNOFF PASS too; their layouts missed
-the insertion check by more, the first also the setup margin before the fill and the second the
-clock-tree slew with the fill (runs/power.rst, sections 8 and 9). CI with the derivative's job took
-19 min 24 s on an idle machine before the first lever (34add00).
+The record run on 79c262b gave SIGNOFF PASS, 30 items, the frozen ports, pins, pin order and
+outline against release 1.2's final DEF among them, and every own check passed but two: the
+floorplan check's utilization, which the layout check repeats, and the insertion check
+(runs/power.rst, section 10). The earlier record runs on 10e9dcc, 6a0a1e9 and 2435205 signed off
+layouts of the netlist that kept the load enables behind the gates (runs/power.rst, sections 8 and
+9). CI with the derivative's job took 19 min 24 s on an idle machine before the first lever
+(34add00).
 
 A release run (``make signoff SIGNOFF_FLAGS=--release``) from a fresh clone of 6a0a1e9 (F's flow,
 before the gate buffer was moved), with an empty build folder, was started beside the record runs and
@@ -119,16 +123,18 @@ which stand.
    ===============================  =====================================================================
    Item                             State
    ===============================  =====================================================================
-   Insertion delay of the views     clk within 55 / 25 / 15 ps of release 1.2's at slow / typical / fast
-                                    and pclk within 21 / 14 / 9 ps, against 30 ps; at slow the latest
-                                    rising clk arc lies 36 ps late up to a port slew of 0.33 ns
-                                    (signoff/pending, runs/power.rst, section 8). A chip balanced to
-                                    release 1.2's views must take the derivative's.
+   Synthesized cells, share of the  60.0% (61,513 cells) against the floorplan check's band of 62% within
+   core                             1.5 points: the die is frozen for release 1.2's larger netlist, and
+                                    no logic is kept or added to fill it (signoff/pending, runs/power.rst,
+                                    section 10)
+   Insertion delay of the views     clk within 83 / 44 / 19 ps of release 1.2's at slow / typical / fast
+                                    and pclk within 11 / 7 / 8 ps, against 30 ps; at slow every clk arc
+                                    lies 17 to 83 ps late (signoff/pending, runs/power.rst, section 10).
+                                    A chip balanced to release 1.2's views must take the derivative's.
    Timing with the fill             sign-off's extraction reads no fill, so make check_timing stands in,
                                     as for release 1.2 (signoff/pending)
    Release run                      not completed: make signoff of the nine configurations from a fresh
-                                    clone with the release bars, on the commit that closes the insertion
-                                    delay, and CI timed idle at the release
+                                    clone with the release bars, and CI timed idle at the release
    ===============================  =====================================================================
 
 2 Release 1.4

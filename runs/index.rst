@@ -111,6 +111,11 @@ the stage does not give yet.
    2026-12-27  2435205  dmap_ihp_lp G   sign-off     +0.160 ns  0          +0.052 ns  \-        0       1,034,085 um2    power.rst
    2026-12-27  6a0a1e9  seven of nine   release,     as above   0          as above   \-        0       as above         release.rst
                                         cut off
+   2026-12-27  5c60265  dmap_ihp_lp     synthesis    +0.040 ns  0          \-         \-        \-      859,147 um2      power.rst
+   2026-12-27  eb96d5d  dmap_ihp_lp     synthesis    +0.050 ns  0          \-         \-        \-      846,091 um2      power.rst
+   2026-12-27  79c262b  dmap_ihp_lp I   routed,      +0.207 ns  0          +0.047 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  79c262b  dmap_ihp_lp I   sign-off     +0.123 ns  0          +0.035 ns  \-        0       1,027,565 um2    power.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;

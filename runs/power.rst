@@ -308,8 +308,7 @@ The breakdown names about 1,150 table flip-flops clocked in every cycle
 (section 2.4), which neither synthesis nor the layout can gate. The patch
 eco/dmap_ihp_lp/rtl.patch puts twelve gates, behind the existing
 dmap_clock_gate wrapper with the test enable at scan_en, in front of 1,173
-register bits, each register keeping its own load enable behind its gate.
-Table 8 gives the gates.
+register bits. Table 8 gives the gates.
 
 .. table:: Table 8. Clock gates of the RTL patch.
 
@@ -324,10 +323,12 @@ Table 8 gives the gates.
    u_apb/u_read_gate                 cfg_access                         read_data, read_error                  33
    ================================  =================================  =====================================  ====
 
-Removing the inner enables as well left synthesis at 61,513 cells, 60.0% of
-the core, under the floorplan check's 60.5%, so they stay. With them, the
-patched synthesis gives 62,971 cells and 65 clock gates (60.9% of the
-core); its netlist is equivalent to the patched RTL, and the patched netlist
+Up to section 10, each register behind a gate other than the shadow tables
+kept its own load enable, which the gate's enable already implies, so its
+hold multiplexer was never selected. Removing them gave 61,513 cells, 60.0%
+of the core, under the floorplan check's 60.5%, and they were kept for that
+reason until section 10 took them out. With them, the patched synthesis
+gave 62,971 cells and 65 clock gates (60.9% of the core); its netlist is equivalent to the patched RTL, and the patched netlist
 is also equivalent at every port to the unpatched release 1.1 RTL and,
 register by register, with the gates read as enables (scan_en at 0 in both
 proofs). The bench passes on the patched RTL (14 of 14), with coverage of
@@ -500,9 +501,9 @@ found room for 190 pads, and the latest rising arc at slow stayed 38 ps late
 `make LEVEL=dmap_ihp_lp signoff-level SIGNOFF_FLAGS=--record` on 10e9dcc
 rebuilt release 1.2's layout first (final DEF ca275b2f, as released, with
 b0a2fb5d and d6bbf56a beneath it) and signed off E (final DEF e7b68e76). The
-same command on 6a0a1e9 signed off F, and on 2435205 signed off G, the
-layout of the current flow (final DEF 2ccb644c), each giving SIGNOFF PASS
-with 30 items. G's run gave:
+same command on 6a0a1e9 signed off F, and on 2435205 signed off G (final
+DEF 2ccb644c), each giving SIGNOFF PASS with 30 items; section 10 gives
+the layout that replaced G. G's run gave:
 
 .. code-block:: text
 
@@ -570,3 +571,139 @@ The 1,173 gated table flip-flops are clocked in under 25% of cycles and draw
 0.06 mW, against about 9 mW in release 1.2; APB and tables fall from 3.58 to
 0.42 mW. G's tree costs 1.3 mW more than E's, for its size 4 cluster drivers,
 its 45 pads and pclk's rebuilt tree.
+
+10 Load enables behind the gates
+================================
+
+Every register behind a gate of the RTL patch but the shadow tables (Table
+8: the slot tables of each metric unit, the ring terms' and the LLR stage's
+active copies, and the APB read data) kept a load enable of its own,
+although its gate opens only when that enable or the clear is true. Its hold
+multiplexer was therefore never selected, since with scan_en at 1 the
+stitched flip-flop takes its scan input, and it served only the floorplan
+check's band (section 6). Commit eb96d5d takes those enables out of the
+patch. The shadow tables keep their selects, which decide which register a
+write loads. Table 14 gives synthesis and the floorplan check before and
+after, each on its own placed layout (make LEVEL=dmap_ihp_lp ECO= place
+check_floorplan).
+
+.. table:: Table 14. Synthesis of the patched copy with and without the load enables.
+
+   ======================================  ================  ================
+   Figure                                  With (5c60265)    Without (eb96d5d)
+   ======================================  ================  ================
+   Synthesized cells                       62,971            61,513
+   Flip-flops / clock gates                6,848 / 65        6,848 / 65
+   Inverters / buffers                     8,637 / 583       7,610 / 540
+   Synthesized cell area                   859,147 um2       846,091 um2
+   Share of the core (floorplan check)     60.9%, passes     60.0%, fails
+   Placed cells and taps at placement      71.1%             70.1%
+   ======================================  ================  ================
+
+.. code-block:: text
+
+   5c60265  PASS  utilization      synthesized cells fill 60.9% of the core, target 62%
+   eb96d5d  FAIL  utilization      synthesized cells fill 60.0% of the core, target 62%
+
+The band (62% within 1.5 points, 60.5% at least) is missed by 0.5 points:
+the die is frozen for release 1.2's netlist (62,824 cells, 60.8%), and the
+derivative's gates leave fewer cells. No logic is kept or added to reach
+it, and the miss stands in signoff/pending as dmap_ihp_lp_utilization with
+that figure. CI passes the list of open items to the floorplan check, which
+then prints the item as open; make signoff passes none, so the miss still
+fails there. The check was seen to return 1 on this layout without the row,
+0 with it, and 1 with the row on the earlier netlist, whose 60.9% passes.
+
+The patched copy without the enables passes the bench (14 of 14), coverage
+(lines 99.56%, branches 96.85%, up from 93.91%, since the hold branches that
+were never taken are gone) and mutants (30 of 30, and 17 of 20 control
+mutants, the three APB survivors of release 1.1). Its synthesis is
+equivalent to the patched RTL in sign-off's equivalence check and in make
+equiv on the final netlist, and, by eqcheck with registers free and scan_en
+held at 0 (tools/eqcheck/run.sh given release 1.1's patched sources), at
+every port to the unpatched release 1.1 RTL.
+
+Layout I is the derivative laid out once from that netlist by its flow as
+it stands; commit 500bbf5 changed only comments of its clock.tcl, and the
+rebuild after it gave the same final DEFs (routed 50c01972, filled
+05df8df5). `make LEVEL=dmap_ihp_lp signoff-level SIGNOFF_FLAGS=--record` on
+79c262b gave SIGNOFF PASS with 30 items:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 221 s
+   PASS  slack        36 of 36 items passed, 314 s
+   PASS  power        4 of 4 items passed, 463 s
+   PASS  drc          3 of 3 items passed, 1408 s
+   SIGNOFF PASS dmap_ihp_lp: 30 passed; not applicable: macros, levels, faults, record
+
+Its layout check and lef_cases stopped on an argument that the list of
+open items had added to the floorplan check's verdict, and ran to their
+end on 11c3425 with the same layout. Table 15 sets I beside G.
+
+.. table:: Table 15. Sign-off and project checks of G and I.
+
+   =============================================  =============  =============
+   Figure                                         G (2435205)    I (79c262b)
+   =============================================  =============  =============
+   Power on the workload, typical corner          93.55 mW       93.34 mW
+   Internal / switching / leakage                 62.56 / 30.98  62.67 / 30.65
+                                                  / 0.01 mW      / 0.01 mW
+   Clock / sequential / combinational             16.50 / 48.80  16.73 / 48.66
+                                                  / 28.25 mW     / 27.95 mW
+   Setup, slow corner, without / with the fill    +0.160 /       +0.123 /
+                                                  +0.158 ns      +0.111 ns
+   Setup endpoints within 0.1 ns, with the fill   0              0
+   Hold, fast corner, without / with the fill     +0.052 /       +0.035 /
+                                                  +0.049 ns      +0.033 ns
+   Synthesized cells, share of the core           62,971, 60.9%  61,513, 60.0%
+   Placed cells, share of the core                70,652, 73.3%  69,345, 72.9%
+   Clock insertion / skew / slew, slow, fill      1.625 / 0.298  1.659 / 0.332
+                                                  / 0.168 ns     / 0.174 ns
+   Insertion against release 1.2's views, clk,    55 / 25 / 15   83 / 44 / 19
+   slow / typical / fast, ps
+   Insertion against release 1.2's views, pclk,   21 / 14 / 9    11 / 7 / 8
+   slow / typical / fast, ps
+   Model check, slow / typical / fast             8.5 / 6.4 /    9.1 / 7.2 /
+                                                  5.9 ps         6.6 ps
+   Least period margin of the slow view           157.9 ps       111.5 ps
+   Static IR drop                                 0.23%          0.23%
+   =============================================  =============  =============
+
+Every project check passes on I but two: the floorplan check's utilization
+(in check_floorplan and, from the same outline check, in the layout check)
+and the insertion check. Scan shift through all eight chains gave 0 wrong
+bits, and the four-state check, the reset paths, the clock check in both
+modes with the fill, the layout check's abstract, pins and fill items,
+lef_cases, insertion_cases, check_timing with the fill (worst setup from a
+pair's fold counter into a cosine stage, as before) and equivalence of the
+final netlist passed. The densities with the fill are Activ 40.9%, Metal1
+47.0%, Metal2 39.4%, Metal3 39.5%, Metal4 41.9%, Metal5 42.0%, TopMetal1
+35.7% and TopMetal2 39.8%.
+
+The tree's rules padded 99 early leaves (45 on G) and moved one gate's
+first buffer onto its gate. At the slow corner every clk arc now lies after
+release 1.2's: the earliest rising by 17 ps and the earliest falling by 41
+ps, the latest by 64 ps at the first index slew and 83 ps at 2.5 ns. At
+typical the arcs lie 0 to 44 ps late, and at fast within 19 ps. The size 8
+root adds about 48 / 26 / 14 ps at slow / typical / fast (section 8), so by
+that figure a size 16 root would put I's slow arcs between about 31 ps
+early and 35 ps late; it was not tried, since this round lays the
+derivative out once. The row dmap_ihp_lp_insertion of signoff/pending
+holds the new figures.
+
+Table 16 gives I's power by role (make LEVEL=dmap_ihp_lp power_breakdown).
+
+.. table:: Table 16. Sign-off power by cell role, mW.
+
+   =========================================  ======  ======  ===========
+   Role                                       G       I       I cells
+   =========================================  ======  ======  ===========
+   Flip-flops and lockup latches              48.80   48.66   6,851
+   Clock-tree buffers                         16.01   16.25   1,425
+   Clock gates                                0.49    0.48    65
+   Logic                                      22.71   22.63   52,159
+   Placement repair buffers and inverters     2.60    2.58    4,036
+   Tree-stage and route repair buffers        2.77    2.62    3,539
+   Port, hold and ECO cells                   0.17    0.13    228
+   =========================================  ======  ======  ===========
