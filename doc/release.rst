@@ -99,7 +99,7 @@ floorplan check's utilization, which the layout check repeats, and the insertion
 (runs/power.rst, section 10). The earlier record runs on 10e9dcc, 6a0a1e9 and 2435205 signed off
 layouts of the netlist that kept the load enables behind the gates (runs/power.rst, sections 8 and
 9). CI with the derivative's job took 19 min 24 s on an idle machine before the first lever
-(34add00).
+(34add00), and 17 min 27 s on a fresh clone of 11c3425 with no other run on the machine.
 
 A release run (``make signoff SIGNOFF_FLAGS=--release``) from a fresh clone of 6a0a1e9 (F's flow,
 before the gate buffer was moved), with an empty build folder, was started beside the record runs and
