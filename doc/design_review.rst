@@ -581,10 +581,12 @@ Table 16 gives the result of each test or run of Table 15.
           release 1.2), under the band's 60.5%: missed, and no logic is kept to   pending row dmap_ihp_lp_utilization
           meet it. The synthesis levers were not taken; Activ with the fill is
           40.9%
-   P4     The hook commits left all eight released final DEFs unchanged; the      runs/power.rst, section 1
-          derivative is signed off after release 1.2 in make signoff
-   P5     CI with the derivative's job took 19 min 24 s on an idle machine        .ci/run, 34add00
-          before the first lever (its job ended 13.5 min after the start)
+   P4     The hook commits left all eight released final DEFs unchanged; the      runs/power.rst, section 1; release
+          derivative is signed off after release 1.2 in make signoff, and the     run of 35cb5c5
+          release run from a fresh clone rebuilt all nine layouts in that order
+   P5     CI with the derivative's job took 19 min 24 s on an idle machine        .ci/run, 34add00 and 11c3425
+          before the first lever (its job ended 13.5 min after the start), and
+          17 min 27 s on 11c3425 with no other run on the machine
    P6     The new gates' later tree is answered by size 4 cluster drivers,        runs/power.rst, section 8
           padded early leaves and a size 8 root (clk from 246 to 55 ps off
           release 1.2's at slow on G, 83 ps on I); the rest stands under P2

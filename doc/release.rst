@@ -101,16 +101,30 @@ layouts of the netlist that kept the load enables behind the gates (runs/power.r
 9). CI with the derivative's job took 19 min 24 s on an idle machine before the first lever
 (34add00), and 17 min 27 s on a fresh clone of 11c3425 with no other run on the machine.
 
-A release run (``make signoff SIGNOFF_FLAGS=--release``) from a fresh clone of 6a0a1e9 (F's flow,
-before the gate buffer was moved), with an empty build folder, was started beside the record runs and
-had run for 3 h 38 min when these notes were written, and it ends unfinished with the working
-session. By then seven of the nine configurations (dmap_asap7, dmap_asap7_eco, dmap_asap7_fast,
-dmap_asap7_spare, dmap_asap7_metal, dmap_ihp and dmap_ihp_eco) had given SIGNOFF PASS with the
-release bars and passed every own check and model check, and their layouts had rebuilt to the
-released final DEFs (ce1af379, 0a93553d, fd115302, fcf28728, d2275bfa, b0a2fb5d, d6bbf56a);
-dmap_ihp_fill was being built and dmap_ihp_lp had not been reached. CI on a fresh clone of 3d9029d
-passed in 31 min 21 s beside that run, so it gives no idle timing. The release of 1.5 is therefore
-not made.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 35cb5c5 with
+an empty build folder and an empty HOME, took 3 h 10 min (189 min 58 s). It rebuilt all nine layouts,
+and each final DEF equals its released or recorded one (ce1af379, 0a93553d, fd115302, fcf28728,
+d2275bfa, b0a2fb5d, d6bbf56a, ca275b2f and the derivative's 05df8df5). All nine configurations gave
+SIGNOFF PASS with the release bars (the derivative's with 31 items), and every own check and model
+check passed on the eight released layouts. make signoff ended with exit status 2 on the derivative's
+two listed misses alone: the floorplan check's utilization (60.0%, in check_floorplan and in the
+layout check) and the insertion check (clk 83 / 44 ps at slow / typical). Release 1.5 is therefore
+not signed off.
+
+.. code-block:: text
+
+   SIGNOFF PASS dmap_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS dmap_asap7_eco: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS dmap_asap7_fast: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS dmap_asap7_spare: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS dmap_asap7_metal: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS dmap_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS dmap_ihp_eco: 31 passed; not applicable: macros, levels, faults
+   SIGNOFF PASS dmap_ihp_fill: 31 passed; not applicable: macros, levels, faults
+   SIGNOFF PASS dmap_ihp_lp: 31 passed; not applicable: macros, levels, faults
+   FAIL  utilization      synthesized cells fill 60.0% of the core, target 62%
+   FAIL slow clk: largest difference 83.0 ps, at most 30 ps
+   FAIL typ clk: largest difference 44.0 ps, at most 30 ps
 
 1.4 Open items
 --------------
@@ -133,8 +147,9 @@ which stand.
                                     A chip balanced to release 1.2's views must take the derivative's.
    Timing with the fill             sign-off's extraction reads no fill, so make check_timing stands in,
                                     as for release 1.2 (signoff/pending)
-   Release run                      not completed: make signoff of the nine configurations from a fresh
-                                    clone with the release bars, and CI timed idle at the release
+   Release run                      make signoff of 35cb5c5 from a fresh clone: SIGNOFF PASS with the
+                                    release bars on all nine configurations, failing on the two items
+                                    above alone (section 1.3)
    ===============================  =====================================================================
 
 2 Release 1.4

@@ -116,6 +116,7 @@ the stage does not give yet.
    2026-12-27  79c262b  dmap_ihp_lp I   routed,      +0.207 ns  0          +0.047 ns  0         0       \-               power.rst
                                         filled
    2026-12-27  79c262b  dmap_ihp_lp I   sign-off     +0.123 ns  0          +0.035 ns  \-        0       1,027,565 um2    power.rst
+   2026-12-27  35cb5c5  all nine        release      as above   0          as above   \-        0       as above         release.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
