@@ -619,9 +619,9 @@ The patched copy without the enables passes the bench (14 of 14), coverage
 were never taken are gone) and mutants (30 of 30, and 17 of 20 control
 mutants, the three APB survivors of release 1.1). Its synthesis is
 equivalent to the patched RTL in sign-off's equivalence check and in make
-equiv on the final netlist, and, by eqcheck with registers free and scan_en
-held at 0 (tools/eqcheck/run.sh given release 1.1's patched sources), at
-every port to the unpatched release 1.1 RTL.
+equiv on the final netlist, and, by the equivalence hook of tools/ given
+release 1.1's patched sources as the reference, with registers free and
+scan_en held at 0, at every port to the unpatched release 1.1 RTL.
 
 Layout I is the derivative laid out once from that netlist by its flow as
 it stands; commit 500bbf5 changed only comments of its clock.tcl, and the
