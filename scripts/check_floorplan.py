@@ -176,9 +176,10 @@ def read_netlist_area(path, sizes):
 # ----------------------------------------------------------------------------
 
 class Verdict:
-    def __init__(self, level=None, pending=None):
+    def __init__(self, level=None, pending=None, pending_file=None):
         self.level = level
         self.pending = pending
+        self.pending_file = pending_file
         self.failed = 0
         self.open = 0
         self.passed = set()
@@ -188,7 +189,7 @@ class Verdict:
 
     def __call__(self, ok, name, text):
         listed = self.pending is not None and self.key(name) in self.pending
-        note = f"  (open in signoff/pending as {self.key(name)})" if listed and not ok else ""
+        note = f"  (open in {self.pending_file} as {self.key(name)})" if listed and not ok else ""
         print(f"{'PASS' if ok else 'FAIL'}  {name:<16} {text}{note}")
         if ok:
             self.passed.add(self.key(name))
@@ -200,9 +201,9 @@ class Verdict:
     # A row left in the list under an item that passes is an error, as
     # in sign-off's own list.
     def stale(self):
-        rows = sorted(self.passed & set(self.pending or {}))
+        rows = sorted(self.passed & (self.pending or set()))
         for key in rows:
-            print(f"FAIL  {key} is listed as open in signoff/pending but passes")
+            print(f"FAIL  {key} is listed as open in {self.pending_file} but passes")
         self.failed += len(rows)
 
 
@@ -583,7 +584,7 @@ def main():
     design = read_def(def_file)
     if design["name"] != top:
         raise SystemExit(f"{def_file}: design {design['name']}, not {top}")
-    verdict = Verdict(args.level, read_pending(args.pending) if args.pending else None)
+    verdict = Verdict(args.level, read_pending(args.pending) if args.pending else None, args.pending)
     check_outline(design, verdict, sizes, netlist if os.path.exists(netlist) else None, config["fill"])
     check_pins(design, verdict)
     check_layers(design, verdict, config, setup)
