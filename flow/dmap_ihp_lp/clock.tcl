@@ -47,7 +47,9 @@ foreach pin [get_pins -hierarchical */u_icg/GCLK] {
 # the slow or the fast corner, gets a size 2 buffer ahead of it, unless its
 # latest register then comes within 100 ps of the tree's latest at the slow
 # corner. Well before is 30 ps at the slow corner and the same share of the
-# median at the fast one. Arrivals are read without the derates.
+# median at the fast one. Arrivals are read without the derates. The root
+# keeps the builder's size 16, release 1.2's, since a smaller root also
+# makes the arcs grow faster with the clock port's slew.
 proc median {values} {
     lindex [lsort -real $values] [expr {[llength $values] / 2}]
 }
@@ -102,11 +104,6 @@ foreach name $early_leaves {
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 puts "clock: [llength $early_leaves] early leaves of clk padded"
-
-# The root is sized down from 16 to 8 to delay the clk arcs toward those of
-# release 1.2's views.
-set root [get_cells -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
-replace_cell $root sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Repair after the tree, in ns
