@@ -563,19 +563,21 @@ Table 16 gives the result of each test or run of Table 15.
    =====  ======================================================================  ========================================
    Item   Result                                                                  Run
    =====  ======================================================================  ========================================
-   P1     Every candidate was routed, filled and checked. The current layout (I)  runs/power.rst, sections 7 to 10;
-          passes the clock check with the fill (slew 0.174 ns at the slow         check_timing and own_checks, 79c262b
+   P1     Every candidate was routed, filled and checked. The current layout (J)  runs/power.rst, sections 7 to 11;
+          passes the clock check with the fill (slew 0.177 ns at the slow         check_timing and own_checks, 2fcd38a
           corner, 0.18 ns aim before it) and check_timing with the fill (setup
-          +0.111 ns slow, hold +0.033 ns fast, both modes), and sign-off setup
-          before the fill is +0.123 ns, over the +0.06 ns margin. Candidates
+          +0.165 ns slow, hold +0.036 ns fast, both modes), and sign-off setup
+          before the fill is +0.187 ns, over the +0.06 ns margin. Candidates
           that missed setup with the fill (by 0.013 and 0.002 ns) or the clock
           slew with it (F, 0.200 ns on two pins) were not taken
-   P2     The insertion check fails at slow and typical. On the netlist without   runs/power.rst, sections 8 and 10;
-          the idle load enables (I), with the tree's rules as for G, clk lies     pending row dmap_ihp_lp_insertion;
-          within 83 / 44 / 19 ps of release 1.2's at slow / typical / fast and    79c262b
-          pclk within 11 / 7 / 8 ps, and every clk arc at slow lies later than
-          release 1.2's. G, on the earlier netlist, was within 55 / 25 / 15 ps.
-          The check fails on edited views and passes on the view itself
+   P2     The insertion check fails at slow. On the netlist without the idle      runs/power.rst, sections 8, 10 and 11;
+          load enables, with the builder's size 16 root (J), clk lies within      pending row dmap_ihp_lp_insertion;
+          36.7 / 24.7 / 25.9 ps of release 1.2's at slow / typical / fast and     2fcd38a
+          pclk within 10.8 / 6.4 / 7.7 ps; at slow its rising arrivals spread
+          61 ps wider than release 1.2's. I, with the size 8 root chosen on the
+          earlier netlist, was within 83 / 44 / 19 ps, and G, on that netlist,
+          within 55 / 25 / 15 ps. The check fails on edited views and passes on
+          the view itself
    P3     The RTL patch's synthesis fills 60.0% of the core once the load         check_floorplan, 79c262b;
           enables that its gates imply are gone (60.9% with them, 60.8% for       runs/power.rst, sections 5, 6 and 10;
           release 1.2), under the band's 60.5%: missed, and no logic is kept to   pending row dmap_ihp_lp_utilization
@@ -587,7 +589,8 @@ Table 16 gives the result of each test or run of Table 15.
    P5     CI with the derivative's job took 19 min 24 s on an idle machine        .ci/run, 34add00 and 11c3425
           before the first lever (its job ended 13.5 min after the start), and
           17 min 27 s on 11c3425 with no other run on the machine
-   P6     The new gates' later tree is answered by size 4 cluster drivers,        runs/power.rst, section 8
-          padded early leaves and a size 8 root (clk from 246 to 55 ps off
-          release 1.2's at slow on G, 83 ps on I); the rest stands under P2
+   P6     The new gates' later tree is answered by size 4 cluster drivers and     runs/power.rst, sections 8 and 11
+          padded early leaves (clk from 246 to 55 ps off release 1.2's at slow
+          on G with a size 8 root, 36.7 ps on J with the builder's size 16
+          root); the rest stands under P2
    =====  ======================================================================  ========================================

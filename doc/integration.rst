@@ -589,16 +589,16 @@ die and leave the pin openings and the TopMetal fill bands as before (make own_c
 check against views/dmap_ihp_fill/dmap_ihp.lef). The GDS holds its own density fill, made by
 release 1.2's fill stage and settings.
 
-The derivative draws 93.3 mW on the workload (sign-off power, typical corner, functional mode,
-183 MHz), against release 1.2's 107.3 mW, so a pair of macros takes 186.7 mW of the payload's
+The derivative draws 93.5 mW on the workload (sign-off power, typical corner, functional mode,
+183 MHz), against release 1.2's 107.3 mW, so a pair of macros takes 187.0 mW of the payload's
 budget instead of 214.6 mW. Its RTL differs from release 1.1's by clock gates in front of the table
 registers, which change no port's behaviour, latency or register value (plan, section 13.3).
 
 Over the index slews of the clock ports, the views' insertion arcs of pclk lie within 11 ps of
-release 1.2's at every corner, and those of clk within 19 ps at fast. At the slow corner every clk
-arc lies later than release 1.2's, by 17 to 65 ps at the first index slew and up to 83 ps at 2.5
-ns, and at typical by up to 44 ps, so the project's 30 ps bound for a drop-in is not met at slow
-and typical (runs/power.rst, section 10). A chip whose tree was
-balanced to release 1.2's views must take the derivative's. Section 8.1's rule stands with the
+release 1.2's at every corner, and those of clk within 25 ps at typical and 26 ps at fast. At the
+slow corner the earliest rising clk arc lies up to 36.7 ps before release 1.2's and the latest up
+to 25 ps after it, so the project's 30 ps bound for a drop-in is not met at slow (runs/power.rst,
+section 11). A chip whose tree was balanced to release 1.2's views must take the derivative's at
+the slow corner. Section 8.1's rule stands with the
 derivative's own figures: its registers are clocked later than its clk pin by the insertion delay
 of its views.

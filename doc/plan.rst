@@ -979,15 +979,15 @@ equivalence judge the RTL that is shipped. Glitches are not a lever, since sign-
 none.
 
 The views' insertion arcs are the earliest and the latest register of each clock, so the tree is
-brought back to release 1.2's in three steps after the builder. pclk's tree is built again with
-dmap_ihp's settings. Each leaf of clk whose registers the tree reaches well before the median gets
-one buffer ahead of it, where its latest register keeps room for that buffer's 0.1 ns at the slow
-corner. The root of clk is then sized from 16 to 8, since a pad of one buffer ahead of it adds
-about 94 ps at the slow corner, more than the tree lacked on the netlist for which it was chosen. A
-clock gate whose first buffer the builder places far from it has that buffer moved onto it, so that
-the gate's output keeps the fill's share of the slew limit. On the current netlist these steps
-overshoot: every clk arc at the slow corner lies 17 to 83 ps after release 1.2's, and the 30 ps
-target is missed at slow and typical (runs/power.rst, section 10).
+brought toward release 1.2's in steps after the builder. pclk's tree is built again with
+dmap_ihp's settings. A clock gate whose first buffer the builder places far from it has that
+buffer moved onto it, so that the gate's output keeps the fill's share of the slew limit. Each leaf
+of clk whose registers the tree reaches well before the median gets one buffer ahead of it, where
+its latest register keeps room for that buffer's 0.1 ns at the slow corner. The root of clk keeps
+the builder's size 16, release 1.2's, since a smaller root delays every arc and makes it grow
+faster with the clock port's slew. On the current netlist the clk arcs lie within 30 ps of release
+1.2's at typical and fast and within 36.7 ps at slow, where the tree's rising arrivals spread 61 ps
+wider than release 1.2's (runs/power.rst, section 11).
 
 13.4 Margins
 ------------

@@ -31,38 +31,42 @@ release 1.2's die with release 1.2's pins, pin order, abstract and fill rules, a
 for power to 0.18 ns of slew at the slow corner, and release 1.2's fill stage and settings (plan,
 section 13). The registers behind those gates take no load enable of their own, since each gate
 opens only for their load or clear. Latency, throughput and every port's behaviour are release
-1.1's. It draws 93.3 mW at sign-off. Its synthesized cells fill 60.0% of the frozen core, under the
+1.1's. It draws 93.5 mW at sign-off. Its synthesized cells fill 60.0% of the frozen core, under the
 floorplan check's band of 62% within 1.5 points, so that target is not met (Table 3). dmap_ihp
 (releases 1.0 to 1.2) and every ASAP7 level stay as released, and their final DEFs are rebuilt
 unchanged.
 
 Table 1 gives both IHP releases side by side, from the sign-off run of release 1.2 (its layout
 rebuilt to ca275b2f; power as recorded on 197ec21) and the record run of the derivative on commit
-79c262b, with the project's checks of the same layouts (runs/power.rst, section 10).
+2fcd38a, with the project's checks of the same layouts (runs/power.rst, section 11).
 
 .. table:: Table 1. Release 1.2 and the low-power derivative.
 
    =============================================  ===================  ===================
    Figure                                         Release 1.2          dmap_ihp_lp
    =============================================  ===================  ===================
-   Power on the workload, typical corner, func    107.32 mW            93.34 mW
-   Internal / switching / leakage                 74.95 / 32.35 /      62.67 / 30.65 /
+   Power on the workload, typical corner, func    107.32 mW            93.52 mW
+   Internal / switching / leakage                 74.95 / 32.35 /      62.80 / 30.70 /
                                                   0.01 mW              0.01 mW
-   Clock / sequential / combinational             21.54 / 58.12 /      16.73 / 48.66 /
-                                                  27.65 mW             27.95 mW
-   Setup, slow corner, sign-off                   +0.088 ns            +0.123 ns
-   Setup with the fill (check_timing)             +0.057 ns            +0.111 ns
-   Hold, fast corner                              +0.031 ns            +0.035 ns
+   Clock / sequential / combinational             21.54 / 58.12 /      16.74 / 48.63 /
+                                                  27.65 mW             28.15 mW
+   Setup, slow corner, sign-off                   +0.088 ns            +0.187 ns
+   Setup with the fill (check_timing)             +0.057 ns            +0.165 ns
+   Hold, fast corner                              +0.031 ns            +0.040 ns
    Synthesized cells, share of the core           62,824, 60.8%        61,513, 60.0%
-   Placed cells, share of the core                70,072, 73.4%        69,345, 72.9%
+   Placed cells, share of the core                70,072, 73.4%        69,922, 73.2%
    Clock gates                                    53                   65
-   Clock insertion / skew, slow, with the fill    1.624 / 0.291 ns     1.659 / 0.332 ns
-   Clock-tree slew, slow, with the fill           0.184 ns             0.174 ns
+   Clock insertion / skew, slow, with the fill    1.624 / 0.291 ns     1.638 / 0.319 ns
+   Clock-tree slew, slow, with the fill           0.184 ns             0.177 ns
+   Views' clk insertion less release 1.2's,       \-                   36.7 / 24.7 /
+   largest, slow / typical / fast                                      25.9 ps
+   Views' pclk insertion less release 1.2's,      \-                   10.8 / 6.4 /
+   largest, slow / typical / fast                                      7.7 ps
    Static IR drop                                 0.25%                0.23%
    Density, whole die: Activ, Metal1 to Metal5    40.9, 46.8, 39.0,    40.9, 47.0, 39.4,
-                                                  39.6, 41.2, 44.5%    39.5, 41.9, 42.0%
-   Density, TopMetal1 / TopMetal2                 35.5 / 39.8%         35.7 / 39.8%
-   Model check, slow / typical / fast             7.2 / 5.8 / 4.8 ps   9.1 / 7.2 / 6.6 ps
+                                                  39.6, 41.2, 44.5%    39.5, 42.2, 42.0%
+   Density, TopMetal1 / TopMetal2                 35.5 / 39.8%         35.9 / 39.8%
+   Model check, slow / typical / fast             7.2 / 5.8 / 4.8 ps   9.0 / 7.2 / 6.5 ps
    =============================================  ===================  ===================
 
 Table 2 gives the power by cell role from the two runs' instance tables (make power_breakdown).
@@ -72,10 +76,10 @@ Table 2 gives the power by cell role from the two runs' instance tables (make po
    =========================================  ===========  ===========
    Role                                       Release 1.2  dmap_ihp_lp
    =========================================  ===========  ===========
-   Flip-flops and lockup latches              58.12        48.66
-   Clock-tree buffers and gates               21.53        16.73
-   Logic                                      22.92        22.63
-   Repair buffers and inverters               4.55         5.19
+   Flip-flops and lockup latches              58.12        48.63
+   Clock-tree buffers and gates               21.53        16.74
+   Logic                                      22.92        22.68
+   Repair buffers and inverters               4.55         5.34
    Port, hold and ECO cells                   0.19         0.13
    =========================================  ===========  ===========
 
@@ -93,12 +97,13 @@ names its patched copy of the sources, on which its bench, mutants and coverage 
 1.3 Sign-off
 ------------
 
-The record run on 79c262b gave SIGNOFF PASS, 30 items, the frozen ports, pins, pin order and
+The record run on 2fcd38a gave SIGNOFF PASS, 30 items, the frozen ports, pins, pin order and
 outline against release 1.2's final DEF among them, and every own check passed but two: the
-floorplan check's utilization, which the layout check repeats, and the insertion check
-(runs/power.rst, section 10). The earlier record runs on 10e9dcc, 6a0a1e9 and 2435205 signed off
-layouts of the netlist that kept the load enables behind the gates (runs/power.rst, sections 8 and
-9). CI with the derivative's job took 19 min 24 s on an idle machine before the first lever
+floorplan check's utilization, which the layout check repeats, and the insertion check at the slow
+corner (runs/power.rst, section 11). Its layout (final DEF 5d3f6783) differs from that of the record
+run on 79c262b (05df8df5) only by the clk tree's root, which keeps the builder's size. The earlier
+record runs on 10e9dcc, 6a0a1e9 and 2435205 signed off layouts of the netlist that kept the load
+enables behind the gates (runs/power.rst, sections 8 and 9). CI with the derivative's job took 19 min 24 s on an idle machine before the first lever
 (34add00), and 17 min 27 s on a fresh clone of 11c3425 with no other run on the machine.
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 35cb5c5 with
@@ -108,8 +113,9 @@ d2275bfa, b0a2fb5d, d6bbf56a, ca275b2f and the derivative's 05df8df5). All nine 
 SIGNOFF PASS with the release bars (the derivative's with 31 items), and every own check and model
 check passed on the eight released layouts. make signoff ended with exit status 2 on the derivative's
 two listed misses alone: the floorplan check's utilization (60.0%, in check_floorplan and in the
-layout check) and the insertion check (clk 83 / 44 ps at slow / typical). Release 1.5 is therefore
-not signed off.
+layout check) and the insertion check (clk 83 / 44 ps at slow / typical). The derivative was laid
+out again after that run (above), and the release run has not been repeated for its new
+layout. Release 1.5 is therefore not signed off.
 
 .. code-block:: text
 
@@ -141,15 +147,17 @@ which stand.
    core                             1.5 points: the die is frozen for release 1.2's larger netlist, and
                                     no logic is kept or added to fill it (signoff/pending, runs/power.rst,
                                     section 10)
-   Insertion delay of the views     clk within 83 / 44 / 19 ps of release 1.2's at slow / typical / fast
-                                    and pclk within 11 / 7 / 8 ps, against 30 ps; at slow every clk arc
-                                    lies 17 to 83 ps late (signoff/pending, runs/power.rst, section 10).
-                                    A chip balanced to release 1.2's views must take the derivative's.
+   Insertion delay of the views     clk within 36.7 / 24.7 / 25.9 ps of release 1.2's at slow / typical /
+                                    fast and pclk within 10.8 / 6.4 / 7.7 ps, against 30 ps, so slow is
+                                    missed: the rising arrivals at slow spread 61 ps wider than release
+                                    1.2's (signoff/pending, runs/power.rst, section 11). A chip balanced
+                                    to release 1.2's views must take the derivative's at slow.
    Timing with the fill             sign-off's extraction reads no fill, so make check_timing stands in,
                                     as for release 1.2 (signoff/pending)
    Release run                      make signoff of 35cb5c5 from a fresh clone: SIGNOFF PASS with the
                                     release bars on all nine configurations, failing on the two items
-                                    above alone (section 1.3)
+                                    above alone (section 1.3); not repeated for the derivative's layout
+                                    of 94438f6 (final DEF 5d3f6783)
    ===============================  =====================================================================
 
 2 Release 1.4

@@ -117,6 +117,29 @@ the stage does not give yet.
                                         filled
    2026-12-27  79c262b  dmap_ihp_lp I   sign-off     +0.123 ns  0          +0.035 ns  \-        0       1,027,565 um2    power.rst
    2026-12-27  35cb5c5  all nine        release      as above   0          as above   \-        0       as above         release.rst
+   2026-12-27  \-       dmap_ihp_lp K0  routed,      +0.218 ns  0          +0.059 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  \-       dmap_ihp_lp K1  routed,      +0.212 ns  0          +0.071 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  \-       dmap_ihp_lp K2  routed,      +0.226 ns  0          +0.053 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  \-       dmap_ihp_lp K3  routed,      +0.246 ns  0          +0.052 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  \-       dmap_ihp_lp K4  routed,      +0.241 ns  0          +0.039 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  \-       dmap_ihp_lp K5  routed,      +0.235 ns  0          +0.067 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  \-       dmap_ihp_lp K6  routed,      +0.243 ns  0          +0.067 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  \-       dmap_ihp_lp K7  routed,      +0.228 ns  0          +0.068 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  \-       dmap_ihp_lp K8  routed,      +0.251 ns  0          +0.068 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  \-       dmap_ihp_lp K9  routed,      +0.220 ns  0          +0.067 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  94438f6  dmap_ihp_lp J   routed,      +0.224 ns  0          +0.048 ns  0         0       \-               power.rst
+                                        filled
+   2026-12-27  2fcd38a  dmap_ihp_lp J   sign-off     +0.187 ns  0          +0.040 ns  \-        0       1,031,599 um2    power.rst
    ==========  =======  ==============  ===========  =========  =========  =========  ========  ======  ===============  ====================
 
 Synthesis slack is the synthesis tool's estimate with the layout's buffers;
@@ -139,3 +162,6 @@ router could not reach (runs/spares.rst, section 3). The dmap_ihp_lp rows are
 release 1.5; its candidates' figures are the router's after the final stage
 of the routed layout, each then filled and judged by sign-off's power check
 (runs/power.rst, section 7), and the rebuild row is that of the level hooks.
+The K rows are the trees of runs/power.rst, section 11, laid out from I's
+placement with the flow's clock file edited in a scratch folder (hence no
+commit) and judged by the insertion check on their views instead.

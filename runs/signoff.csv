@@ -139,16 +139,16 @@ dmap_ihp_lp,bench_cycles_per_symbol_16apsk,2
 dmap_ihp_lp,bench_cycles_per_symbol_32apsk,4
 dmap_ihp_lp,bench_latency_cycles_16apsk,22
 dmap_ihp_lp,bench_latency_cycles_32apsk,24
-dmap_ihp_lp,cell_area_um2,1.02757e+06
+dmap_ihp_lp,cell_area_um2,1.0316e+06
 dmap_ihp_lp,core_area_um2,1.41024e+06
 dmap_ihp_lp,die_area_um2,1.49659e+06
 dmap_ihp_lp,excepted_endpoints,15544
 dmap_ihp_lp,exceptions,17
-dmap_ihp_lp,hold_slack_ns,0.03526
+dmap_ihp_lp,hold_slack_ns,0.040012
 dmap_ihp_lp,max_delays_ns,65.464
 dmap_ihp_lp,period_ns,5.464
-dmap_ihp_lp,power_mw,93.3371
-dmap_ihp_lp,setup_slack_ns,0.122923
+dmap_ihp_lp,power_mw,93.5164
+dmap_ihp_lp,setup_slack_ns,0.187063
 dmap_ihp_lp,synth_cells,61513
 dmap_ihp_lp,timed_endpoints,27621
-dmap_ihp_lp,wire_length_um,2.62812e+06
+dmap_ihp_lp,wire_length_um,2.61303e+06
