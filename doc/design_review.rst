@@ -570,14 +570,11 @@ Table 16 gives the result of each test or run of Table 15.
           before the fill is +0.187 ns, over the +0.06 ns margin. Candidates
           that missed setup with the fill (by 0.013 and 0.002 ns) or the clock
           slew with it (F, 0.200 ns on two pins) were not taken
-   P2     The insertion check fails at slow. On the netlist without the idle      runs/power.rst, sections 8, 10 and 11;
-          load enables, with the builder's size 16 root (J), clk lies within      pending row dmap_ihp_lp_insertion;
-          36.7 / 24.7 / 25.9 ps of release 1.2's at slow / typical / fast and     2fcd38a
-          pclk within 10.8 / 6.4 / 7.7 ps; at slow its rising arrivals spread
-          61 ps wider than release 1.2's. I, with the size 8 root chosen on the
-          earlier netlist, was within 83 / 44 / 19 ps, and G, on that netlist,
-          within 55 / 25 / 15 ps. The check fails on edited views and passes on
-          the view itself
+   P2     The insertion check fails at slow. The current layout (J) keeps clk     runs/power.rst, section 11;
+          within 36.7 / 24.7 / 25.9 ps of release 1.2's at slow / typical /       pending row dmap_ihp_lp_insertion;
+          fast and pclk within 10.8 / 6.4 / 7.7 ps; at slow its rising            2fcd38a
+          arrivals spread 61 ps wider than release 1.2's. The check fails on
+          edited views and passes on the view itself
    P3     The RTL patch's synthesis fills 60.0% of the core once the load         check_floorplan, 79c262b;
           enables that its gates imply are gone (60.9% with them, 60.8% for       runs/power.rst, sections 5, 6 and 10;
           release 1.2), under the band's 60.5%: missed, and no logic is kept to   pending row dmap_ihp_lp_utilization
@@ -590,7 +587,6 @@ Table 16 gives the result of each test or run of Table 15.
           before the first lever (its job ended 13.5 min after the start), and
           17 min 27 s on 11c3425 with no other run on the machine
    P6     The new gates' later tree is answered by size 4 cluster drivers and     runs/power.rst, sections 8 and 11
-          padded early leaves (clk from 246 to 55 ps off release 1.2's at slow
-          on G with a size 8 root, 36.7 ps on J with the builder's size 16
-          root); the rest stands under P2
+          padded early leaves under the builder's size 16 root (clk 36.7 ps off
+          release 1.2's at slow on J); the rest stands under P2
    =====  ======================================================================  ========================================

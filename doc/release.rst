@@ -100,8 +100,9 @@ names its patched copy of the sources, on which its bench, mutants and coverage 
 The record run on 2fcd38a gave SIGNOFF PASS, 30 items, the frozen ports, pins, pin order and
 outline against release 1.2's final DEF among them, and every own check passed but two: the
 floorplan check's utilization, which the layout check repeats, and the insertion check at the slow
-corner (runs/power.rst, section 11). Its layout (final DEF 5d3f6783) differs from that of the record
-run on 79c262b (05df8df5) only by the clk tree's root, which keeps the builder's size. The earlier
+corner (runs/power.rst, section 11). Its layout (final DEF 5d3f6783) comes from the same synthesis
+and placement as that of the record run on 79c262b (05df8df5), with the clk tree's root kept at the
+builder's size. The earlier
 record runs on 10e9dcc, 6a0a1e9 and 2435205 signed off layouts of the netlist that kept the load
 enables behind the gates (runs/power.rst, sections 8 and 9). CI with the derivative's job took 19 min 24 s on an idle machine before the first lever
 (34add00), and 17 min 27 s on a fresh clone of 11c3425 with no other run on the machine.
