@@ -596,9 +596,8 @@ registers, which change no port's behaviour, latency or register value (plan, se
 
 Over the index slews of the clock ports, the views' insertion arcs of pclk lie within 11 ps of
 release 1.2's at every corner, and those of clk within 25 ps at typical and 26 ps at fast. At the
-slow corner the earliest rising clk arc lies up to 36.7 ps before release 1.2's and the latest up
-to 25 ps after it, so the project's 30 ps bound for a drop-in is not met at slow (runs/power.rst,
-section 11). A chip whose tree was balanced to release 1.2's views must take the derivative's at
-the slow corner. Section 8.1's rule stands with the
-derivative's own figures: its registers are clocked later than its clk pin by the insertion delay
-of its views.
+slow corner the earliest rising clk arc lies up to 36.7 ps before release 1.2's and the latest up to
+25 ps after it, so the project's 30 ps bound for a drop-in is not met at slow (runs/power.rst,
+section 11). A chip whose tree was balanced to release 1.2's views must take the derivative's at the
+slow corner. Section 8.1's rule stands with the derivative's own figures: its registers are clocked
+later than its clk pin by the insertion delay of its views.

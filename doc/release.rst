@@ -102,10 +102,10 @@ outline against release 1.2's final DEF among them, and every own check passed b
 floorplan check's utilization, which the layout check repeats, and the insertion check at the slow
 corner (runs/power.rst, section 11). Its layout (final DEF 5d3f6783) comes from the same synthesis
 and placement as that of the record run on 79c262b (05df8df5), with the clk tree's root kept at the
-builder's size. The earlier
-record runs on 10e9dcc, 6a0a1e9 and 2435205 signed off layouts of the netlist that kept the load
-enables behind the gates (runs/power.rst, sections 8 and 9). CI with the derivative's job took 19 min 24 s on an idle machine before the first lever
-(34add00), and 17 min 27 s on a fresh clone of 11c3425 with no other run on the machine.
+builder's size. The earlier record runs on 10e9dcc, 6a0a1e9 and 2435205 signed off layouts of the
+netlist that kept the load enables behind the gates (runs/power.rst, sections 8 and 9). CI with the
+derivative's job took 19 min 24 s on an idle machine before the first lever (34add00), and 17 min
+27 s on a fresh clone of 11c3425 with no other run on the machine.
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 35cb5c5 with
 an empty build folder and an empty HOME, took 3 h 10 min (189 min 58 s). It rebuilt all nine layouts,
